@@ -1,0 +1,91 @@
+// Egress output register with a two-beat skid behind it, three places in all.
+// Beats fill the places from the output register back, and every handshake
+// moves them forward by one, so the queue never waits for the stall. The
+// stall register follows skid_busy one cycle later, and the third place holds
+// the one push that arrives in that cycle.
+module mts_egress (
+  input clk,
+  input reset_n,
+  input push,
+  input [639:0] push_rows,
+  input push_last,
+  output [639:0] m_axis_tdata,
+  output m_axis_tvalid,
+  output m_axis_tlast,
+  input m_axis_tready,
+  output skid_busy
+);
+
+  reg output_full;
+  reg [1:0] skid_full;
+  reg [640:0] output_beat;
+  reg [640:0] skid_beat_0;
+  reg [640:0] skid_beat_1;
+
+  wire [640:0] push_beat = {push_last, push_rows};
+  wire taken = m_axis_tvalid & m_axis_tready;
+  wire output_free = ~output_full | taken;
+
+  // Occupancy
+  wire shift_down = taken & ~push;
+  wire shift_up = push & ~taken;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      output_full <= 1'b0;
+      skid_full <= 2'b00;
+    end else if (shift_down) begin
+      output_full <= skid_full[0];
+      skid_full <= {1'b0, skid_full[1]};
+    end else if (shift_up) begin
+      output_full <= 1'b1;
+      skid_full <= {skid_full[0], output_full};
+    end
+  end
+
+  // Beat moves
+  // The data selects use only occupancy registers, so m_axis_tready reaches
+  // the load enables alone and not the 641-bit multiplexers.
+  wire output_load = output_free & (skid_full[0] | push);
+  wire skid_load_0 = output_free ? skid_full[0] & (skid_full[1] | push) : push & ~skid_full[0];
+  wire skid_load_1 = push & (output_free ? skid_full[1] : skid_full[0] & ~skid_full[1]);
+
+  always @(posedge clk) begin
+    if (output_load) begin
+      output_beat <= skid_full[0] ? skid_beat_0 : push_beat;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (skid_load_0) begin
+      skid_beat_0 <= skid_full[1] ? skid_beat_1 : push_beat;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (skid_load_1) begin
+      skid_beat_1 <= push_beat;
+    end
+  end
+
+  // Outputs
+  assign m_axis_tvalid = output_full & reset_n;
+  assign m_axis_tdata = output_beat[639:0];
+  assign m_axis_tlast = output_beat[640];
+  assign skid_busy = skid_full[0];
+
+  // No push into a full queue
+  always @(posedge clk) begin
+    if (reset_n && push) begin
+      assert (!(output_full && skid_full[1]));
+    end
+  end
+
+  // Waiting beat held
+  always @(posedge clk) begin
+    if (m_axis_tvalid && !m_axis_tready) begin
+      assert (!output_load);
+    end
+  end
+
+endmodule
