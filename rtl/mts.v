@@ -1,6 +1,6 @@
 // Memory-trace sort and continuity block
 module mts #(
-  parameter SCATTER_DEPTH = 8
+  parameter SCATTER_DEPTH = 12
 ) (
   input core_clk,
   input core_rst_n,

@@ -1,0 +1,11 @@
+# Repair constraints of the flow, the functional mode with scan_en left free so that shift paths are repaired too
+
+set ::scan_en_free 1
+source [file join [file dirname [info script]] func.sdc]
+
+# Test enable
+# scan_en changes only between shift and capture, at the shift period of five core cycles, and the sign-off modes
+# hold it constant. Its paths to the scan flip-flops and clock gates get that period here.
+set_multicycle_path -setup 5 -from [get_ports scan_en]
+# Hold stays at the launch edge, as for any single-cycle path
+set_multicycle_path -hold 4 -from [get_ports scan_en]

@@ -1,0 +1,46 @@
+# Session of a flow stage: both corners, the database named by $input, the repair constraints
+
+# Messages of a command, echoed and returned
+proc captured {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $command} message options]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    return -options $options $message
+  }
+  return $text
+}
+
+# Instances with a supply pin on no net
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] supply pins on no net: [lrange $open 0 9]"
+  }
+}
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+read_db $::env(RESULTS_DIR)/$input
+if {[regexp {STA-[0-9]+\] [^\n]* not found} [captured {read_sdc $::env(FLOW_SDC)}]]} {
+  error "a name in $::env(FLOW_SDC) matches nothing"
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
