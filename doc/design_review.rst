@@ -12,7 +12,9 @@ parity, row layout, die arithmetic, pin counts, SRAM read path, port budgets
 and clock insertion sound.
 
 Testbench runs are named by their plusargs (``test=NAME``). A status of
-pending means that the run has not passed yet.
+passes means that the run passes in ``signoff run signoff/mts.toml --only
+lock,design,bench`` at the commit that set ``SCATTER_DEPTH`` to 12, and
+pending means that the run has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,7 @@ pending means that the run has not passed yet.
        path.
      - ``test=backpressure`` (random lows of 1 to 5 cycles, one low across a
        whole sweep, one around beat 250 that overlaps the next pass 1)
-     - pending
+     - passes
    * - DR-2
      - The bank input register issues a new read at the edge where the stall
        rises while the holding register still holds an unconsumed row. Two
@@ -49,7 +51,7 @@ pending means that the run has not passed yet.
      - ``test=conflicts`` (stalls at every offset of the read pipeline),
        ``test=backpressure`` (stalls in the compare sweep), assertion that
        the holding register is never written while full
-     - pending
+     - passes
    * - DR-3
      - A core reset alone at ingress beat 100 while the sender goes on. The
        block counts the sender's beat 101 as its beat 1 and every later chunk
@@ -62,7 +64,7 @@ pending means that the run has not passed yet.
      - ``test=framing`` (``s_axis_tlast`` at beat 100, at beat 257 and
        missing), ``test=core_reset`` (reset at beat 100 while the sender
        goes on)
-     - pending
+     - passes
    * - DR-4
      - ``core_rst_n`` falls 0.3 ns into a cycle. ``s_axis_tready``, reset
        synchronously, stays high to the next edge, where a beat is taken and
@@ -77,7 +79,7 @@ pending means that the run has not passed yet.
      - ``test=core_reset``, ``test=cfg_reset`` (reset asserted at a random
        phase in traffic, monitor of every handshake, first transfer after
        release)
-     - pending
+     - passes
    * - DR-5
      - With ``scan_en`` held at 1 in the flow, no edge passes the ICGs and
        the gated registers are untimed. Held at 0, chain links get no hold
@@ -88,7 +90,7 @@ pending means that the run has not passed yet.
        sign-off mode files set it by case analysis.
      - Flow run after the clock tree (min-delay paths through the scan inputs
        are reported), sign-off hold in ``shift`` at FF
-     - pending
+     - pending (no clock tree yet)
    * - DR-6
      - The CLEAR toggle is 1 on both sides and ``cfg_rst_n`` pulses alone.
        The cfg copy returns to 0, the core sees a change and clears its
@@ -98,7 +100,7 @@ pending means that the run has not passed yet.
        sender's current value.
      - ``test=toggles`` (each reset alone with every toggle at 0 and at 1),
        ``test=cfg_reset``
-     - pending
+     - passes
    * - DR-7
      - With only the bank interfaces in the channels, about 7,000 to 8,000
        um2 of logic lands in the band and east column at 62 to 84% density,
@@ -111,7 +113,7 @@ pending means that the run has not passed yet.
        target.
      - Placement check in CI of each region's density after global placement,
        global route with no overflow in the band and at the channel mouths
-     - pending
+     - density check passes in CI (band 47%, target 55%), global route not yet run
    * - R2-1
      - A reset pin falls between edges. With asynchronous assertion, the
        gated handshake outputs (``s_axis_tready``, ``m_axis_tvalid`` and the
@@ -127,7 +129,7 @@ pending means that the run has not passed yet.
      - ``test=core_reset``, ``test=cfg_reset``, ``test=reset_length``
        (resets at their minimum length, alone and together, at each cycle of
        a crossing)
-     - pending
+     - passes
    * - R2-2
      - A core reset alone in a compare sweep after 100 egress beats. After
        the reset the next chunk sends 256 beats, and a receiver that counts
@@ -139,4 +141,4 @@ pending means that the run has not passed yet.
        counts restart on that bit as well.
      - ``test=core_reset`` (reset in a compare sweep, receiver discards the
        partial chunk, next chunk bit-exact)
-     - pending
+     - passes

@@ -211,9 +211,10 @@ edge of its clock after the pin falls until the second or third rising edge
 after it rises. While it is in reset, its handshake outputs are low
 (``s_axis_tready`` and ``m_axis_tvalid`` for the core, ``s_axil_awready``,
 ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready`` and ``s_axil_rvalid`` for
-cfg), so no port accepts or offers a transfer. A transfer at one of the first
-two edges after the pin falls completes normally, and its data is then lost in
-the reset.
+cfg), so no port accepts or offers a transfer. A transfer at an edge before the
+domain enters reset (the first two edges after the pin falls, or three if the
+first synchronizer stage goes metastable) completes normally, and its data is
+then lost in the reset.
 
 The minimum reset length is four rising edges of the domain's own clock with
 the pin low: four ``core_clk`` cycles for ``core_rst_n`` and four ``cfg_clk``

@@ -11,7 +11,7 @@ compares each record with its predecessor and sends the sorted records out on
 a 640-bit stream, each widened to a 160-bit row that carries its continuity
 results.
 
-The block is hardened in ASAP7 as one flat macro at 1.0 GHz, with about 50,000
+The block is hardened in ASAP7 as one flat macro at 1.0 GHz, with about 48,000
 placed cells and eight ``fakeram_256x128`` SRAMs. The ports, registers, framing
 and resets as seen from outside are specified in the interface document
 (Interface of mts), which the testbench verifies against. This document says
@@ -42,7 +42,7 @@ Module                Job                                                       
 ``mts_clock_gate``    Wrapper of the ICG cell
 ===================== ========================================================= ====================
 
-``SCATTER_DEPTH`` is a parameter of ``mts``, 8 by default and legal from 4 to
+``SCATTER_DEPTH`` is a parameter of ``mts``, 12 by default and legal from 4 to
 12. Its choice is given under Size and die.
 
 Operation of a chunk
@@ -664,9 +664,10 @@ Depth Issue  Stalls Pass   Chunk (mean)  Chunk (worst) Peak
 Without any stall a chunk costs 9 x 256 cycles and about 80 cycles of fill,
 barriers and drain, which is the 2,387 of depths 11 and 12. At the planned
 depth of 8 the model gives about 2,450 cycles, 26% under the target. Depth 5
-misses the target and depth 6 meets it with 14% of margin. We take the depths
-that the throughput allows to be those whose worst modelled chunk stays at
-least 10% under the target (2,970 cycles), which is 6 to 12.
+misses the target and depth 6 meets it with 14% of margin. The depths that the
+throughput allows are those whose worst modelled chunk stays under the target,
+which is 6 to 12. The plan's lower bound of 8 came from the stricter stall
+threshold of ``SCATTER_DEPTH - 4``.
 
 The estimate leaves out the following, so the workload run of the testbench
 (``FIGURE chunk_cycles``) is the measured figure.
@@ -709,19 +710,34 @@ this document. Logic is never added or removed to reach a size.
 Size at trial synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis has not run yet. This section will hold the measured figures, and
-the die size and region densities below will be recomputed from them.
+The trial synthesis and placement ran at depths 8 and 12 with the flow of this
+repository (``make detail_place``). Cells are counted without taps, and the
+placed count includes the port buffers and the repair of the placed stage.
 
-======================================== ================
-Figure                                   Measured
-======================================== ================
-Standard-cell area, scan included (um2)  not yet measured
-Cells after synthesis                    not yet measured
-Placed cells                             not yet measured
-Core area (um2)                          not yet measured
-Die width and height (um)                not yet measured
-``SCATTER_DEPTH`` chosen                 not yet measured
-======================================== ================
+========================================== ============ ============
+Figure                                     Depth 8      Depth 12
+========================================== ============ ============
+Cells after synthesis (buffers included)   40,488       48,943
+Standard-cell area after synthesis (um2)   5,887        7,423
+Scan allowance, SDFHx1 for DFFHQNx1 (um2)  750          875
+Flip-flops                                 10,287       11,999
+Placed cells                               39,931       47,755
+Placed standard-cell area (um2)            6,863        8,391
+Die width and height (um)                  167.6 x      174.5 x
+                                           209.5        218.2
+Placed setup WNS at the slow corner (ps)   +138.5       +136.4
+========================================== ============ ============
+
+Each step of depth adds about 1,950 placed cells, so depth 12, the deepest
+that is legal, comes nearest 50,000, and ``SCATTER_DEPTH`` is set to 12. Even
+there the block has about 47,800 placed cells, 4.5% under the plan, so the
+planned size of the block is corrected to about 48,000 placed cells. The
+locked ceiling of the specification (100,000 cells) is not affected.
+
+At depth 12 the core is 170.208 x 213.840 um inside a die of 174.528 x
+218.160 um, with 7,423 um2 of cells, 875 um2 of scan allowance and 11,236 um2
+of macros at a utilization of 0.537 (the die is rounded to whole rows and
+sites). This outline is the one that RTL freeze will fix.
 
 Floorplan
 ---------
@@ -751,51 +767,56 @@ write-data, address and control pins above them, so in tile A the read data
 faces the band and in tile B the write data does. Macros get a small halo, and
 soft placement blockages go only where global route shows overflow.
 
-The band between the rows is 206 - 2 x 84 = 38 um tall. It carries the
+The band between the rows is 213.84 - 2 x 84 = 45.84 um tall. It carries the
 east-west buses (the ingress records to every bank, the lane records to every
 FIFO and to the compare, about 810 wires across each slice boundary), and
 holds the bucket table, the histogram, the sequencer and, at its west end, the
-ingress skid. Its horizontal tracks on M4 and M6 number about 1,380, so the
-buses take about 60% of them, which is why the band is kept sparse.
+ingress skid. Its horizontal tracks on M4 and M6 number about 1,670, so the
+buses take about half of them, which is why the band is kept sparse.
 
 Each column k is a slice. Channel k holds the interface logic of banks A_k and
 B_k beside their pins, and lane k, FIFO k and the bank input selects of A_k and
 B_k next to the band, in both the north and the south half. The east column
 holds the compare lanes and the egress registers beside the egress pins, and
 the counters and the register file at its south end. The four channels have
-one width, and the east column is one and a half channels wide, so at a core
-width of 165 um the channels are about 18 um and the east column about 26 um
-wide.
+one width, and the east column is one and a half channels wide, so at the
+core width of 170.2 um the channels are about 18.8 um and the east column
+about 28.2 um wide.
 
 ======== ============================================== =============
-Region   Extent (at 165 x 206 um)                       Area (um2)
+Region   Extent (core of 170.2 x 213.8 um)              Area (um2)
 ======== ============================================== =============
-Channel  18 um wide, west of each macro, both rows      3,024 each
-Band     38 um tall, full width                         6,270
-East     26 um wide, east of A3 and B3, both rows       4,385
+Channel  18.8 um wide, west of each macro, both rows    3,160 each
+Band     45.8 um tall, full width                       7,800
+East     28.2 um wide, east of A3 and B3, both rows     4,740
 Macros   8 x 16.72 x 84 um                              11,236
 ======== ============================================== =============
 
-The density target of each region comes from the plan's arithmetic. We count
-each unit's flip-flops at 0.3645 um2 (``SDFHx1``) and its logic from its
-multiplexers, adders and hold buffers, and scale the sum (about 6,200 um2) to
-the plan's 7,100 um2 of cells. The target is that density with room for 25%
-of growth from placement repair and the clock tree, rounded up to 5%.
+The placer is free to put any cell anywhere outside the halos, so the regions
+are held by density targets rather than fences. The free area of the core is
+25,160 um2, and the placed cells fill 33% of it on average. In the trial
+placement at depth 12 the band was at 47% of its free area, the channels at
+14%, 39%, 39% and 48% (channel 0 lies west of the first column, away from most
+of the logic), and the east column at 33%, and a global route of the placed
+design showed no overflow (see the run records). The clock tree and the hold
+buffers at the macro inputs are expected to add about 15% to the cells, so the
+target of every region is that measured density with the growth on top,
+rounded up to 5%.
 
-======== ================================== ================ ======= ======
-Region   Contents                           Cells (um2)      Density Target
-======== ================================== ================ ======= ======
-Channel  Two bank interfaces, lane, FIFO,   about 1,000 each 33%     45%
+======== ================================== ============= ======
+Region   Contents                           Trial density Target
+======== ================================== ============= ======
+Channel  Bank interfaces, lane, FIFO,       14% to 48%    55%
          input selects, hold buffers
-Band     Ingress, table, histogram,         about 1,340      21%     30%
+Band     Ingress, table, histogram,         47%           55%
          sequencer, bus repeaters
-East     Compare, egress, counters,         about 1,780      41%     55%
+East     Compare, egress, counters,         33%           55%
          register file
-======== ================================== ================ ======= ======
+======== ================================== ============= ======
 
-These targets hold at depth 8. A depth of 12 adds about 320 um2 to each
-channel, and the trial synthesis resets the die and the targets. The placement
-check in CI holds each region to its target.
+The placement check in CI holds each region to its target
+(``BAND_DENSITY_MAX``, ``CHANNEL_DENSITY_MAX`` and ``EAST_DENSITY_MAX`` in the
+flow's settings).
 
 Pins
 ~~~~

@@ -1,0 +1,112 @@
+# mts: memory-trace sort and continuity block
+
+`mts` sorts a memory trace by address and checks its continuity. Chunks of
+1,024 records arrive on a 512-bit AXI4-Stream, four records a beat. The block
+sorts each chunk with a stable radix sort in eight 4-bit passes, four records a
+cycle, between two tiles of four `fakeram_256x128` SRAMs, and then compares
+every record with its predecessor. The sorted records leave on a 640-bit
+stream as 160-bit rows that carry the same-address flag, the two 16-bit range
+limbs and the read-after-write and ordering faults. An AXI4-Lite port on
+`cfg_clk` starts the block and reads its chunk and fault counters. The block
+is hardened in ASAP7 as one flat macro at 1.0 GHz.
+
+![Placed block: tile A along the north edge, tile B along the south edge, the band between them](runs/place.png)
+
+The picture is the placed block of the trial netlist (`SCATTER_DEPTH` 12,
+commit `d326a0c`), before the clock tree.
+
+## Targets and results
+
+Figures are from commit `d326a0c` (the flow through detailed placement and a
+clean CI rebuild of it), unless the row says otherwise. Timing before the clock
+tree uses ideal clocks, so it is an estimate of the routed figures.
+
+| Target | Specification | Measured | Status |
+|---|---|---|---|
+| core_clk | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | placed setup WNS +136.4 ps, TNS 0 (ideal clocks) | met at placement; not routed |
+| cfg_clk | 500 MHz, related to core_clk | inside the same placed run | met at placement; not routed |
+| Hold | met at SS and FF, 8 ps uncertainty | not measured (no clock tree yet) | open |
+| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns | early sign-off `sdc` and `constrained` pass in both modes | constraints met; slack not judged before the tree |
+| Clock insertion delay | 350 ps or less on both clocks | not measured (no clock tree yet) | open |
+| SLVT share | at most 28% of cells | 3.9% at placement | met at placement |
+| Starting utilization | 54% | 53.7% at the floorplan, 54.3% with taps | met |
+| Outline | height 1.25 times width | die 174.528 x 218.160 um (1.2500) | met; not frozen yet |
+| Static IR drop | 3% per rail, 3.5 mW per SRAM | not measured | open |
+| Chunk time | at most 3,300 cycles, uniform random addresses | 2,388 cycles (testbench workload run) | met |
+| Size | about 50,000 placed cells planned, 100,000 ceiling | 47,755 placed cells | planned size corrected to about 48,000 |
+| Routing layers | signals on M1 to M7 | flow and placement check hold M7 | met at placement |
+
+The figures of the placed runs and the choices that they decided are in
+`runs/`.
+
+## What is closed and what is open
+
+Closed:
+- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
+  reference model (`model/`) and the design review table
+  (`doc/design_review.rst`).
+- The full-size RTL of every unit, with `SCATTER_DEPTH` set to 12 from the
+  placed cell count.
+- The testbench (`tb/mts_tb.sv`), eleven runs, written from the
+  specification. `signoff run signoff/mts.toml --only lock,design,bench,mutants`
+  passes (bench 15 of 15 items, mutants 2 of 2). An earlier coverage run gave
+  100% of lines and branches.
+- Constraints for the `func` and `shift` modes, and the flow through
+  synthesis, floorplan, pins, macro placement, power grid, taps, scan swap,
+  global placement with scan stitching (16 chains), repair and detailed
+  placement. Early sign-off passes on the placed database in both modes.
+
+Open:
+- Clock trees, routing, GDS, the views for integration and the whole sign-off
+  run have not been run yet, so the block is not signed off. Hold, clock
+  insertion delay, IR drop, DRC and LVS are not measured.
+- The project's own sign-off scripts (scan shift simulation through every
+  chain, four-state reset simulation, clock insertion delay, SLVT share,
+  utilization and outline) are not in the repository yet.
+- RTL freeze is not declared.
+
+Known weaknesses:
+- The RTL's immediate assertions are qualified only by the synchronized
+  reset. An RTL simulation that starts from random register contents (for
+  example Verilator with `+verilator+rand+reset+2`) can fire the scatter FIFO
+  overflow assertion before the reset has acted. The sign-off bench runs start
+  from zeros and do not see it.
+- The testbench does not check CLEAR in the same cycle as a count, nor that
+  all 32 bits of a changing counter come from one edge.
+- Channel 0, west of the first column, holds little logic (14% density) while
+  the band holds 47%; global routing of the placed design showed no overflow
+  at depth 8, and the band's target is 55%.
+
+## Running it
+
+The landing checks are `bash .ci/run`. It runs
+
+    signoff run signoff/mts.toml --only lock,design,bench,mutants
+    make detail_place          # synthesis to detailed placement
+    make early                 # signoff run --early on the placed database
+    make check-placement       # floorplan, macro, pin, scan and density targets
+    make check-placement-bad   # the same check on planted faults, which must fail
+
+in about 15 minutes on 8 threads. `make synth`, `make floorplan` and `make
+place` stop at the earlier stages. Results go to `build/flow/`.
+
+## Tools
+
+The project needs the installed `signoff` command (version 1.6d), which is the
+project's sign-off: only its SIGNOFF PASS signs the block off. It also needs
+OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys,
+Verilator, Icarus Verilog, KLayout and Python 3 (standard library only).
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog of every unit, one module per file |
+| `model/` | reference model and scatter estimate (Python), SRAM model for simulation |
+| `tb/` | the top-level testbench |
+| `constraints/` | SDC of the `func` and `shift` modes and the flow's repair SDC |
+| `flow/` | synthesis settings and the OpenROAD stages, scan insertion, placement check |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, design review |
+| `runs/` | run records and the layout picture |
+| `tests/cases/` | planted faults for the placement check |
