@@ -17,8 +17,9 @@ commit `d326a0c`), before the clock tree.
 
 ## Targets and results
 
-Figures are from commit `d326a0c` (the flow through detailed placement and a
-clean CI rebuild of it), unless the row says otherwise. Timing before the clock
+Figures are from commit `d326a0c`, whose flow through detailed placement was
+run twice, in the working tree and in a clean clone through `.ci/run`, with
+equal results. Timing before the clock
 tree uses ideal clocks, so it is an estimate of the routed figures.
 
 | Target | Specification | Measured | Status |
@@ -49,8 +50,8 @@ Closed:
   placed cell count.
 - The testbench (`tb/mts_tb.sv`), eleven runs, written from the
   specification. `signoff run signoff/mts.toml --only lock,design,bench,mutants`
-  passes (bench 15 of 15 items, mutants 2 of 2). An earlier coverage run gave
-  100% of lines and branches.
+  passes (bench 15 of 15 items, mutants 2 of 2), and `--only coverage` gives
+  100% of the RTL's lines and branches.
 - Constraints for the `func` and `shift` modes, and the flow through
   synthesis, floorplan, pins, macro placement, power grid, taps, scan swap,
   global placement with scan stitching (16 chains), repair and detailed
