@@ -554,9 +554,8 @@ Scan
 
 The block has full scan with 16 chains, 15 on ``core_clk`` and one on
 ``cfg_clk``. The 15 core chains are balanced in length to within one
-flip-flop, about 700 each at depth 8, so a full shift takes about 3.5 us at
-5.0 ns. The cfg chain holds all the scan flip-flops of the cfg domain, which
-are far fewer. Chains never mix clocks, so no lockup latches are needed.
+flip-flop, 797 or 798 each at depth 12, so a full shift takes about 4.0 us at
+5.0 ns. The cfg chain holds all 38 scan flip-flops of the cfg domain. Chains never mix clocks, so no lockup latches are needed.
 
 Synthesis maps the flip-flops to cells with a scan twin, and our own OpenROAD
 script swaps in ``SDFHx1`` and stitches the chains by location after global
@@ -689,12 +688,12 @@ macros of 1,404.5 um2 each (11,236 um2), divided by the starting utilization
 of 0.54. The core sits 2.16 um inside the die on every side, which keeps the
 edge rails off the die boundary and leaves room for the pins. The plan's first
 estimate of 6,500 to 8,500 um2 of cells gives a core of 32,800 to 36,500 um2.
-At 7,100 um2 of cells it is 34,000 um2, a core of about 165 by 206 um in a die
-of about 169 by 211 um, and the floorplan below is worked out at that size.
-Once set at RTL freeze, the size is never grown.
+The trial synthesis below measured 7,423 um2 of cells at depth 12, and the
+floorplan is worked out at the resulting core of 170.2 by 213.8 um. Once set
+at RTL freeze, the size is never grown.
 
-The cell count is planned at about 50,000 placed cells. Of these, about 10,500
-are flip-flops at depth 8 (the ingress skid 778, the banks about 1,820, the
+The cell count was planned at about 50,000 placed cells. Of these, about
+10,500 are flip-flops at depth 8 (the ingress skid 778, the banks about 1,820, the
 lanes about 470, the table and histogram about 840, the FIFOs about 3,440, the
 compare about 1,290, the egress about 1,600 once its constant bits are gone,
 and the counters, register file and sequencer about 300). About 4,300 more are
@@ -845,8 +844,10 @@ M1 and M2 carry the rails along the rows. Straps on M5 (vertical) and M6
 (horizontal) cover the core and the macros, and the M5 straps over each macro
 join its M4 supply stripes. Straps on M7 carry the block's supply pins. M8
 and M9 stay empty for the top. The top is assumed to cross the block with VDD
-and VSS straps on M8 every 20 um for each net, so the IR analysis feeds each
-rail only where its M7 straps meet those lines. Each SRAM counts with 3.5 mW
+and VSS straps on M8 every 20 um for each net, VDD at y = 5 + 20k um and VSS
+at y = 15 + 20k um from the die's lower edge, so the IR analysis feeds each
+rail only where its own M7 straps meet those lines (11 lines and 16 straps, 176
+feed points for each rail). Each SRAM counts with 3.5 mW
 on top of its Liberty power, and since that Liberty is typical only, the SRAM
 power is an estimate. The limit is the specification's 3% of the supply per
 rail.
@@ -859,9 +860,19 @@ balanced tree that reaches every flip-flop, ICG and SRAM clock pin within 350
 ps at SS, to match the neighbours on the shared tree. The SRAM clock pins are
 taken off the net before the tree is built and hung on leaf buffers of the
 register tree next to each macro afterwards, so the macros are clocked with the
-registers around them and not on a tree of their own. The ``cfg_clk`` tree is
-small and is given the insertion delay of the ``core_clk`` tree, so that the
-timed paths between the domains see little skew. Clock nets route on M5 to M7
-with a non-default rule of double width and spacing, and the tree is estimated
-with the M5 wire resistance. The SRAM clock arrival is an estimate, because
-the macro has only a typical view.
+registers around them and not on a tree of their own. The ungated registers
+are few and lie mostly away from tile A, so each macro gets a leaf buffer of
+its own beside its clock pin, fed from the net that feeds the nearest register
+leaf, which puts it at the depth of the register leaves. The ``cfg_clk`` tree
+is small and is given the insertion delay of the ``core_clk`` tree by a chain
+of buffers at its root, so that the timed paths between the domains see little
+skew.
+
+Clock nets route on M4 to M7. We keep M4 in the range because the SRAM clock
+pins are on M4 and the leaf nets reach about 12,000 flip-flop pins, which
+from M5 would each need a via stack through M2 to M4 in the crowded channels.
+The nets above the leaves (the trunk and branches, and the nets into the clock
+gates) take a non-default rule of double width and spacing, and the leaf nets
+keep the default rule. The tree is estimated with the M5 wire resistance,
+which M4 matches within 5%. The SRAM clock arrival is an estimate, because the
+macro has only a typical view.
