@@ -1,0 +1,77 @@
+# Own sign-off checks, on the final database and the netlist written from it
+
+CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_ROOT := $(abspath $(CHECKS_DIR)/..)
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
+CHECKS_RESULTS := $(if $(RESULTS_DIR),$(RESULTS_DIR),$(CHECKS_ROOT)/build/flow/results)
+
+OWN_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+OWN_NETLIST ?= $(CHECKS_BUILD)/netlist/$(notdir $(basename $(OWN_ODB))).v
+OWN_SYNTH ?= $(CHECKS_RESULTS)/1_synth.v
+OWN_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
+OWN_SDC ?= $(CHECKS_ROOT)/constraints/func.sdc
+OWN_OUTLINE ?= $(CHECKS_DIR)/outline.txt
+
+# Bad inputs are planted in a copy of the final database, or of the placed one before it exists
+OWN_PLACED_ODB ?= $(CHECKS_RESULTS)/3_place.odb
+OWN_BAD_BASE ?= $(if $(wildcard $(OWN_ODB)),$(OWN_ODB),$(OWN_PLACED_ODB))
+
+CHECKS_OPENROAD := openroad -exit -no_init -threads 1
+OWN_CHECKS := scan-shift reset-state clock-latency slvt-share outline
+
+
+.PHONY: own-checks own-checks-bad own-netlist $(addprefix own-,$(OWN_CHECKS))
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory own-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS: $(OWN_CHECKS)"
+
+# The netlist is written here only when it is the default one under the build folder
+own-netlist:
+	@mkdir -p $(CHECKS_BUILD)
+	@if [ -n "$(filter $(CHECKS_BUILD)/%,$(OWN_NETLIST))" ]; then \
+	  if [ ! -f "$(OWN_ODB)" ]; then \
+	    rm -f $(OWN_NETLIST); echo "write_netlist: no database $(OWN_ODB)"; \
+	  elif [ ! "$(OWN_NETLIST)" -nt "$(OWN_ODB)" ]; then \
+	    CHECK_ODB=$(OWN_ODB) CHECK_NETLIST=$(OWN_NETLIST) $(CHECKS_OPENROAD) $(CHECKS_DIR)/write_netlist.tcl \
+	      > $(CHECKS_BUILD)/write_netlist.log 2>&1 || rm -f $(OWN_NETLIST); \
+	    grep "^write_netlist:" $(CHECKS_BUILD)/write_netlist.log; \
+	  fi; \
+	fi; true
+
+own-scan-shift: own-netlist
+	@python3 -B $(CHECKS_DIR)/scan_shift.py --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) \
+	  --work $(CHECKS_BUILD)/scan_shift --bench $(CHECKS_DIR)/scan_shift_tb.v --cells $(CHECKS_DIR)/flop_cells.v \
+	  --macro-model $(CHECKS_ROOT)/model/fakeram_256x128.v > $(CHECKS_BUILD)/scan_shift.log 2>&1; \
+	  status=$$?; grep "^scan_shift:" $(CHECKS_BUILD)/scan_shift.log || tail -5 $(CHECKS_BUILD)/scan_shift.log; exit $$status
+
+own-reset-state: own-netlist
+	@python3 -B $(CHECKS_DIR)/reset_state.py --design $(CHECKS_ROOT)/design.json --netlist $(OWN_SYNTH) --netlist $(OWN_NETLIST) \
+	  --work $(CHECKS_BUILD)/reset_state --bench $(CHECKS_DIR)/reset_state_tb.v --rtl-cells $(CHECKS_DIR)/rtl_cells.v \
+	  --flop-cells $(CHECKS_DIR)/flop_cells.v --macro-model $(CHECKS_ROOT)/model/fakeram_256x128.v \
+	  > $(CHECKS_BUILD)/reset_state.log 2>&1; \
+	  status=$$?; grep "^reset_state:" $(CHECKS_BUILD)/reset_state.log || tail -5 $(CHECKS_BUILD)/reset_state.log; exit $$status
+
+own-clock-latency:
+	@$(CHECKS_DIR)/clock_latency.sh $(OWN_ODB) $(OWN_SDC) $(CHECKS_BUILD)/clock_latency
+
+own-slvt-share:
+	@mkdir -p $(CHECKS_BUILD)
+	@CHECK_ODB=$(OWN_ODB) $(CHECKS_OPENROAD) $(CHECKS_DIR)/slvt_share.tcl > $(CHECKS_BUILD)/slvt_share.log 2>&1; \
+	  status=$$?; grep "^slvt_share:" $(CHECKS_BUILD)/slvt_share.log || tail -5 $(CHECKS_BUILD)/slvt_share.log; exit $$status
+
+own-outline:
+	@mkdir -p $(CHECKS_BUILD)
+	@CHECK_ODB=$(OWN_ODB) CHECK_SYNTH=$(OWN_SYNTH) CHECK_OUTLINE=$(OWN_OUTLINE) CHECK_WORK=$(CHECKS_BUILD)/outline \
+	  $(CHECKS_OPENROAD) $(CHECKS_DIR)/outline.tcl > $(CHECKS_BUILD)/outline.log 2>&1; \
+	  status=$$?; grep "^outline:" $(CHECKS_BUILD)/outline.log || tail -5 $(CHECKS_BUILD)/outline.log; exit $$status
+
+# Each check on its planted fault
+own-checks-bad:
+	@CHECKS_DIR=$(CHECKS_DIR) CHECKS_ROOT=$(CHECKS_ROOT) BAD_DIR=$(CHECKS_BUILD)/bad BAD_BASE=$(OWN_BAD_BASE) \
+	  PLACED_ODB=$(OWN_PLACED_ODB) CHAINS=$(OWN_CHAINS) SYNTH=$(OWN_SYNTH) SDC=$(OWN_SDC) \
+	  $(CHECKS_DIR)/bad_inputs.sh
