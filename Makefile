@@ -3,7 +3,7 @@
 include flow/Makefile
 include tests/cases/check_placement.mk
 
-.PHONY: check-placement early image cts route signoff
+.PHONY: check-placement early image signoff
 
 check-placement: $(RESULTS_DIR)/3_3_place_gp.odb
 	CHECK_ODB=$< openroad -exit -no_init flow/check_placement.tcl > $(LOG_DIR)/check_placement.log 2>&1; \
@@ -13,10 +13,20 @@ early: $(RESULTS_DIR)/3_place.odb
 	signoff run signoff/mts.toml --early $< --out $(BUILD_DIR)/signoff_early -j $(NUM_CORES) \
 	  > $(LOG_DIR)/signoff_early.log 2>&1; status=$$?; tail -12 $(LOG_DIR)/signoff_early.log; exit $$status
 
-image: $(BUILD_DIR)/place.png
+image: $(BUILD_DIR)/place.png $(BUILD_DIR)/route.png
 $(BUILD_DIR)/place.png: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/image.tcl
-	IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/image.tcl > $(LOG_DIR)/image.log 2>&1
+	IMAGE=$@ IMAGE_INPUT=3_place.odb IMAGE_WIDTH=1000 QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/image.tcl \
+	  > $(LOG_DIR)/image.log 2>&1
+$(BUILD_DIR)/route.png: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/image.tcl
+	IMAGE=$@ IMAGE_INPUT=6_final.odb IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/image.tcl \
+	  > $(LOG_DIR)/route_image.log 2>&1
 
-# Later stages
-cts route signoff:
-	@echo "$@: not in the flow yet"; exit 1
+# Sign-off: the whole flow to GDS, the whole run of the command, then the project's own checks
+# The own checks come from their own makefile, which stands beside this one once it exists.
+-include checks/checks.mk
+
+signoff: $(RESULTS_DIR)/6_final.gds $(REPORTS_DIR)/6_final_timing.rpt $(BUILD_DIR)/route.png
+	signoff run signoff/mts.toml --out build/signoff/mts -j $(NUM_CORES) > $(LOG_DIR)/signoff.log 2>&1; \
+	  status=$$?; tail -40 $(LOG_DIR)/signoff.log; \
+	  $(MAKE) -C . own-checks || status=1; exit $$status
+

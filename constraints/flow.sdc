@@ -7,5 +7,6 @@ source [file join [file dirname [info script]] func.sdc]
 # scan_en changes only between shift and capture, at the shift period of five core cycles, and the sign-off modes
 # hold it constant. Its paths to the scan flip-flops and clock gates get that period here.
 set_multicycle_path -setup 5 -from [get_ports scan_en]
-# Hold stays at the launch edge, as for any single-cycle path
-set_multicycle_path -hold 4 -from [get_ports scan_en]
+# Hold stays at the launch edge, as for any single-cycle path. It counts in periods of the capturing clock, as the
+# setup multiplier does, or the cfg_clk registers would be checked four core cycles after the launch.
+set_multicycle_path -hold -end 4 -from [get_ports scan_en]

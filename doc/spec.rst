@@ -861,9 +861,12 @@ ps at SS, to match the neighbours on the shared tree. The SRAM clock pins are
 taken off the net before the tree is built and hung on leaf buffers of the
 register tree next to each macro afterwards, so the macros are clocked with the
 registers around them and not on a tree of their own. The ungated registers
-are few and lie mostly away from tile A, so each macro gets a leaf buffer of
-its own beside its clock pin, fed from the net that feeds the nearest register
-leaf, which puts it at the depth of the register leaves. The ``cfg_clk`` tree
+are few and lie mostly away from tile A, so a macro hung on their nearest leaf
+would be clocked about 160 ps after the registers that feed it. Each macro
+gets a buffer of its own beside its clock pin instead, fed from the clock net
+of the nearest clock gate. The buffer stands in for the gate, so the macro is
+clocked with the gated bank registers that feed it, slightly ahead of them,
+which adds hold margin at the SRAM inputs. The ``cfg_clk`` tree
 is small and is given the insertion delay of the ``core_clk`` tree by a chain
 of buffers at its root, so that the timed paths between the domains see little
 skew.
@@ -872,7 +875,8 @@ Clock nets route on M4 to M7. We keep M4 in the range because the SRAM clock
 pins are on M4 and the leaf nets reach about 12,000 flip-flop pins, which
 from M5 would each need a via stack through M2 to M4 in the crowded channels.
 The nets above the leaves (the trunk and branches, and the nets into the clock
-gates) take a non-default rule of double width and spacing, and the leaf nets
-keep the default rule. The tree is estimated with the M5 wire resistance,
+gates) take a non-default rule of double spacing, and the leaf nets keep the
+default rule. The rule does not double the width, because wide wires meet the
+vias in shapes that break the kit's rectangle-only rule on M4 and M5. The tree is estimated with the M5 wire resistance,
 which M4 matches within 5%. The SRAM clock arrival is an estimate, because the
 macro has only a typical view.

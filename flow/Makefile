@@ -43,11 +43,17 @@ RTL := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(*
 FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
 STAGE_DEPENDS := $(FLOW_DIR)/load.tcl $(FLOW_SDC) $(FUNC_SDC)
 
-.PHONY: synth floorplan place detail_place clean-flow
+.PHONY: synth floorplan place detail_place cts global_route route fill final gds clean-flow
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_3_place_gp.odb
 detail_place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+global_route: $(RESULTS_DIR)/5_1_grt.odb
+route: $(RESULTS_DIR)/5_route.odb
+fill: $(RESULTS_DIR)/6_1_fill.odb
+final: $(RESULTS_DIR)/6_final.odb $(REPORTS_DIR)/6_final_timing.rpt
+gds: $(RESULTS_DIR)/6_final.gds
 
 # Synthesis
 $(RESULTS_DIR)/1_synth.v: $(RTL) $(PROJECT_DIR)/design.json $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl $(FUNC_SDC)
@@ -70,6 +76,38 @@ $(eval $(call stage,2_floorplan,2_2_floorplan_pdn.odb,scan.tcl,$(FLOW_DIR)/scan_
 $(eval $(call stage,3_3_place_gp,2_floorplan.odb,global_place.tcl,$(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp.odb,resize.tcl))
 $(eval $(call stage,3_place,3_4_place_resized.odb,detail_place.tcl))
+$(eval $(call stage,4_1_cts,3_place.odb,cts.tcl))
+$(eval $(call stage,4_cts,4_1_cts.odb,cts_repair.tcl))
+$(eval $(call stage,5_1_grt,4_cts.odb,global_route.tcl))
+$(eval $(call stage,5_route,5_1_grt.odb,detail_route.tcl))
+$(eval $(call stage,6_1_fill,5_route.odb,fill.tcl))
+$(eval $(call stage,6_final,6_1_fill.odb,eco.tcl))
+
+# Parasitics and timing of the final layout
+$(REPORTS_DIR)/6_final_timing.rpt: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/report.tcl $(STAGE_DEPENDS)
+	echo "6_report" >> $(LOG_DIR)/times.txt
+	$(TIME) $(OPENROAD) $(FLOW_DIR)/report.tcl > $(LOG_DIR)/6_report.log 2>&1 || (tail -20 $(LOG_DIR)/6_report.log; exit 1)
+
+# GDS from the final DEF, with the platform's layer map and the cells kept as instances
+# KLayout reads the LEF paths of the technology file from the DEF's folder, so the file is written for that folder.
+# Streamed from elsewhere, the signal vias are lost with only a warning.
+KLAYOUT_TECH := $(BUILD_DIR)/objects/klayout.lyt
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(CELL_LEFS) \
+	  --reference-dir $(RESULTS_DIR)
+
+# The SRAM has no layout in the kit and stays an empty cell, a black box for the decks.
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(KLAYOUT_TECH)
+	echo "6_final_gds" >> $(LOG_DIR)/times.txt
+	GDS_ALLOW_EMPTY='fakeram.*' $(TIME) klayout -zz -rd design_name=mts -rd in_def=$(RESULTS_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_final_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_final_gds.log; exit 1)
+	if grep -q "ERROR" $(LOG_DIR)/6_final_gds.log; then grep "ERROR" $(LOG_DIR)/6_final_gds.log; rm $@; exit 1; fi
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

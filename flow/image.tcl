@@ -1,5 +1,5 @@
-# Picture of the placed block, without the supply nets
+# Picture of a stage's block, without the supply nets
 
-read_db $::env(RESULTS_DIR)/3_place.odb
-save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+read_db $::env(RESULTS_DIR)/$::env(IMAGE_INPUT)
+save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} $::env(IMAGE)

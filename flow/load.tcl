@@ -27,6 +27,32 @@ proc check_supplies {} {
   }
 }
 
+# Nets of a clock tree from its port, through clock gates or only ahead of them
+# Dummy loads of the clock tree builder are buffers with an open output, and are passed over.
+proc tree_nets {port through_gates} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[string match BUFx* $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {$through_gates && [string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $nets
+}
+
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
