@@ -3,8 +3,8 @@ Runs
 
 Each row is a run that decided something. Timing is setup at the slow corner
 with OCV derates and uncertainty. Runs before the clock tree use ideal clocks,
-and hold is not judged there. Area is the placed standard-cell area without
-taps or macros.
+and hold is not judged there. Area is the standard-cell area without macros,
+without taps at placement and with them (``report_design_area``) after it.
 
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 Run                 Commit   Stage        WNS (ps) TNS (ps) Hold   Overflow DRC   Area um2  Record
@@ -14,7 +14,12 @@ Stock synthesis     (none)   placement    -248     -1,628   n/a    n/a      n/a 
 Depth 8             (none)   placement    +138.5   0        n/a    n/a      n/a   6,863     Trial synthesis settings,
                                                                                             Scatter depth
 Depth 12            d326a0c  placement    +136.4   0        n/a    n/a      n/a   8,391     Scatter depth
+First clock tree    (none)   tree only    n/a      n/a      n/a    n/a      n/a   n/a       Clock trees
+SRAM clock feed     0a5d84a  clock tree   +9.3     0        -44.5  n/a      n/a   n/a       Clock trees
+Global route        0a5d84a  global route -5.4     -7.7     -73.1  0        n/a   10,102    Global route
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
-Runs with no commit were made while the flow was being written, and only the
-figures above were kept.
+Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
+commit were made while the flow was being written, and only the figures above
+were kept. The clock-tree and global-route rows were made with the stage
+scripts of the commit named, before it was made.

@@ -58,12 +58,23 @@ Closed:
   placement. Early sign-off passes on the placed database in both modes.
 
 Open:
-- Clock trees, routing, GDS, the views for integration and the whole sign-off
-  run have not been run yet, so the block is not signed off. Hold, clock
-  insertion delay, IR drop, DRC and LVS are not measured.
-- The project's own sign-off scripts (scan shift simulation through every
-  chain, four-state reset simulation, clock insertion delay, SLVT share,
-  utilization and outline) are not in the repository yet.
+- The clock trees and the global route are built (`make global_route`). The
+  mean clock arrival at SS is 310 ps for `core_clk` and 304 ps for `cfg_clk`,
+  but the latest flip-flops see 404 ps, over the 350 ps target. Global route
+  has no overflow anywhere, with setup WNS -5.4 ps at SS and hold WNS -73 ps
+  at FF (see `runs/`). The stages to detailed route, fill, GDS and the final
+  reports are written (`make gds`), but no routed database has passed through
+  them in this repository's records yet.
+- The whole sign-off run (`make signoff`), the hand-off views and the IR
+  analysis have not run yet, so the block is not signed off. DRC, LVS, IR
+  drop and routed timing are not measured.
+- The project's own sign-off scripts are in `checks/` (`make own-checks`,
+  and `make own-checks-bad` for their planted faults). On the placed database
+  four pass and the clock insertion check fails because it cannot judge a
+  block without a tree.
+- 14,657 hold buffers were added after the tree, mostly on scan links that
+  cross between gated clock trees. The scan stitch orders chains by location
+  only; ordering by clock gate first is the next change.
 - RTL freeze is not declared.
 
 Known weaknesses:
