@@ -109,5 +109,10 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(KLAYOUT_TECH)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_final_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_final_gds.log; exit 1)
 	if grep -q "ERROR" $(LOG_DIR)/6_final_gds.log; then grep "ERROR" $(LOG_DIR)/6_final_gds.log; rm $@; exit 1; fi
 
+# Feed points of the IR analysis, for the [power] table of the sign-off configuration
+.PHONY: power-sources
+power-sources: $(RESULTS_DIR)/2_2_floorplan_pdn.odb $(FLOW_DIR)/power_sources.tcl
+	@$(OPENROAD) $(FLOW_DIR)/power_sources.tcl | sed -n '/^\[power\]/,$$p'
+
 clean-flow:
 	rm -rf $(BUILD_DIR)
