@@ -90,7 +90,9 @@ pending means that the run has not been made yet.
        sign-off mode files set it by case analysis.
      - Flow run after the clock tree (min-delay paths through the scan inputs
        are reported), sign-off hold in ``shift`` at FF
-     - pending (no clock tree yet)
+     - flow part passes (``reports/4_cts_scan_hold.rpt`` of the flow lists
+       paths through the scan inputs after the tree), sign-off hold in
+       ``shift`` at FF not run yet
    * - DR-6
      - The CLEAR toggle is 1 on both sides and ``cfg_rst_n`` pulses alone.
        The cfg copy returns to 0, the core sees a change and clears its
@@ -113,7 +115,8 @@ pending means that the run has not been made yet.
        target.
      - Placement check in CI of each region's density after global placement,
        global route with no overflow in the band and at the channel mouths
-     - density check passes in CI (band 47%, target 55%), global route not yet run
+     - passes (band 47% against a target of 55% in CI, global route with no
+       overflow in the band or at the channel mouths)
    * - R2-1
      - A reset pin falls between edges. With asynchronous assertion, the
        gated handshake outputs (``s_axis_tready``, ``m_axis_tvalid`` and the
