@@ -26,9 +26,9 @@ tree uses ideal clocks, so it is an estimate of the routed figures.
 |---|---|---|---|
 | core_clk | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | placed setup WNS +136.4 ps, TNS 0 (ideal clocks) | met at placement; not routed |
 | cfg_clk | 500 MHz, related to core_clk | inside the same placed run | met at placement; not routed |
-| Hold | met at SS and FF, 8 ps uncertainty | not measured (no clock tree yet) | open |
+| Hold | met at SS and FF, 8 ps uncertainty | WNS -60.4 ps at SS, -73.1 ps at FF after global route (commit `0a5d84a`) | open |
 | Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns | early sign-off `sdc` and `constrained` pass in both modes | constraints met; slack not judged before the tree |
-| Clock insertion delay | 350 ps or less on both clocks | not measured (no clock tree yet) | open |
+| Clock insertion delay | 350 ps or less on both clocks | core_clk 237 to 404 ps at SS (mean 310), cfg_clk mean 304 ps, placement parasitics (commit `0a5d84a`) | open |
 | SLVT share | at most 28% of cells | 3.9% at placement | met at placement |
 | Starting utilization | 54% | 53.7% at the floorplan, 54.3% with taps | met |
 | Outline | height 1.25 times width | die 174.528 x 218.160 um (1.2500) | met; not frozen yet |
