@@ -17,6 +17,7 @@ Depth 12            d326a0c  placement    +136.4   0        n/a    n/a      n/a 
 First clock tree    (none)   tree only    n/a      n/a      n/a    n/a      n/a   n/a       Clock trees
 SRAM clock feed     0a5d84a  clock tree   +9.3     0        -44.5  n/a      n/a   n/a       Clock trees
 Global route        0a5d84a  global route -5.4     -7.7     -73.1  0        n/a   10,102    Global route
+Detailed route      0a5d84a  stopped      n/a      n/a      n/a    0        4,536 n/a       Global route
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no

@@ -42,3 +42,10 @@ the scan inputs of the latest FIFO entries and about 1,400 endpoints within a
 few ps, left by the repair after the tree and seen on the routed parasitics.
 With no overflow and setup within a few ps, detailed routing was started from
 this database.
+
+The detailed route from this database went through two passes (31,564 and then
+5,039 markers) and had 4,536 markers at 60% of its third pass when its process
+ended with the session that ran it, after 44 minutes. A first attempt had
+stopped earlier on about 5,400 rectangle-only markers on M4 and M5 from the
+double width of the clock rule, which now doubles only the spacing. No routed
+database was kept, so the detailed route starts again from this one.

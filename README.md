@@ -63,8 +63,9 @@ Open:
   but the latest flip-flops see 404 ps, over the 350 ps target. Global route
   has no overflow anywhere, with setup WNS -5.4 ps at SS and hold WNS -73 ps
   at FF (see `runs/`). The stages to detailed route, fill, GDS and the final
-  reports are written (`make gds`), but no routed database has passed through
-  them in this repository's records yet.
+  reports are written (`make gds`). The one detailed route so far was stopped
+  in its third pass with 4,536 markers, so no routed database has passed
+  through the later stages yet.
 - The whole sign-off run (`make signoff`), the hand-off views and the IR
   analysis have not run yet, so the block is not signed off. DRC, LVS, IR
   drop and routed timing are not measured.
