@@ -149,12 +149,40 @@ namespace eval scan_stitch {
       error "scan_stitch: clock of $name traces to '$root', which has no chains"
     }
     lassign [$inst getLocation] x y
-    lappend flops($root) [list $inst $x $y]
+    lappend flops($root) [list $inst $x $y [[$inst findITerm CLK] getNet]]
+  }
+
+  # Order of a run north (1) or south (-1) through one half of a slab
+  # Flip-flops under one clock gate stay together, since the tree gives each gate's registers about one arrival, while
+  # arrivals under different gates differ by up to 170 ps, which a link between them pays for in hold buffers. Groups
+  # are visited by their mean height, each group by height.
+  proc run_order {members direction} {
+    array set group {}
+    foreach member $members {
+      lappend group([lindex $member 3]) $member
+    }
+    set keys {}
+    foreach net [array names group] {
+      set sum 0
+      foreach member $group($net) {
+        incr sum [lindex $member 2]
+      }
+      lappend keys [list $net [expr {$direction * double($sum) / [llength $group($net)]}]]
+    }
+    set order {}
+    foreach key [lsort -real -index 1 $keys] {
+      if {$direction > 0} {
+        lappend order {*}[lsort -integer -index 2 $group([lindex $key 0])]
+      } else {
+        lappend order {*}[lsort -integer -decreasing -index 2 $group([lindex $key 0])]
+      }
+    }
+    return $order
   }
 
   # Chains cut from slabs of equal count, west to east; each chain runs north
   # in one half of its slab and back south in the other, so it starts and
-  # ends near its scan pins on the south edge.
+  # ends near its scan pins on the south edge, clock gate by clock gate.
   set chains {}
   foreach {clock indexes} $plan {
     if {![info exists flops($clock)]} {
@@ -177,9 +205,9 @@ namespace eval scan_stitch {
       set west [lrange $slab 0 [expr {$half - 1}]]
       set east [lrange $slab $half end]
       if {[pin_x "scan_in\[$index\]" 0] <= [pin_x "scan_out\[$index\]" 0]} {
-        set order [concat [lsort -integer -index 2 $west] [lsort -integer -decreasing -index 2 $east]]
+        set order [concat [run_order $west 1] [run_order $east -1]]
       } else {
-        set order [concat [lsort -integer -index 2 $east] [lsort -integer -decreasing -index 2 $west]]
+        set order [concat [run_order $east 1] [run_order $west -1]]
       }
       lappend chains [list $index $clock [lmap member $order {lindex $member 0}]]
       incr start $length
@@ -192,6 +220,7 @@ namespace eval scan_stitch {
   set report {}
   set wire 0
   set longest 0
+  set crossings 0
   foreach chain [lsort -integer -index 0 $chains] {
     lassign $chain index clock members
     set input_port [$block findBTerm "scan_in\[$index\]"]
@@ -205,8 +234,14 @@ namespace eval scan_stitch {
       $input_port connect $net
     }
     set previous ""
+    set previous_clock ""
     foreach inst $members {
       set location [$inst getLocation]
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$previous_clock ne "" && $clock_net ne $previous_clock} {
+        incr crossings
+      }
+      set previous_clock $clock_net
       if {$previous ne ""} {
         set link [expr {abs([lindex $location 0] - [lindex $previous 0]) + abs([lindex $location 1] - [lindex $previous 1])}]
         incr wire $link
@@ -291,5 +326,6 @@ namespace eval scan_stitch {
   puts "scan_stitch: tie cells and buffers removed: $drivers_removed"
   set dbu [$block getDbUnitsPerMicron]
   puts [format "scan_stitch: links between flip-flops %.0f um in all, longest %.1f um" [expr {double($wire) / $dbu}] [expr {double($longest) / $dbu}]]
+  puts "scan_stitch: $crossings links join flip-flops of different clock nets"
   puts "scan_stitch: chain list in $path"
 }
