@@ -193,9 +193,13 @@ A scatter FIFO that could not take four more   Global stall from the next cycle 
 Egress backpressure                            Egress holds its beat, stalls the core once its
                                                buffer holds a beat; no beat is lost or repeated
 CTRL written while a chunk runs                RUN takes effect at the next chunk boundary
-CLEAR in the cycle a counter would count       The counter reads 0 afterwards; the event is lost
-A counter read while it changes                The value at one core edge in the read's
-                                               cfg_clk cycle; all 32 bits from the same edge
+CLEAR in the cycle a counter would count       A CLEAR whose write completes at cfg edge w
+                                               zeroes the counters at the core edge 1 ns
+                                               later. The counter reads 0 afterwards; beats
+                                               taken at edge w and framing faults or stall
+                                               cycles sampled 1 ns later are lost
+A counter read while it changes                Its value after the core edge 1 ns before the
+                                               AR handshake edge; all 32 bits from that edge
 Write and read in the same cycle               Independent; a read of CTRL returns the old
                                                value
 A reset of one domain while the other runs     See Resets

@@ -736,7 +736,19 @@ locked ceiling of the specification (100,000 cells) is not affected.
 At depth 12 the core is 170.208 x 213.840 um inside a die of 174.528 x
 218.160 um, with 7,423 um2 of cells, 875 um2 of scan allowance and 11,236 um2
 of macros at a utilization of 0.537 (the die is rounded to whole rows and
-sites). This outline is the one that RTL freeze will fix.
+sites).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``d326a0c``, the last commit that changed the
+units. At freeze ``SCATTER_DEPTH`` is 12, synthesis gives 48,943 cells
+(7,423 um2) and placement 47,755 cells. The outline is fixed at a die of
+174.528 x 218.160 um around a core of 170.208 x 213.840 um, from the
+starting utilization of 0.54 and a height 1.25 times the width, and it is
+never grown. The project's outline check compares every database with it.
+After freeze, a change to the RTL needs a reason from a report, a review or a
+failing test, and its commit message names that reason.
 
 Floorplan
 ---------

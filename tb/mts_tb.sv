@@ -11,6 +11,8 @@ module mts_tb;
 
   localparam int RECORDS = 1024;
   localparam int BEATS = 256;
+  localparam int HISTORY = 4096;
+  localparam int NO_BEAT = 1000;
 
   localparam bit [7:0] ADDR_CTRL = 8'h00;
   localparam bit [7:0] ADDR_STATUS = 8'h04;
@@ -190,6 +192,34 @@ module mts_tb;
   bit axi_ready_random;
   bit background_on;
   bit axi_hold_in_reset;
+  longint aw_core_edge;
+  longint ar_core_edge;
+
+  // beats placed at planned core edges; send_at is -1 to send freely and 0 to hold
+  longint send_at;
+  longint ingress_edge;
+  int gate_beat;
+  bit gate_on;
+  longint gate_take_at;
+
+  // model after each core edge, for reads and CLEARs that land among events
+  bit [31:0] history_chunks[HISTORY];
+  bit [31:0] history_framing[HISTORY];
+  bit [31:0] history_raw[HISTORY];
+  bit [31:0] history_order[HISTORY];
+  bit [31:0] history_last_chunk[HISTORY];
+  bit history_egress[HISTORY];
+
+  // counter reads
+  bit stalls_seen;
+  bit [31:0] stalls_value;
+  longint stalls_edge;
+  longint stalls_steady_from;
+  int reads_done;
+  bit reading;
+  bit carry_reads;
+  bit [7:0] carry_address;
+  int carries_done;
 
   // record generation
   bit [127:0] records[$];
@@ -491,6 +521,7 @@ module mts_tb;
 
     ingress_took = ingress_handshake;
     egress_took = egress_handshake;
+    if (ingress_handshake) ingress_edge = core_cycle;
     if (ingress_handshake) ingress_take(s_axis_tdata, s_axis_tlast);
     if (egress_handshake) egress_take(sample_m_tdata, sample_m_tlast);
   endtask
@@ -509,8 +540,10 @@ module mts_tb;
     if (ingress_took && send_queue.size() > 0) void'(send_queue.pop_front());
     quiet = send_drop_in_reset && (!core_rst_n || core_high_edges < 2);
     holding = s_axis_tvalid && !ingress_took && send_queue.size() > 0 && !quiet;
+    // a framing fault that carries FRAMING into bit 8 waits for a planned read
+    if (carry_reads && !holding && send_at < 0 && send_queue.size() > 0 && model_framing[7:0] == 8'hFF) send_at = 0;
     if (!holding) begin
-      if (send_queue.size() > 0 && !send_hold && !quiet) begin
+      if (send_queue.size() > 0 && !send_hold && !quiet && (send_at < 0 || core_cycle + 1 == send_at)) begin
         if (send_queue[0].gap > 0) begin
           send_queue[0].gap = send_queue[0].gap - 16'd1;
           idle_ingress();
@@ -541,12 +574,50 @@ module mts_tb;
     end else begin
       m_axis_tready = receiver_on;
     end
+
+    // egress held from beat gate_beat on, or before a beat that carries a counter
+    // into bit 8 or ends a chunk, but for one beat at gate_take_at
+    if (gate_beat >= 0 && rx_beat == gate_beat) gate_on = 1'b1;
+    if (carry_reads && !gate_on && expected_queue.size() > 0) begin
+      carry_address = beat_carry();
+      gate_on = carry_address != 0;
+    end
+    if (gate_on) m_axis_tready = core_cycle + 1 == gate_take_at;
   endtask
+
+  // register whose bits above 7 the next egress beat changes, or that a chunk end changes
+  function automatic bit [7:0] beat_carry();
+    bit [31:0] raw = model_raw;
+    bit [31:0] order = model_order;
+    for (int k = 0; k < 4; k++) begin
+      raw += 32'(expected_queue[0][160 * k + 130]);
+      order += 32'(expected_queue[0][160 * k + 131]);
+    end
+    if (raw[31:8] != model_raw[31:8]) return ADDR_RAW_FAULTS;
+    if (order[31:8] != model_order[31:8]) return ADDR_ORDER_FAULTS;
+    if (rx_beat == BEATS - 1) return model_chunks[0] ? ADDR_LAST_CHUNK : ADDR_CHUNKS;
+    return '0;
+  endfunction
+
+  function automatic int slot(longint cycle);
+    return int'(cycle % HISTORY);
+  endfunction
+
+  function automatic void note_history();
+    int i = slot(core_cycle);
+    history_chunks[i] = model_chunks;
+    history_framing[i] = model_framing;
+    history_raw[i] = model_raw;
+    history_order[i] = model_order;
+    history_last_chunk[i] = model_last_chunk;
+    history_egress[i] = egress_took;
+  endfunction
 
   task automatic core_loop();
     forever begin
       @(posedge core_clk);
       core_edge();
+      note_history();
       #(period * 0.25);
       core_drive();
       #(period * 0.5);
@@ -631,6 +702,7 @@ module mts_tb;
       if (s_axil_awvalid && ready_aw) begin
         aw_done = 1'b1;
         aw_edge = cfg_cycle;
+        aw_core_edge = core_cycle;
       end
       if (s_axil_wvalid && ready_w) w_done = 1'b1;
       if (s_axil_bready && valid_b) begin
@@ -682,6 +754,7 @@ module mts_tb;
       if (s_axil_arvalid && ready_ar) begin
         ar_done = 1'b1;
         ar_edge = cfg_cycle;
+        ar_core_edge = core_cycle;
       end
       if (s_axil_rready && valid_r) begin
         if (!ar_done) fail("read data before the read address was accepted");
@@ -1571,6 +1644,355 @@ module mts_tb;
     check_counters("toggles, end");
   endtask
 
+  // CLEAR and counter reads among events
+
+  // one address and one timestamp, so every row after the first has an ordering
+  // fault; the values alternate, so three reads in four have a read-after-write fault
+  function automatic void make_faulty();
+    bit [31:0] address = random32();
+    bit [31:0] timestamp = random32();
+    records.delete();
+    for (int i = 0; i < RECORDS; i++) records.push_back(record(address, timestamp, 32'(i % 2), i % 4 == 1));
+  endfunction
+
+  // The counters restart at core edge clear_edge + 1. A beat counts one edge after its
+  // handshake and a framing fault two edges after its beat, so those up to clear_edge
+  // and clear_edge - 1 are gone.
+  function automatic void apply_clear(longint clear_edge);
+    model_chunks -= history_chunks[slot(clear_edge)];
+    model_raw -= history_raw[slot(clear_edge)];
+    model_order -= history_order[slot(clear_edge)];
+    model_framing -= history_framing[slot(clear_edge - 1)];
+    if (tlast_cycle.size() == 0 || tlast_cycle[$] <= clear_edge) model_last_chunk = '0;
+  endfunction
+
+  // A CTRL write of RUN and CLEAR, taken at a core edge known beforehand. From the cfg_clk
+  // edge x awaited here, axi_write offers both channels after edge x + 2, the slave raises
+  // its ready after x + 4 and takes the write at x + 6. A planned ingress or egress beat
+  // is placed at an offset from that edge.
+  task automatic clear_planned(input int take_offset, input int send_offset, output longint clear_edge);
+    bit ok;
+    @(posedge cfg_clk);
+    clear_edge = core_cycle + 6;
+    if (take_offset != NO_BEAT) gate_take_at = clear_edge + take_offset;
+    if (send_offset != NO_BEAT) send_at = clear_edge + send_offset;
+    axi_write(ADDR_CTRL, 32'h3, 4'hF, 0, ok);
+    if (!ok) fail("CLEAR write did not complete");
+    else if (aw_core_edge != clear_edge) fail($sformatf("CLEAR write taken at core edge %0d, expected %0d", aw_core_edge, clear_edge));
+    if (verbose) $display("core cycle %0d: CLEAR taken at core edge %0d", core_cycle, clear_edge);
+  endtask
+
+  task automatic read_timed(input bit [7:0] address, output bit [31:0] value, output longint taken);
+    bit ok;
+    axi_read(address, value, ok);
+    taken = ar_core_edge;
+    if (!ok) fail($sformatf("read of 0x%02h did not complete", address));
+  endtask
+
+  // beat 255 of a faulty chunk taken at offset edges from the CLEAR
+  task automatic clear_beat_trial(input int offset);
+    string what = $sformatf("beat 255 at CLEAR %s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    longint clear_edge;
+    int raw_rows = 0;
+    int order_rows = 0;
+    bit [31:0] last_chunk;
+    bit counted = offset > 0;
+    `WAIT_CORE(gate_on && sample_m_tvalid && expected_queue.size() > 0, 8000, what)
+    core_cycles(20);
+    check_counters({what, ", before"});
+    for (int k = 0; k < 4; k++) begin
+      raw_rows += int'(expected_queue[0][160 * k + 130]);
+      order_rows += int'(expected_queue[0][160 * k + 131]);
+    end
+    last_chunk = {5'd0, 11'(chunk_order + order_rows), 5'd0, 11'(chunk_raw + raw_rows)};
+    clear_planned(offset, NO_BEAT, clear_edge);
+    core_cycles(6);
+    if (tlast_cycle.size() == 0 || tlast_cycle[$] != clear_edge + offset) fail($sformatf("%s: beat 255 not taken at core edge %0d", what, clear_edge + offset));
+    check_register(ADDR_CHUNKS, counted ? 32'd1 : 32'd0, '1, {what, ", CHUNKS"});
+    check_register(ADDR_RAW_FAULTS, counted ? 32'(raw_rows) : 32'd0, '1, {what, ", RAW_FAULTS"});
+    check_register(ADDR_ORDER_FAULTS, counted ? 32'(order_rows) : 32'd0, '1, {what, ", ORDER_FAULTS"});
+    check_register(ADDR_LAST_CHUNK, counted ? last_chunk : 32'd0, '1, {what, ", LAST_CHUNK"});
+    check_register(ADDR_FRAMING, 32'd0, '1, {what, ", FRAMING"});
+    apply_clear(clear_edge);
+    gate_take_at = -1;
+    gate_on = 1'b0;
+  endtask
+
+  // a one-beat chunk whose framing fault is sampled at offset edges from the CLEAR
+  task automatic clear_framing_trial(input int offset);
+    string what = $sformatf("framing fault at CLEAR %s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    longint clear_edge;
+    make_uniform(1);
+    queue_beats(1, 0, 0);
+    `WAIT_CORE(send_queue.size() == 0 && !s_axis_tvalid, 200, what)
+    core_cycles(10);
+    check_counters({what, ", before"});
+    send_at = 0;
+    make_uniform(1);
+    queue_beats(1, 0, 0);
+    clear_planned(NO_BEAT, offset - 1, clear_edge);
+    core_cycles(10);
+    if (ingress_edge != clear_edge + offset - 1) fail($sformatf("%s: beat not taken at core edge %0d", what, clear_edge + offset - 1));
+    send_at = -1;
+    check_register(ADDR_FRAMING, offset > 0 ? 32'd1 : 32'd0, '1, {what, ", FRAMING"});
+    apply_clear(clear_edge);
+    check_counters({what, ", after"});
+  endtask
+
+  // Interface of mts (Requests that meet) says that a counter reads 0 after a CLEAR that
+  // meets its event, and that the event is lost, but not at which core edge a CLEAR acts.
+  // The edges come from Specification of mts (Control and status): a CLEAR written at cfg
+  // edge w zeroes the counters at the core edge 1 ns later, a beat counts one core edge
+  // after its handshake, and a framing fault or a stall cycle at the edge that samples it.
+  // The framing fault of a beat is sampled two edges after the beat, as Framing and the
+  // ingress in the same document describes the skid head and the registered fault pulse.
+  task automatic test_clear_race();
+    int offsets[5] = '{1, 2, 0, -1, -2};
+    longint clear_edge;
+    longint first_edge;
+    longint second_edge;
+    bit [31:0] first;
+    bit [31:0] second;
+    start_run();
+
+    // stall high in every cycle around the CLEAR
+    make_faulty();
+    queue_chunk(0);
+    gate_beat = 100;
+    `WAIT_CORE(gate_on, 6000, "clear_race, egress held")
+    core_cycles(40);
+    read_timed(ADDR_STALLS, first, first_edge);
+    read_timed(ADDR_STALLS, second, second_edge);
+    if (second - first != 32'(second_edge - first_edge)) fail($sformatf("STALLS rose by %0d in %0d cycles with the egress held", second - first, second_edge - first_edge));
+    clear_planned(NO_BEAT, NO_BEAT, clear_edge);
+    read_timed(ADDR_STALLS, first, first_edge);
+    if (first != 32'(first_edge - clear_edge - 2)) begin
+      fail($sformatf("stall in every cycle: STALLS reads %0d at core edge %0d, CLEAR at %0d, expected %0d",
+                     first, first_edge, clear_edge, first_edge - clear_edge - 2));
+    end
+    apply_clear(clear_edge);
+    check_counters("stall in every cycle");
+    gate_on = 1'b0;
+    gate_beat = -1;
+
+    // beats in every cycle around the CLEAR
+    `WAIT_CORE(rx_beat >= 180, 2000, "clear_race, egress sweep")
+    clear_planned(NO_BEAT, NO_BEAT, clear_edge);
+    for (longint cycle = clear_edge - 1; cycle <= clear_edge + 1; cycle++) begin
+      if (!history_egress[slot(cycle)]) fail($sformatf("beats in every cycle: no egress beat at core edge %0d", cycle));
+    end
+    wait_drained(4000, "clear_race, first chunk");
+    apply_clear(clear_edge);
+    if (model_chunks != 1 || model_raw == 0 || model_raw >= 767) fail("beats in every cycle: the CLEAR did not land inside the sweep");
+    check_counters("beats in every cycle");
+
+    // beat 255 of each chunk before, at and after the CLEAR
+    gate_beat = BEATS - 1;
+    for (int i = 0; i < 5; i++) begin
+      make_faulty();
+      queue_chunk(0);
+    end
+    foreach (offsets[i]) clear_beat_trial(offsets[i]);
+    gate_beat = -1;
+    wait_drained(12000, "clear_race, beat trials");
+    check_counters("clear_race, beat trials");
+
+    // framing faults before, at and after the CLEAR
+    foreach (offsets[i]) clear_framing_trial(offsets[i]);
+  endtask
+
+  // Every read must return the counter as it was after the core edge 1 ns before the
+  // AR handshake (Specification of mts, Control and status). The bench model gives that
+  // value for the beat counters and FRAMING. STALLS rises by at most one a cycle, and by
+  // exactly one a cycle while the egress is held.
+  task automatic coherent_read(input bit [7:0] address);
+    bit [31:0] value;
+    bit [31:0] expected;
+    longint taken;
+    string name;
+    read_timed(address, value, taken);
+    reads_done++;
+    case (address)
+      ADDR_CHUNKS: begin
+        name = "CHUNKS";
+        expected = history_chunks[slot(taken - 2)];
+      end
+      ADDR_FRAMING: begin
+        name = "FRAMING";
+        expected = history_framing[slot(taken - 3)];
+      end
+      ADDR_RAW_FAULTS: begin
+        name = "RAW_FAULTS";
+        expected = history_raw[slot(taken - 2)];
+      end
+      ADDR_ORDER_FAULTS: begin
+        name = "ORDER_FAULTS";
+        expected = history_order[slot(taken - 2)];
+      end
+      ADDR_LAST_CHUNK: begin
+        name = "LAST_CHUNK";
+        expected = history_last_chunk[slot(taken - 2)];
+      end
+      default: begin
+        name = "STALLS";
+        expected = value;
+        if (stalls_seen) begin
+          bit [31:0] step = value - stalls_value;
+          longint cycles = taken - stalls_edge;
+          bit steady = stalls_steady_from >= 0 && stalls_edge - 1 >= stalls_steady_from;
+          if (step > 32'(cycles) || (steady && step != 32'(cycles))) begin
+            fail($sformatf("STALLS read 0x%08h at core edge %0d after 0x%08h at %0d%s", value, taken, stalls_value, stalls_edge,
+                           steady ? " with the stall high in every cycle" : ""));
+          end
+        end
+        stalls_seen = 1'b1;
+        stalls_value = value;
+        stalls_edge = taken;
+      end
+    endcase
+    if (value != expected) fail($sformatf("%s read 0x%08h at core edge %0d, but held 0x%08h after edge %0d", name, value, taken, expected, taken - 1));
+  endtask
+
+  // A read placed on a carry that the bench holds back: the beat or the framing fault
+  // lands so that the counter carries at the edge that the read samples, one edge
+  // before it, or one edge after it, in turn.
+  task automatic carry_read();
+    int offset = carries_done % 3 == 0 ? 0 : carries_done % 3 == 1 ? -1 : 1;
+    longint read_edge;
+    longint beat_edge;
+    bit framing = send_at == 0;
+    if (!framing) `WAIT_CORE(sample_m_tvalid, 100, "coherent, held beat")
+    @(posedge cfg_clk);
+    read_edge = core_cycle + 6;
+    if (framing) begin
+      beat_edge = read_edge - 3 + offset;
+      send_at = beat_edge;
+      coherent_read(ADDR_FRAMING);
+      if (ingress_edge != beat_edge) fail($sformatf("coherent: framing beat not taken at core edge %0d", beat_edge));
+      send_at = -1;
+    end else begin
+      beat_edge = read_edge - 2 + offset;
+      gate_take_at = beat_edge;
+      coherent_read(carry_address);
+      if (!history_egress[slot(beat_edge)]) fail($sformatf("coherent: held beat not taken at core edge %0d", beat_edge));
+      gate_take_at = -1;
+      gate_on = 1'b0;
+    end
+    if (ar_core_edge != read_edge) fail($sformatf("coherent: read taken at core edge %0d, expected %0d", ar_core_edge, read_edge));
+    carries_done++;
+  endtask
+
+  // reads at a random spacing, so that they fall at every phase of the carries
+  task automatic coherent_reads(input bit [5:0] mask);
+    int next = 0;
+    while (reading) begin
+      if (send_at == 0 || (gate_on && gate_take_at < 0 && carry_address != 0 && sample_m_tvalid)) begin
+        carry_read();
+      end else if (mask[next]) begin
+        if (random_bit()) @(posedge cfg_clk);
+        coherent_read(ADDR_CHUNKS + 8'(4 * next));
+      end
+      next = (next + 1) % 6;
+    end
+  endtask
+
+  task automatic stalls_reads_until(input longint last);
+    while (core_cycle < last) begin
+      if (random_bit()) @(posedge cfg_clk);
+      coherent_read(ADDR_STALLS);
+    end
+  endtask
+
+  // The carries are limited by the run's length. STALLS crosses bit 15 to 16 after 65,536
+  // held cycles. RAW_FAULTS, ORDER_FAULTS and FRAMING would need 130,000 to 200,000 more
+  // cycles each to get there, so ORDER_FAULTS and FRAMING stop after the carry from bit 12
+  // to 13, RAW_FAULTS after bit 11 to 12 and CHUNKS after bit 2 to 3. No counter reaches
+  // bit 31.
+  task automatic test_coherent();
+    longint carry_edge;
+    longint target;
+    start_run();
+
+    // nine faulty chunks, read while they leave
+    for (int i = 0; i < 9; i++) begin
+      make_faulty();
+      queue_chunk(0);
+    end
+    reading = 1'b1;
+    carry_reads = 1'b1;
+    fork
+      coherent_reads(6'b111111);
+      begin
+        wait_drained(30000, "coherent, faulty chunks");
+        reading = 1'b0;
+      end
+    join
+    if (model_order < 32'h2000 || model_raw < 32'h1000 || model_chunks < 8) fail("coherent: the faulty chunks did not reach their carries");
+
+    // one-beat chunks, each a framing fault
+    for (int i = 0; i < 8200; i++) begin
+      make_uniform(1);
+      queue_beats(1, 0, 0);
+    end
+    reading = 1'b1;
+    fork
+      coherent_reads(6'b000010);
+      begin
+        wait_drained(30000, "coherent, framing faults");
+        reading = 1'b0;
+      end
+    join
+    carry_reads = 1'b0;
+    if (model_framing < 32'h2000) fail("coherent: FRAMING did not reach 0x2000");
+
+    // STALLS across 0xFFFF with the egress held
+    make_uniform(BEATS);
+    queue_chunk(0);
+    gate_beat = 40;
+    `WAIT_CORE(gate_on, 6000, "coherent, egress held")
+    core_cycles(40);
+    stalls_steady_from = core_cycle;
+    coherent_read(ADDR_STALLS);
+    if (stalls_value > 32'hF000) fail($sformatf("coherent: STALLS already 0x%08h", stalls_value));
+    carry_edge = stalls_edge - 1 + longint'(32'h1_0000 - stalls_value);
+    stalls_reads_until(carry_edge - 24);
+
+    // the first read after the carry samples the carry edge or the one after it
+    @(posedge cfg_clk);
+    target = carry_edge + 1 + (carry_edge + 1 - core_cycle) % 2;
+    while (core_cycle < target - 6) @(posedge cfg_clk);
+    coherent_read(ADDR_STALLS);
+    if (stalls_edge != target || stalls_value < 32'h1_0000 || stalls_value > 32'h1_0001) begin
+      fail($sformatf("coherent: STALLS read 0x%08h at core edge %0d, planned for %0d just after the carry", stalls_value, stalls_edge, target));
+    end
+    stalls_reads_until(carry_edge + 200);
+    gate_on = 1'b0;
+    gate_beat = -1;
+    stalls_steady_from = -1;
+    wait_drained(6000, "coherent, held chunk");
+    coherent_read(ADDR_STALLS);
+    check_counters("coherent, end");
+    $display("coherent: %0d reads, %0d on carries; STALLS 0x%08h, FRAMING 0x%08h, RAW_FAULTS 0x%08h, ORDER_FAULTS 0x%08h, CHUNKS %0d",
+             reads_done, carries_done, stalls_value, model_framing, model_raw, model_order, model_chunks);
+  endtask
+
+  task automatic run_test(input string name);
+    if (name == "workload") test_workload();
+    else if (name == "dense") test_dense();
+    else if (name == "backpressure") test_backpressure();
+    else if (name == "gaps") test_gaps();
+    else if (name == "framing") test_framing();
+    else if (name == "conflicts") test_conflicts();
+    else if (name == "core_reset") test_core_reset();
+    else if (name == "cfg_reset") test_cfg_reset();
+    else if (name == "reset_length") test_reset_length();
+    else if (name == "registers") test_registers();
+    else if (name == "toggles") test_toggles();
+    else if (name == "clear_race") test_clear_race();
+    else if (name == "coherent") test_coherent();
+    else fail($sformatf("unknown test %s", name));
+  endtask
+
   // watchdog
   task automatic watchdog();
     #(period * real'(watchdog_cycles));
@@ -1671,6 +2093,22 @@ module mts_tb;
     axi_ready_random = 1'b0;
     background_on = 1'b0;
     axi_hold_in_reset = 1'b0;
+    aw_core_edge = -1;
+    ar_core_edge = -1;
+    send_at = -1;
+    ingress_edge = -1;
+    gate_beat = -1;
+    gate_on = 1'b0;
+    gate_take_at = -1;
+    stalls_seen = 1'b0;
+    stalls_value = '0;
+    stalls_edge = -1;
+    stalls_steady_from = -1;
+    reads_done = 0;
+    reading = 1'b0;
+    carry_reads = 1'b0;
+    carry_address = '0;
+    carries_done = 0;
     records.delete();
 
     verbose = $test$plusargs("verbose");
@@ -1681,6 +2119,7 @@ module mts_tb;
     repeat (8) void'(random32());
     timestamp_now = random32();
     watchdog_cycles = 100000;
+    for (int i = 0; i + 8 <= test_name.len(); i++) if (test_name.substr(i, i + 7) == "coherent") watchdog_cycles = 200000;
     $display("run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period);
 
     fork
@@ -1703,18 +2142,14 @@ module mts_tb;
     s_axil_rready = 1'b1;
     cfg_cycles(2);
 
-    if (test_name == "workload") test_workload();
-    else if (test_name == "dense") test_dense();
-    else if (test_name == "backpressure") test_backpressure();
-    else if (test_name == "gaps") test_gaps();
-    else if (test_name == "framing") test_framing();
-    else if (test_name == "conflicts") test_conflicts();
-    else if (test_name == "core_reset") test_core_reset();
-    else if (test_name == "cfg_reset") test_cfg_reset();
-    else if (test_name == "reset_length") test_reset_length();
-    else if (test_name == "registers") test_registers();
-    else if (test_name == "toggles") test_toggles();
-    else fail($sformatf("unknown test %s", test_name));
+    // a comma-separated list runs its tests in turn
+    for (int start = 0; start < test_name.len(); ) begin
+      int stop;
+      stop = start;
+      while (stop < test_name.len() && test_name[stop] != ",") stop++;
+      run_test(test_name.substr(start, stop - 1));
+      start = stop + 1;
+    end
 
     // nothing left over
     core_cycles(50);

@@ -43,15 +43,24 @@ The figures of the placed runs and the choices that they decided are in
 ## What is closed and what is open
 
 Closed:
+- RTL freeze: the RTL is frozen at commit `d326a0c` with `SCATTER_DEPTH` 12,
+  48,943 cells after synthesis and 47,755 placed, and the outline is fixed at
+  a die of 174.528 x 218.160 um (starting utilization 0.54, height 1.25 times
+  the width), which is never grown (`checks/outline.txt`). After freeze an RTL
+  change names its reason, from a report, a review or a failing test, in its
+  commit message.
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
   reference model (`model/`) and the design review table
   (`doc/design_review.rst`).
 - The full-size RTL of every unit, with `SCATTER_DEPTH` set to 12 from the
   placed cell count.
-- The testbench (`tb/mts_tb.sv`), eleven runs, written from the
-  specification. `signoff run signoff/mts.toml --only lock,design,bench,mutants`
-  passes (bench 15 of 15 items, mutants 2 of 2), and `--only coverage` gives
-  100% of the RTL's lines and branches.
+- The testbench (`tb/mts_tb.sv`), twelve runs, written from the
+  specification; the last run holds `test=clear_race` (CLEAR on the same core
+  edge as a count and on the edges around it) and `test=coherent` (every
+  counter read equals the counter after one core edge, across carries).
+  `signoff run signoff/mts.toml --only lock,design,bench,mutants` passes
+  (bench 16 of 16 items, mutants 2 of 2), and `--only coverage` gives 100% of
+  the RTL's lines (444) and branches (231).
 - Constraints for the `func` and `shift` modes, and the flow through
   synthesis, floorplan, pins, macro placement, power grid, taps, scan swap,
   global placement with scan stitching (16 chains), repair and detailed
@@ -76,7 +85,6 @@ Open:
 - 14,657 hold buffers were added after the tree, mostly on scan links that
   cross between gated clock trees. The scan stitch orders chains by location
   only; ordering by clock gate first is the next change.
-- RTL freeze is not declared.
 
 Known weaknesses:
 - The RTL's immediate assertions are qualified only by the synchronized
@@ -84,8 +92,9 @@ Known weaknesses:
   example Verilator with `+verilator+rand+reset+2`) can fire the scatter FIFO
   overflow assertion before the reset has acted. The sign-off bench runs start
   from zeros and do not see it.
-- The testbench does not check CLEAR in the same cycle as a count, nor that
-  all 32 bits of a changing counter come from one edge.
+- The bench reaches the carry from bit 15 to 16 only in STALLS; the other
+  counters are read across carries up to bit 13 at most, and no counter
+  reaches bit 31 in a run of the bench's length (`test=coherent`).
 - Channel 0, west of the first column, holds little logic (14% density) while
   the band holds 47%; global routing of the placed design showed no overflow
   at depth 8, and the band's target is 55%.
