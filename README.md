@@ -103,7 +103,7 @@ Known weaknesses:
 
 The landing checks are `bash .ci/run`. It runs
 
-    signoff run signoff/mts.toml --only lock,design,bench,mutants
+    signoff run signoff/mts.toml --only lock,design,bench,mutants,coverage
     make detail_place          # synthesis to detailed placement
     make early                 # signoff run --early on the placed database
     make check-placement       # floorplan, macro, pin, scan and density targets
