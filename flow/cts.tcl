@@ -103,6 +103,66 @@ while {$core_mean - $cfg_mean > $step / 2 && $delay_buffers < 40} {
 puts [format "cts: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps before and %.1f ps after %d delay buffers" \
   $core_mean $cfg_before $cfg_mean $delay_buffers]
 
+# Long leaves
+# A few leaves reach flip-flops that timing-driven placement pulled away from the rest of their clock gate's
+# registers, and one clock gate drives a lone flip-flop 70 um away without a buffer. Their clock pins saw up to
+# 165 ps of slew at SS here, and sign-off read 139 ps at typical on the routed block (48 pins over its 60 ps).
+# Each leaf with a slow pin gets a buffer at the centroid of its slow pins, which then drives those pins alone.
+set clock_slew_max_ss 60.0
+proc slow_clock_pins {limit} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set iterm [$inst findITerm clk]
+    } elseif {[regexp {^(SDFH|DFF|ICG)} [$master getName]]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > $limit} {
+      dict lappend found [[$iterm getNet] getName] $iterm
+    }
+  }
+  return $found
+}
+set leaf_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set slow_pins [slow_clock_pins $clock_slew_max_ss]
+  if {[dict size $slow_pins] == 0} {
+    break
+  }
+  dict for {net_name iterms} $slow_pins {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set count [llength $iterms]
+    set name leaf_buffer_$leaf_buffers
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -buffer_name $name -net_name ${name}_clk \
+      -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+    incr leaf_buffers
+  }
+}
+estimate_parasitics -placement
+set left [slow_clock_pins $clock_slew_max_ss]
+set left_count 0
+dict for {net_name iterms} $left {
+  incr left_count [llength $iterms]
+}
+puts [format "cts: %d leaf buffers for clock pins over %.0f ps at slow, %d such pins left" $leaf_buffers \
+  $clock_slew_max_ss $left_count]
+
 # Legal and supplied
 detailed_placement
 check_placement

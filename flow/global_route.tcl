@@ -15,11 +15,17 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt -verbose
 
 # Repair on the routed parasitics, then route again
-# Hold is left to the repair after the tree. On global-route parasitics repair_timing -hold made no step in five
-# minutes, with or without incremental routing.
+# The incremental route gives new and changed nets their own routes while the repair runs. Sign-off found slews over
+# the Liberty limit on long scan links that the placement estimate missed, and read hold about 7 ps worse at FF than
+# the flow, which times the fast corner against the slow corner's mean arrival; hence the margins. Hold repair here
+# is quick since the scan stitch keeps each clock gate's flip-flops together (91 endpoints to repair, against about
+# 1,400 before, when it made no step in five minutes).
 estimate_parasitics -global_routing
-repair_design
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
+global_route -end_incremental
 detailed_placement
 global_connect
 check_supplies
