@@ -32,7 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   if {[$master isFiller] || [regexp {^(FILLER|DECAP)} $name]} {
-    incr left_out(fill and decap)
+    incr {left_out(fill and decap)}
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
