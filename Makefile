@@ -20,6 +20,7 @@ $(BUILD_DIR)/place.png: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/image.tcl
 $(BUILD_DIR)/route.png: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/image.tcl
 	IMAGE=$@ IMAGE_INPUT=6_final.odb IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/image.tcl \
 	  > $(LOG_DIR)/route_image.log 2>&1
+	convert $@ -colors 32 -strip PNG8:$@
 
 # Sign-off: the whole flow to GDS, the whole run of the command, then the project's own checks
 # RECORD=1 writes the run's figures to runs/signoff.csv, which the check 'record' compares later runs with.

@@ -90,9 +90,15 @@ pending means that the run has not been made yet.
        sign-off mode files set it by case analysis.
      - Flow run after the clock tree (min-delay paths through the scan inputs
        are reported), sign-off hold in ``shift`` at FF
-     - flow part passes (``reports/4_cts_scan_hold.rpt`` of the flow lists
-       paths through the scan inputs after the tree), sign-off hold in
-       ``shift`` at FF not run yet
+     - flow part passes: after the tree the flow's report of paths through
+       the scan inputs lists them (worst +13.3 ps at FF), and the repair
+       after the tree found 2,548 hold endpoints and left none at either
+       corner. Sign-off hold in ``shift`` at FF fails in the first whole run
+       (commit ``fd39828``): -15.1 ps on ``m_axis_tready`` into the egress
+       flags, and -9.7 and -9.4 ps from ``scan_in[13]`` and ``scan_in[14]``
+       into the first scan inputs of their chains; no link between two scan
+       flip-flops misses. Listed in the pending items; the hold margin at
+       global route since ``174037f`` is the change
    * - DR-6
      - The CLEAR toggle is 1 on both sides and ``cfg_rst_n`` pulses alone.
        The cfg copy returns to 0, the core sees a change and clears its

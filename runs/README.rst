@@ -20,6 +20,7 @@ Global route        0a5d84a  global route -5.4     -7.7     -73.1  0        n/a 
 Detailed route      0a5d84a  stopped      n/a      n/a      n/a    0        4,536 n/a       Global route
 Stitch by gate      fd39828  clock tree   +12.8    0        +5.6   n/a      n/a   n/a       Scan stitch by clock gate
 Stitch by gate      fd39828  global route +3.6     0        -6.8   0        n/a   9,472     Scan stitch by clock gate
+First sign-off      fd39828  sign-off     +9.8     0        -15.1  0        0     9,255     First whole sign-off run
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no

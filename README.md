@@ -10,35 +10,40 @@ limbs and the read-after-write and ordering faults. An AXI4-Lite port on
 `cfg_clk` starts the block and reads its chunk and fault counters. The block
 is hardened in ASAP7 as one flat macro at 1.0 GHz.
 
-![Placed block: tile A along the north edge, tile B along the south edge, the band between them](runs/place.png)
+![Routed block: tile A along the north edge, tile B along the south edge, the band between them](runs/route.png)
 
-The picture is the placed block of the trial netlist (`SCATTER_DEPTH` 12,
-commit `d326a0c`), before the clock tree.
+The picture is the routed block of the first whole sign-off run (commit
+`fd39828`), without the supply nets. The placed block is in `runs/place.png`.
 
 ## Targets and results
 
-Figures are from commit `d326a0c`, whose flow through detailed placement was
-run twice, in the working tree and in a clean clone through `.ci/run`, with
-equal results. Timing before the clock
-tree uses ideal clocks, so it is an estimate of the routed figures.
+The block is not signed off. Figures are from the first whole sign-off run,
+`make signoff` in a clean clone at commit `fd39828`, which built the block
+from the RTL to GDS and ran `signoff run signoff/mts.toml` in both modes at
+every corner (SIGNOFF FAIL: 25 checks passed; slack, clocks, electrical and
+record failed). The record is `runs/first-signoff.rst`.
 
-| Target | Specification | Measured | Status |
+| Target | Specification | Measured (commit `fd39828`) | Status |
 |---|---|---|---|
-| core_clk | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | placed setup WNS +136.4 ps, TNS 0 (ideal clocks) | met at placement; not routed |
-| cfg_clk | 500 MHz, related to core_clk | inside the same placed run | met at placement; not routed |
-| Hold | met at SS and FF, 8 ps uncertainty | WNS -60.4 ps at SS, -73.1 ps at FF after global route (commit `0a5d84a`) | open |
-| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns | early sign-off `sdc` and `constrained` pass in both modes | constraints met; slack not judged before the tree |
-| Clock insertion delay | 350 ps or less on both clocks | core_clk 237 to 404 ps at SS (mean 310), cfg_clk mean 304 ps, placement parasitics (commit `0a5d84a`) | open |
-| SLVT share | at most 28% of cells | 3.9% at placement | met at placement |
-| Starting utilization | 54% | 53.7% at the floorplan, 54.3% with taps | met |
-| Outline | height 1.25 times width | die 174.528 x 218.160 um (1.2500) | met; not frozen yet |
-| Static IR drop | 3% per rail, 3.5 mW per SRAM | not measured | open |
+| core_clk | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +9.8 ps at SS, +157 ps at TT | met |
+| cfg_clk | 500 MHz, related to core_clk | within the same run | met |
+| Hold | met at every corner, 8 ps uncertainty | +0.1 ps at SS, -8.7 ps at TT, -15.1 ps at FF, in both modes (27 endpoints at FF) | open |
+| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns | sign-off `sdc` and `constrained` pass; port skew 45.7 ps at SS (at most 50) | met |
+| Clock-pin slew | 60 ps at TT | 139.4 ps, 48 of 11,999 pins over | open |
+| Signal slew | Liberty's 320 ps | 188 scan inputs over at SS, worst 458 ps; 2 at TT | open |
+| Clock insertion delay | 350 ps or less at SS on both clocks | core_clk 133 to 368 ps (350 pins over, mean 290), cfg_clk 240 to 312 ps | open |
+| SLVT share | at most 28% of cells | 5.74% (3,163 of 55,124) | met |
+| Starting utilization | 54% | 53.7% | met |
+| Outline | height 1.25 times width, frozen | die 174.528 x 218.160 um (1.2500), frozen at RTL freeze | met |
+| Static IR drop | 3% per rail, 3.5 mW per SRAM | VDD 1.05%, VSS 1.15% | met |
+| DRC, LVS | clean | DRC 0 (80 of 396 windows); LVS passes, SRAMs as black boxes | met |
 | Chunk time | at most 3,300 cycles, uniform random addresses | 2,388 cycles (testbench workload run) | met |
-| Size | about 50,000 placed cells planned, 100,000 ceiling | 47,755 placed cells | planned size corrected to about 48,000 |
-| Routing layers | signals on M1 to M7 | flow and placement check hold M7 | met at placement |
+| Size | about 50,000 placed cells planned, 100,000 ceiling | 48,935 cells after synthesis, 55,124 placed after tree and repair | planned size corrected to about 48,000 at trial synthesis |
+| Routing layers | signals on M1 to M7 | nothing above M7 | met |
+| Power | none set | 70.9 mW at TT on the workload, 51.2 mW of it the SRAMs | recorded |
 
-The figures of the placed runs and the choices that they decided are in
-`runs/`.
+The open items stand in `signoff/pending` with their figures and causes. The
+block is flat, so there is no timing across a hierarchy to run.
 
 ## What is closed and what is open
 
@@ -58,33 +63,45 @@ Closed:
   specification; the last run holds `test=clear_race` (CLEAR on the same core
   edge as a count and on the edges around it) and `test=coherent` (every
   counter read equals the counter after one core edge, across carries).
-  `signoff run signoff/mts.toml --only lock,design,bench,mutants` passes
-  (bench 16 of 16 items, mutants 2 of 2), and `--only coverage` gives 100% of
-  the RTL's lines (444) and branches (231).
-- Constraints for the `func` and `shift` modes, and the flow through
-  synthesis, floorplan, pins, macro placement, power grid, taps, scan swap,
-  global placement with scan stitching (16 chains), repair and detailed
-  placement. Early sign-off passes on the placed database in both modes.
+  `signoff run signoff/mts.toml --only lock,design,bench,mutants,coverage`
+  passes (bench 16 of 16 items, mutants 2 of 2, 100% of the RTL's 444 lines
+  and 231 branches).
+- Constraints for the `func` and `shift` modes, and the flow from synthesis
+  to GDS: floorplan, pins, macro placement, power grid, taps, scan swap,
+  global placement with scan stitching (16 chains, each clock gate's
+  flip-flops kept together), repair, clock trees with the SRAM clock pins on
+  the register tree, repair at both corners, global route with repair,
+  detailed route (0 markers in 8 passes), fill, the ECO stage (no change),
+  final timing and GDS.
+- The whole sign-off run: 25 checks pass, among them bench, gatesim, equiv,
+  crossings, routing, DRC, LVS, IR drop and power.
+- The project's own scripts in `checks/`, run by `make signoff` after the
+  command (`make own-checks`; `make own-checks-bad` shows each one failing on
+  a planted fault): the scan shift through all 16 chains on the final netlist
+  and the four-state reset check pass; the outline check passes; the SLVT
+  share check stopped on the first filled database and was fixed after the
+  run (5.74% on that database).
 
 Open:
-- The clock trees and the global route are built (`make global_route`). The
-  mean clock arrival at SS is 310 ps for `core_clk` and 304 ps for `cfg_clk`,
-  but the latest flip-flops see 404 ps, over the 350 ps target. Global route
-  has no overflow anywhere, with setup WNS -5.4 ps at SS and hold WNS -73 ps
-  at FF (see `runs/`). The stages to detailed route, fill, GDS and the final
-  reports are written (`make gds`). The one detailed route so far was stopped
-  in its third pass with 4,536 markers, so no routed database has passed
-  through the later stages yet.
-- The whole sign-off run (`make signoff`), the hand-off views and the IR
-  analysis have not run yet, so the block is not signed off. DRC, LVS, IR
-  drop and routed timing are not measured.
-- The project's own sign-off scripts are in `checks/` (`make own-checks`,
-  and `make own-checks-bad` for their planted faults). On the placed database
-  four pass and the clock insertion check fails because it cannot judge a
-  block without a tree.
-- 14,657 hold buffers were added after the tree, mostly on scan links that
-  cross between gated clock trees. The scan stitch orders chains by location
-  only; ordering by clock gate first is the next change.
+- Hold at TT and FF: `m_axis_tready` into the egress flags, whose clocks
+  are 44 ps after the mean arrival that the port is timed from at FF, and two
+  scan-in ports. The flow read these paths 7 ps better than sign-off.
+- Clock-pin slew: leaves that reach flip-flops far from the rest of their
+  clock gate's registers.
+- Slew on long scan links, which the placement estimate passed.
+- Clock insertion at SS: 350 clock pins of the latest FIFO entries over
+  350 ps.
+- The record of figures (`runs/signoff.csv`) is not written yet, since the
+  run was made without `--record`.
+- Commit `174037f` adds a buffer at the centroid of the slow pins of each
+  clock leaf, and repairs slew (10% margin) and hold (15 ps margin) at global
+  route. Its whole run is the next record.
+- A repair round on the routed database was tried and dropped: its detailed
+  route took guides for every net and routed all of them again over their old
+  wires (2.5 million markers in its first pass). The ECO stage exists and
+  changes nothing.
+- The hand-off views other than the GDS (LEF, Liberty, SPEF, SDC) are not
+  built yet.
 
 Known weaknesses:
 - The RTL's immediate assertions are qualified only by the synchronized
@@ -112,12 +129,19 @@ The landing checks are `bash .ci/run`. It runs
 in about 15 minutes on 8 threads. `make synth`, `make floorplan` and `make
 place` stop at the earlier stages. Results go to `build/flow/`.
 
+`make signoff` builds the block from the RTL to GDS, runs `signoff run
+signoff/mts.toml` and then the project's own checks (`make own-checks`). It
+took about 2 h 25 min on 8 threads in a clean clone, 67 min of it in detailed
+route. `make signoff RECORD=1` also writes the run's figures to
+`runs/signoff.csv`, which later runs are compared with.
+
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6d), which is the
 project's sign-off: only its SIGNOFF PASS signs the block off. It also needs
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys,
-Verilator, Icarus Verilog, KLayout and Python 3 (standard library only).
+Verilator, Icarus Verilog, KLayout, ImageMagick (`convert`, for the layout
+picture) and Python 3 (standard library only).
 
 ## Repository
 
