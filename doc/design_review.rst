@@ -95,9 +95,10 @@ pending means that the run has not been made yet.
        after the tree found 2,548 hold endpoints and left none at either
        corner. Sign-off hold in ``shift`` at FF fails in the first whole run
        (commit ``fd39828``): -15.1 ps on ``m_axis_tready`` into the egress
-       flags, and -9.7 and -9.4 ps from ``scan_in[13]`` and ``scan_in[14]``
-       into the first scan inputs of their chains; no link between two scan
-       flip-flops misses. Listed in the pending items; the hold margin at
+       flags, -9.7 and -9.4 ps from ``scan_in[13]`` and ``scan_in[14]``
+       into the first scan inputs of their chains, and 7 links between scan
+       flip-flops of different clock gates, within 6.5 ps, among the 27
+       endpoints that miss. Listed in the pending items; the hold margin at
        global route since ``174037f`` is the change
    * - DR-6
      - The CLEAR toggle is 1 on both sides and ``cfg_rst_n`` pulses alone.
