@@ -27,7 +27,7 @@ $(BUILD_DIR)/route.png: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/image.tcl
 # The own checks come from their own makefile, which stands beside this one once it exists.
 -include checks/checks.mk
 
-signoff: $(RESULTS_DIR)/6_final.gds $(REPORTS_DIR)/6_final_timing.rpt $(BUILD_DIR)/route.png
+signoff: $(RESULTS_DIR)/6_final.gds $(REPORTS_DIR)/6_final_timing.rpt $(BUILD_DIR)/route.png views
 	signoff run signoff/mts.toml $(if $(RECORD),--record) --out build/signoff/mts -j $(NUM_CORES) \
 	  > $(LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(LOG_DIR)/signoff.log; \

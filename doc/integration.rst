@@ -84,7 +84,27 @@ and one of even length returns it as shifted in. ``scan_en`` must be 0 in functi
 Views
 -----
 
-The hand-off views are GDS, LEF, Liberty at the slow and fast corners, the
-netlist with its constraints, SPEF and the port timing above. They are built
-by the flow once the block is routed. The routed views do not exist yet, so
-none is delivered at this point.
+``make views`` builds the hand-off views from the final database into
+``build/flow/views``, and ``make signoff`` builds them too:
+
+================ ==============================================================
+View             Contents
+================ ==============================================================
+``mts.gds``      The layout (``build/flow/results/6_final.gds``), with the SRAMs
+                 as empty cells to be replaced by their own layout
+``mts.lef``      Abstract: outline 174.528 x 218.160 um, pins, obstructions on
+                 the layers used
+``mts_SS.lib``,  Liberty timing models at SS, TT and FF, each written in a
+``mts_TT.lib``,  session with only that corner's libraries loaded, with the
+``mts_FF.lib``   port driver taken off so that the top's own drivers count
+``mts.v``        The final netlist without fillers and taps
+``mts.sdc``      The functional constraints as read on the final block, with
+                 the clock references of the port budgets resolved
+``mts.spef``     Parasitics extracted with the platform's rules
+================ ==============================================================
+
+The views were first written from the routed block of the first whole
+sign-off run (commit ``fd39828``); the top has not read them yet, and no
+flat timing with a top has been run. At FF the model gives 333 ps from
+``core_clk`` to ``m_axis_tvalid`` at the smallest load, 411 ps at TT and
+555 ps at SS.

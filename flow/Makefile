@@ -32,6 +32,7 @@ corner_libs = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_21
   $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(LIB_DIR)/fakeram_256x128.lib
 export SLOW_LIB_FILES := $(call corner_libs,SS)
 export FAST_LIB_FILES := $(call corner_libs,FF)
+TYPICAL_LIB_FILES := $(call corner_libs,TT)
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(BUILD_DIR) \
   RESULTS_DIR=$(RESULTS_DIR) LOG_DIR=$(LOG_DIR) REPORTS_DIR=$(REPORTS_DIR) OBJECTS_DIR=$(BUILD_DIR)/objects \
@@ -108,6 +109,19 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(KLAYOUT_TECH)
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_final_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_final_gds.log; exit 1)
 	if grep -q "ERROR" $(LOG_DIR)/6_final_gds.log; then grep "ERROR" $(LOG_DIR)/6_final_gds.log; rm $@; exit 1; fi
+
+# Hand-off views: a Liberty timing model for each corner, each in its own session, and the abstract LEF, the
+# netlist without physical cells, the constraints as read and the parasitics
+VIEW_DIR := $(BUILD_DIR)/views
+.PHONY: views
+views: $(VIEW_DIR)/mts_SS.lib $(VIEW_DIR)/mts_TT.lib $(VIEW_DIR)/mts_FF.lib
+$(VIEW_DIR)/mts_SS.lib: VIEW_LIBS = $(SLOW_LIB_FILES)
+$(VIEW_DIR)/mts_TT.lib: VIEW_LIBS = $(TYPICAL_LIB_FILES)
+$(VIEW_DIR)/mts_FF.lib: VIEW_LIBS = $(FAST_LIB_FILES)
+$(VIEW_DIR)/mts_%.lib: $(RESULTS_DIR)/6_final.odb $(REPORTS_DIR)/6_final_timing.rpt $(FLOW_DIR)/views.tcl $(FUNC_SDC)
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS)" VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(FUNC_SDC) $(OPENROAD) $(FLOW_DIR)/views.tcl \
+	  > $(LOG_DIR)/views_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_$*.log; exit 1)
 
 # Feed points of the IR analysis, for the [power] table of the sign-off configuration
 .PHONY: power-sources

@@ -100,8 +100,10 @@ Open:
   route took guides for every net and routed all of them again over their old
   wires (2.5 million markers in its first pass). The ECO stage exists and
   changes nothing.
-- The hand-off views other than the GDS (LEF, Liberty, SPEF, SDC) are not
-  built yet.
+- The hand-off views (`make views`: LEF, Liberty at SS, TT and FF, netlist,
+  SDC, SPEF) were written from the routed block of the first run; no top has
+  read them yet. They are part of `make signoff` since this was added, after
+  the first run.
 
 Known weaknesses:
 - The RTL's immediate assertions are qualified only by the synchronized
