@@ -559,7 +559,11 @@ flip-flop, 797 or 798 each at depth 12, so a full shift takes about 4.0 us at
 
 Synthesis maps the flip-flops to cells with a scan twin, and our own OpenROAD
 script swaps in ``SDFHx1`` and stitches the chains by location after global
-placement, since the stock replacement fails on ASAP7. ``SDFHx1`` has only a
+placement, since the stock replacement fails on ASAP7. Each chain runs north
+through one half of a slab of equal count and back south through the other,
+and within each half it takes the flip-flops of one clock gate together, since
+arrivals under different gates differ by up to 170 ps at SS and a link between
+them is a hold path with that skew. ``SDFHx1`` has only a
 QN output, so each link inverts, and the shift simulation counts the
 inversions. The synchronizer flip-flops stay out of the chains, and no chain
 ends on a first synchronizer stage. Every ICG (``ICGx1_ASAP7_75t_L``, behind
@@ -878,7 +882,10 @@ would be clocked about 160 ps after the registers that feed it. Each macro
 gets a buffer of its own beside its clock pin instead, fed from the clock net
 of the nearest clock gate. The buffer stands in for the gate, so the macro is
 clocked with the gated bank registers that feed it, slightly ahead of them,
-which adds hold margin at the SRAM inputs. The ``cfg_clk`` tree
+which adds hold margin at the SRAM inputs. A leaf whose clock pins see more
+than 60 ps of slew at SS in the placement estimate gets one more buffer at the
+centroid of those pins, which then drives them alone; such leaves reach
+flip-flops that lie far from the rest of their clock gate's registers. The ``cfg_clk`` tree
 is small and is given the insertion delay of the ``core_clk`` tree by a chain
 of buffers at its root, so that the timed paths between the domains see little
 skew.
