@@ -98,8 +98,10 @@ pending means that the run has not been made yet.
        flags, -9.7 and -9.4 ps from ``scan_in[13]`` and ``scan_in[14]``
        into the first scan inputs of their chains, and 7 links between scan
        flip-flops of different clock gates, within 6.5 ps, among the 27
-       endpoints that miss. Listed in the pending items; the hold margin at
-       global route since ``174037f`` is the change
+       endpoints that miss. With the hold margin at global route, the second
+       run (commit ``68dc948``) leaves 13 endpoints at FF, worst -4.2 ps, all
+       from input ports (four scan-in ports and ``s_axis_tdata``), and no
+       link between scan flip-flops; listed in the pending items
    * - DR-6
      - The CLEAR toggle is 1 on both sides and ``cfg_rst_n`` pulses alone.
        The cfg copy returns to 0, the core sees a change and clears its

@@ -21,9 +21,16 @@ Detailed route      0a5d84a  stopped      n/a      n/a      n/a    0        4,53
 Stitch by gate      fd39828  clock tree   +12.8    0        +5.6   n/a      n/a   n/a       Scan stitch by clock gate
 Stitch by gate      fd39828  global route +3.6     0        -6.8   0        n/a   9,472     Scan stitch by clock gate
 First sign-off      fd39828  sign-off     +9.8     0        -15.1  0        0     9,255     First whole sign-off run
+Leaf buffers, grt   68dc948  global route -3.3     -4.0     +3.6   0        n/a   9,672     Second whole sign-off run
+  repair
+Second sign-off     68dc948  sign-off     +40.5    0        -4.2   0        0     9,454     Second whole sign-off run
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
 commit were made while the flow was being written, and only the figures above
 were kept. The clock-tree and global-route rows were made with the stage
 scripts of the commit named, before it was made.
+
+``signoff.csv`` holds the main figures of the last whole run made with
+``make signoff RECORD=1`` (the second), as written by the sign-off command's
+``--record``; the command's check ``record`` compares later runs with it.

@@ -12,35 +12,37 @@ is hardened in ASAP7 as one flat macro at 1.0 GHz.
 
 ![Routed block: tile A along the north edge, tile B along the south edge, the band between them](runs/route.png)
 
-The picture is the routed block of the first whole sign-off run (commit
-`fd39828`), without the supply nets. The placed block is in `runs/place.png`.
+The picture is the routed block of the second whole sign-off run (commit
+`68dc948`), without the supply nets. The placed block is in `runs/place.png`.
 
 ## Targets and results
 
-The block is not signed off. Figures are from the first whole sign-off run,
-`make signoff` in a clean clone at commit `fd39828`, which built the block
-from the RTL to GDS and ran `signoff run signoff/mts.toml` in both modes at
-every corner (SIGNOFF FAIL: 25 checks passed; slack, clocks, electrical and
-record failed). The record is `runs/first-signoff.rst`.
+The block is not signed off. Figures are from the second whole sign-off run,
+`make signoff RECORD=1` in a clean clone at commit `68dc948`, which built the
+block from the RTL to GDS, ran `signoff run signoff/mts.toml` in both modes
+at every corner (SIGNOFF FAIL: 25 checks passed; slack, clocks and
+electrical failed) and then the project's own checks. The records are
+`runs/second-signoff.rst` and, for the first run at `fd39828`,
+`runs/first-signoff.rst`.
 
-| Target | Specification | Measured (commit `fd39828`) | Status |
+| Target | Specification | Measured (commit `68dc948`) | Status |
 |---|---|---|---|
-| core_clk | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +9.8 ps at SS, +157 ps at TT | met |
+| core_clk | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +40.5 ps at SS, +160 ps at TT | met |
 | cfg_clk | 500 MHz, related to core_clk | within the same run | met |
-| Hold | met at every corner, 8 ps uncertainty | +0.1 ps at SS, -8.7 ps at TT, -15.1 ps at FF, in both modes (27 endpoints at FF) | open |
-| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns | sign-off `sdc` and `constrained` pass; port skew 45.7 ps at SS (at most 50) | met |
-| Clock-pin slew | 60 ps at TT | 139.4 ps, 48 of 11,999 pins over | open |
-| Signal slew | Liberty's 320 ps | 188 scan inputs over at SS, worst 458 ps; 2 at TT | open |
-| Clock insertion delay | 350 ps or less at SS on both clocks | core_clk 133 to 368 ps (350 pins over, mean 290), cfg_clk 240 to 312 ps | open |
-| SLVT share | at most 28% of cells | 5.74% (3,163 of 55,124) | met |
+| Hold | met at every corner, 8 ps uncertainty | -1.5 ps at SS, -0.01 ps at TT, -4.2 ps at FF, in both modes; 13 endpoints at FF, all from input ports | open |
+| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns | sign-off `sdc` and `constrained` pass; port skew 45.3 ps at SS (at most 50) | met |
+| Clock-pin slew | 60 ps at TT | 64.1 ps, 7 of 11,999 pins over | open |
+| Signal slew | Liberty's 320 ps | 41 pins over at SS (worst 462 ps), none at TT or FF | open |
+| Clock insertion delay | 350 ps or less at SS on both clocks | core_clk 132 to 387 ps (322 pins over, mean 289), cfg_clk within | open |
+| SLVT share | at most 28% of cells | 5.49% (3,170 of 57,759) | met |
 | Starting utilization | 54% | 53.7% | met |
-| Outline | height 1.25 times width, frozen | die 174.528 x 218.160 um (1.2500), frozen at RTL freeze | met |
-| Static IR drop | 3% per rail, 3.5 mW per SRAM | VDD 1.05%, VSS 1.15% | met |
+| Outline | height 1.25 times width, frozen | die 174.528 x 218.160 um (1.2500), the frozen outline | met |
+| Static IR drop | 3% per rail, 3.5 mW per SRAM | VDD 1.05%, VSS 1.10% | met |
 | DRC, LVS | clean | DRC 0 (80 of 396 windows); LVS passes, SRAMs as black boxes | met |
 | Chunk time | at most 3,300 cycles, uniform random addresses | 2,388 cycles (testbench workload run) | met |
-| Size | about 50,000 placed cells planned, 100,000 ceiling | 48,935 cells after synthesis, 55,124 placed after tree and repair | planned size corrected to about 48,000 at trial synthesis |
+| Size | about 50,000 placed cells planned, 100,000 ceiling | 48,935 cells after synthesis, 57,759 placed after tree and repair | planned size corrected to about 48,000 at trial synthesis |
 | Routing layers | signals on M1 to M7 | nothing above M7 | met |
-| Power | none set | 70.9 mW at TT on the workload, 51.2 mW of it the SRAMs | recorded |
+| Power | none set | 71.0 mW at TT on the workload, 51.2 mW of it the SRAMs | recorded |
 
 The open items stand in `signoff/pending` with their figures and causes. The
 block is flat, so there is no timing across a hierarchy to run.
@@ -55,8 +57,8 @@ Closed:
   change names its reason, from a report, a review or a failing test, in its
   commit message.
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
-  reference model (`model/`) and the design review table
-  (`doc/design_review.rst`).
+  reference model (`model/`), the design review table
+  (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 - The full-size RTL of every unit, with `SCATTER_DEPTH` set to 12 from the
   placed cell count.
 - The testbench (`tb/mts_tb.sv`), twelve runs, written from the
@@ -70,40 +72,37 @@ Closed:
   to GDS: floorplan, pins, macro placement, power grid, taps, scan swap,
   global placement with scan stitching (16 chains, each clock gate's
   flip-flops kept together), repair, clock trees with the SRAM clock pins on
-  the register tree, repair at both corners, global route with repair,
-  detailed route (0 markers in 8 passes), fill, the ECO stage (no change),
-  final timing and GDS.
-- The whole sign-off run: 25 checks pass, among them bench, gatesim, equiv,
-  crossings, routing, DRC, LVS, IR drop and power.
+  the register tree and leaf buffers for slow clock pins, repair at both
+  corners, global route with slew and hold repair, detailed route (0 markers
+  in 8 passes), fill, the ECO stage (no change), final timing and GDS.
+- Two whole sign-off runs. In the second, 25 checks pass, among them bench,
+  gatesim, equiv, crossings, routing, DRC, LVS, IR drop and power, and setup
+  has 40.5 ps to spare at SS. The figures are recorded in `runs/signoff.csv`.
 - The project's own scripts in `checks/`, run by `make signoff` after the
   command (`make own-checks`; `make own-checks-bad` shows each one failing on
-  a planted fault): the scan shift through all 16 chains on the final netlist
-  and the four-state reset check pass; the outline check passes; the SLVT
-  share check stopped on the first filled database and was fixed after the
-  run (5.74% on that database).
+  a planted fault): the scan shift through all 16 chains on the final
+  netlist, the four-state reset check, the SLVT share and the outline pass.
+- The hand-off views (`make views`: LEF, Liberty at SS, TT and FF, netlist,
+  SDC, SPEF), written from the routed block of the first run; `make signoff`
+  builds them since commit `3c793d8`, after the second run was started.
 
 Open:
-- Hold at TT and FF: `m_axis_tready` into the egress flags, whose clocks
-  are 44 ps after the mean arrival that the port is timed from at FF, and two
-  scan-in ports. The flow read these paths 7 ps better than sign-off.
-- Clock-pin slew: leaves that reach flip-flops far from the rest of their
-  clock gate's registers.
-- Slew on long scan links, which the placement estimate passed.
-- Clock insertion at SS: 350 clock pins of the latest FIFO entries over
-  350 ps.
-- The record of figures (`runs/signoff.csv`) is not written yet, since the
-  run was made without `--record`.
-- Commit `174037f` adds a buffer at the centroid of the slow pins of each
-  clock leaf, and repairs slew (10% margin) and hold (15 ps margin) at global
-  route. Its whole run is the next record.
+- Hold at SS, TT and FF on 13 input-port paths (`scan_in[5]` at -4.2 ps at
+  FF, three more scan-in ports, and `s_axis_tdata` into the ingress spare
+  register within 1 ps). The flow times the fast corner against the slow
+  corner's reference pin for the port budgets and met them with 15 ps to
+  spare.
+- Clock-pin slew at TT on 7 pins (64 ps against 60).
+- Slew at SS on 41 pins (worst 462 ps against 320): scan inputs at the end of
+  long scan links and outputs of FIFO entry flip-flops that drive them.
+- Clock insertion at SS: 322 clock pins of the latest scatter FIFO entries
+  over 350 ps (387 ps at most). Those entries' 105 flip-flops spread over up
+  to 117 um, and the tree builder makes three levels below their clock gates.
 - A repair round on the routed database was tried and dropped: its detailed
   route took guides for every net and routed all of them again over their old
   wires (2.5 million markers in its first pass). The ECO stage exists and
-  changes nothing.
-- The hand-off views (`make views`: LEF, Liberty at SS, TT and FF, netlist,
-  SDC, SPEF) were written from the routed block of the first run; no top has
-  read them yet. They are part of `make signoff` since this was added, after
-  the first run.
+  changes nothing; hold and slew are repaired at global route.
+- No top has read the hand-off views yet.
 
 Known weaknesses:
 - The RTL's immediate assertions are qualified only by the synchronized
@@ -131,10 +130,10 @@ The landing checks are `bash .ci/run`. It runs
 in about 15 minutes on 8 threads. `make synth`, `make floorplan` and `make
 place` stop at the earlier stages. Results go to `build/flow/`.
 
-`make signoff` builds the block from the RTL to GDS, runs `signoff run
-signoff/mts.toml` and then the project's own checks (`make own-checks`). It
-took about 2 h 25 min on 8 threads in a clean clone, 67 min of it in detailed
-route. `make signoff RECORD=1` also writes the run's figures to
+`make signoff` builds the block from the RTL to GDS and its hand-off views,
+runs `signoff run signoff/mts.toml` and then the project's own checks (`make
+own-checks`). It took about 2 h 15 min on 8 threads in a clean clone, 64 min
+of it in detailed route and 25 min in global route with its repair. `make signoff RECORD=1` also writes the run's figures to
 `runs/signoff.csv`, which later runs are compared with.
 
 ## Tools
