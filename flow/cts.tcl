@@ -107,8 +107,10 @@ puts [format "cts: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps befor
 # A few leaves reach flip-flops that timing-driven placement pulled away from the rest of their clock gate's
 # registers, and one clock gate drives a lone flip-flop 70 um away without a buffer. Their clock pins saw up to
 # 165 ps of slew at SS here, and sign-off read 139 ps at typical on the routed block (48 pins over its 60 ps).
-# Each leaf with a slow pin gets a buffer at the centroid of its slow pins, which then drives those pins alone.
-set clock_slew_max_ss 60.0
+# Each leaf with a slow pin gets a buffer at the centroid of its slow pins, which then drives those pins alone. With
+# pins over 60 ps at SS in this estimate so treated, sign-off still read up to 64 ps at typical on 7 pins of the
+# routed block, so pins over 45 ps are treated.
+set clock_slew_max_ss 45.0
 proc slow_clock_pins {limit} {
   set found [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

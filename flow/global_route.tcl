@@ -19,10 +19,11 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DI
 # the Liberty limit on long scan links that the placement estimate missed, and read hold about 7 ps worse at FF than
 # the flow, which times the fast corner against the slow corner's mean arrival; hence the margins. Hold repair here
 # is quick since the scan stitch keeps each clock gate's flip-flops together (91 endpoints to repair, against about
-# 1,400 before, when it made no step in five minutes).
+# 1,400 before, when it made no step in five minutes). With a 10% slew margin the second whole run still had 41 pins
+# over the limit at SS, up to 462 ps, so the margin is 20%.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
 global_route -end_incremental

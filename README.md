@@ -103,6 +103,11 @@ Open:
   wires (2.5 million markers in its first pass). The ECO stage exists and
   changes nothing; hold and slew are repaired at global route.
 - No top has read the hand-off views yet.
+- Since the second run the flow has three changes for the next whole run,
+  which has not run yet: the flow's repair constraints take the input ports'
+  earliest arrival 20 ps before the port budget, global route repairs slew
+  with a 20% margin, and the tree stage buffers clock pins over 45 ps at SS in
+  the placement estimate. CI covers them only through detailed placement.
 
 Known weaknesses:
 - The RTL's immediate assertions are qualified only by the synchronized
