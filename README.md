@@ -119,8 +119,9 @@ Known weaknesses:
   counters are read across carries up to bit 13 at most, and no counter
   reaches bit 31 in a run of the bench's length (`test=coherent`).
 - Channel 0, west of the first column, holds little logic (14% density) while
-  the band holds 47%; global routing of the placed design showed no overflow
-  at depth 8, and the band's target is 55%.
+  the band holds 47% against its target of 55%; global route of both whole
+  runs had no overflow anywhere, with M3 the fullest layer at 43% of its
+  tracks.
 
 ## Running it
 
@@ -138,8 +139,9 @@ place` stop at the earlier stages. Results go to `build/flow/`.
 `make signoff` builds the block from the RTL to GDS and its hand-off views,
 runs `signoff run signoff/mts.toml` and then the project's own checks (`make
 own-checks`). It took about 2 h 15 min on 8 threads in a clean clone, 64 min
-of it in detailed route and 25 min in global route with its repair. `make signoff RECORD=1` also writes the run's figures to
-`runs/signoff.csv`, which later runs are compared with.
+of it in detailed route and 25 min in global route with its repair. `make
+signoff RECORD=1` also writes the run's figures to `runs/signoff.csv`, which
+later runs are compared with. `make views` writes the hand-off views alone.
 
 ## Tools
 
@@ -158,7 +160,8 @@ picture) and Python 3 (standard library only).
 | `tb/` | the top-level testbench |
 | `constraints/` | SDC of the `func` and `shift` modes and the flow's repair SDC |
 | `flow/` | synthesis settings and the OpenROAD stages, scan insertion, placement check |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
-| `runs/` | run records and the layout picture |
-| `tests/cases/` | planted faults for the placement check |
+| `signoff/` | sign-off configuration, the locked limits and the pending items |
+| `checks/` | the project's own sign-off scripts and the frozen outline |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run records, the recorded sign-off figures and the layout pictures |
+| `tests/cases/` | planted faults for the placement check and the own checks |
