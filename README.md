@@ -120,7 +120,7 @@ Known weaknesses:
   reaches bit 31 in a run of the bench's length (`test=coherent`).
 - Channel 0, west of the first column, holds little logic (14% density) while
   the band holds 47% against its target of 55%; global route of both whole
-  runs had no overflow anywhere, with M3 the fullest layer at 43% of its
+  runs had no overflow anywhere, with M3 the fullest layer at 44% of its
   tracks.
 
 ## Running it
