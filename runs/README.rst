@@ -24,6 +24,7 @@ First sign-off      fd39828  sign-off     +9.8     0        -15.1  0        0   
 Leaf buffers, grt   68dc948  global route -3.3     -4.0     +3.6   0        n/a   9,672     Second whole sign-off run
   repair
 Second sign-off     68dc948  sign-off     +40.5    0        -4.2   0        0     9,454     Second whole sign-off run
+Next-run margins    1dc76cc  global route +1.3     0        +0.6   0        n/a   9,818     Second whole sign-off run
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no

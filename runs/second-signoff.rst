@@ -91,3 +91,32 @@ Own checks
 
 The latest clock pin moved from 368 to 387 ps: the leaf buffer under the
 scatter FIFO entry that was latest already adds a stage there.
+
+Changes for the next run, judged at global route
+------------------------------------------------
+
+Commit ``1dc76cc`` takes the input ports' earliest arrival 20 ps sooner in
+the flow's repair constraints, repairs slew at global route with a 20%
+margin, and buffers clock pins over 45 ps at SS at the tree. Its stage
+scripts ran from this run's placed database (``3_place.odb``, which the
+changes do not touch) through global route, on 8 threads; no detailed route
+or sign-off has run on it yet.
+
+::
+
+   cts: 26 leaf buffers for clock pins over 45 ps at slow, 100 such pins left
+   [INFO RSZ-0032] Inserted 2684 hold buffers.                     (after the tree)
+   [INFO RSZ-0038] Inserted 256 buffers in 122 nets.               (slew, global route)
+   [INFO RSZ-0046] Found 2593 endpoints with hold violations.
+       final |  0 | 2712 | 0 | +0.9% | 15.001 | 0.000 | bank_a2.data_input[16]$_DFFE_PP_/SI
+   overflow: total 0, band 0, channel mouths 0 (tracks over capacity, gcells M2 to M7)
+   setup at slow: WNS 1.3 ps, TNS 0.0 ps
+   hold at slow: WNS 28.8 ps, TNS 0.0 ps
+   hold at fast: WNS 0.6 ps, TNS 0.0 ps
+   Design area 21054 um^2 58% utilization.
+
+The hold figures here already include the 20 ps taken off the input ports'
+earliest arrival. The leaf step leaves 100 clock pins over 45 ps in the
+estimate after its three rounds, since a buffer at the centroid of a leaf's
+slow pins does not bring every one of them under the threshold.
+
