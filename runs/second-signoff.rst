@@ -98,9 +98,9 @@ Changes for the next run, judged at global route
 Commit ``1dc76cc`` takes the input ports' earliest arrival 20 ps sooner in
 the flow's repair constraints, repairs slew at global route with a 20%
 margin, and buffers clock pins over 45 ps at SS at the tree. Its stage
-scripts ran from this run's placed database (``3_place.odb``, which the
-changes do not touch) through global route, on 8 threads; no detailed route
-or sign-off has run on it yet.
+scripts ran from this run's placed database (``3_place.odb``; no stage
+before the tree repairs hold, so the changes do not reach it) through global
+route, on 8 threads; no detailed route or sign-off has run on it yet.
 
 ::
 
