@@ -90,3 +90,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 3300
+
+# outline frozen at RTL freeze: die 174.528 x 218.160 um (54% starting utilization, height 1.25 times the width)
+[[goal]]
+figure = "die_area_um2"
+max = 38076
