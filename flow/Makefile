@@ -74,7 +74,7 @@ endef
 $(eval $(call stage,2_1_floorplan,1_synth.v,floorplan.tcl,$(FLOW_DIR)/pins.tcl))
 $(eval $(call stage,2_2_floorplan_pdn,2_1_floorplan.odb,pdn.tcl))
 $(eval $(call stage,2_floorplan,2_2_floorplan_pdn.odb,scan.tcl,$(FLOW_DIR)/scan_swap.tcl))
-$(eval $(call stage,3_3_place_gp,2_floorplan.odb,global_place.tcl,$(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl))
+$(eval $(call stage,3_3_place_gp,2_floorplan.odb,global_place.tcl,$(FLOW_DIR)/pins.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/scan_stitch.tcl))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp.odb,resize.tcl))
 $(eval $(call stage,3_place,3_4_place_resized.odb,detail_place.tcl))
 $(eval $(call stage,4_1_cts,3_place.odb,cts.tcl))

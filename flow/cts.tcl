@@ -21,8 +21,9 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# SLVT buffers take about 60 ps off the insertion of LVT ones, and clusters of up to 40 flip-flops within 50 um keep
-# the gated trees shallow below their clock gates. The tree's cells are about 2% of the block.
+# SLVT buffers take about 60 ps off the insertion of LVT ones. The clock gates were split by tile at placement, so each
+# gated net holds at most 64 flip-flops within 35 um and gets one or two levels, and the clusters of up to 40
+# flip-flops within 50 um serve the ungated registers.
 clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 50 -repair_clock_nets -apply_ndr none
 
@@ -104,12 +105,10 @@ puts [format "cts: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps befor
   $core_mean $cfg_before $cfg_mean $delay_buffers]
 
 # Long leaves
-# A few leaves reach flip-flops that timing-driven placement pulled away from the rest of their clock gate's
-# registers, and one clock gate drives a lone flip-flop 70 um away without a buffer. Their clock pins saw up to
-# 165 ps of slew at SS here, and sign-off read 139 ps at typical on the routed block (48 pins over its 60 ps).
-# Each leaf with a slow pin gets a buffer at the centroid of its slow pins, which then drives those pins alone. With
-# pins over 60 ps at SS in this estimate so treated, sign-off still read up to 64 ps at typical on 7 pins of the
-# routed block, so pins over 45 ps are treated.
+# Before the clock gates were split by tile, leaves of gates whose flip-flops spread over 100 um or more reached pins
+# up to 165 ps of slew at SS in this estimate, and 64 ps at typical on the routed block against the 60 ps limit. With
+# the split, no pin is over 45 ps here. A leaf with a slower pin would get a buffer at the centroid of its slow pins,
+# and the 15 ps below the limit covers the difference between this estimate and the routed block.
 set clock_slew_max_ss 45.0
 proc slow_clock_pins {limit} {
   set found [dict create]

@@ -65,7 +65,7 @@ report_checks -path_delay min -corner fast -group_path_count 20 -format summary 
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/4_cts_timing.rpt
 
 # Hold through the scan inputs
-# The review asks that the flow's session times the shift links, which it does only while scan_en is free.
+# The shift links are timed here only while scan_en is free, so the stage fails if none is.
 report_checks -path_delay min -through [get_pins */SI] -corner fast -group_path_count 20 -format summary \
   > $::env(REPORTS_DIR)/4_cts_scan_hold.rpt
 report_checks -path_delay min -through [get_pins */SI] -corner fast >> $::env(REPORTS_DIR)/4_cts_scan_hold.rpt

@@ -15,7 +15,8 @@ place_pins -hor_layers M4 -ver_layers M5 {*}$pin_keepouts
 # Timing-driven placement
 global_placement -timing_driven -routability_driven -density $density
 
-# Scan chains
+# Clock gates by tile, then the scan chains, which follow the gates
+source $::env(FLOW_DIR)/clock_gates.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Constraints complete, supplies connected
