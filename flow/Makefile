@@ -110,18 +110,34 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(KLAYOUT_TECH)
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_final_gds.log 2>&1 || (tail -20 $(LOG_DIR)/6_final_gds.log; exit 1)
 	if grep -q "ERROR" $(LOG_DIR)/6_final_gds.log; then grep "ERROR" $(LOG_DIR)/6_final_gds.log; rm $@; exit 1; fi
 
-# Hand-off views: a Liberty timing model for each corner, each in its own session, and the abstract LEF, the
-# netlist without physical cells, the constraints as read and the parasitics
+# Hand-off views: the GDS, a Liberty timing model for each corner, each in its own session, the abstract LEF, the
+# netlist without physical cells and the parasitics, and each mode's constraints as read on the final block
 VIEW_DIR := $(BUILD_DIR)/views
+SHIFT_SDC := $(PROJECT_DIR)/constraints/shift.sdc
+VIEW_FILES := $(addprefix $(VIEW_DIR)/,mts.gds mts_SS.lib mts_TT.lib mts_FF.lib mts_func.sdc mts_shift.sdc)
 .PHONY: views
-views: $(VIEW_DIR)/mts_SS.lib $(VIEW_DIR)/mts_TT.lib $(VIEW_DIR)/mts_FF.lib
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/mts.gds: $(RESULTS_DIR)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	cp -p $< $@
+
+# The slow corner's session writes the LEF, the netlist and the parasitics too
 $(VIEW_DIR)/mts_SS.lib: VIEW_LIBS = $(SLOW_LIB_FILES)
 $(VIEW_DIR)/mts_TT.lib: VIEW_LIBS = $(TYPICAL_LIB_FILES)
 $(VIEW_DIR)/mts_FF.lib: VIEW_LIBS = $(FAST_LIB_FILES)
 $(VIEW_DIR)/mts_%.lib: $(RESULTS_DIR)/6_final.odb $(REPORTS_DIR)/6_final_timing.rpt $(FLOW_DIR)/views.tcl $(FUNC_SDC)
 	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS)" VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(FUNC_SDC) $(OPENROAD) $(FLOW_DIR)/views.tcl \
-	  > $(LOG_DIR)/views_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_$*.log; exit 1)
+	VIEW_KIND=model VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS)" VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(FUNC_SDC) \
+	  $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_$*.log; exit 1)
+$(VIEW_DIR)/mts.lef $(VIEW_DIR)/mts.v $(VIEW_DIR)/mts.spef: $(VIEW_DIR)/mts_SS.lib
+
+# Constraints of each mode, with the reference pins of the slow corner
+$(VIEW_DIR)/mts_%.sdc: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(PROJECT_DIR)/constraints/%.sdc
+	mkdir -p $(VIEW_DIR)
+	VIEW_KIND=constraints VIEW_MODE=$* VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_DIR=$(VIEW_DIR) \
+	  VIEW_SDC=$(PROJECT_DIR)/constraints/$*.sdc $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOG_DIR)/views_$*_sdc.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/views_$*_sdc.log; exit 1)
 
 # Feed points of the IR analysis, for the [power] table of the sign-off configuration
 .PHONY: power-sources
