@@ -22,7 +22,8 @@ $(BUILD_DIR)/route.png: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/image.tcl
 	  > $(LOG_DIR)/route_image.log 2>&1
 	convert $@ -colors 32 -strip PNG8:$@
 
-# Sign-off: the whole flow to GDS, the whole run of the command, then the project's own checks
+# Sign-off: the whole flow to GDS, the whole run of the command, then the project's own checks and the check of the
+# hand-off views against the block
 # RECORD=1 writes the run's figures to runs/signoff.csv, which the check 'record' compares later runs with.
 # The own checks come from their own makefile, which stands beside this one once it exists.
 -include checks/checks.mk
@@ -31,5 +32,6 @@ signoff: $(RESULTS_DIR)/6_final.gds $(REPORTS_DIR)/6_final_timing.rpt $(BUILD_DI
 	signoff run signoff/mts.toml $(if $(RECORD),--record) --out build/signoff/mts -j $(NUM_CORES) \
 	  > $(LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(LOG_DIR)/signoff.log; \
-	  $(MAKE) -C . own-checks || status=1; exit $$status
+	  $(MAKE) -C . own-checks || status=1; \
+	  $(MAKE) -C . views-check || status=1; exit $$status
 

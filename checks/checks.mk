@@ -75,3 +75,16 @@ own-checks-bad:
 	@CHECKS_DIR=$(CHECKS_DIR) CHECKS_ROOT=$(CHECKS_ROOT) BAD_DIR=$(CHECKS_BUILD)/bad BAD_BASE=$(OWN_BAD_BASE) \
 	  PLACED_ODB=$(OWN_PLACED_ODB) CHAINS=$(OWN_CHAINS) SYNTH=$(OWN_SYNTH) SDC=$(OWN_SDC) \
 	  $(CHECKS_DIR)/bad_inputs.sh
+
+# Hand-off views read as the top reads them, against the final block; make signoff runs it after the views
+OWN_VIEWS ?= $(abspath $(CHECKS_RESULTS)/../views)
+OWN_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
+
+.PHONY: views-check views-check-bad
+views-check:
+	@$(CHECKS_DIR)/views_check.sh $(OWN_VIEWS) $(OWN_ODB) $(OWN_SPEF) $(OWN_SDC) $(CHECKS_BUILD)/views
+
+# The views check on views with a planted fault, reusing the block's figures of views-check where they are current
+views-check-bad:
+	@$(CHECKS_DIR)/views_check_bad.sh $(OWN_VIEWS) $(OWN_ODB) $(OWN_SPEF) $(OWN_SDC) $(CHECKS_BUILD)/views \
+	  $(CHECKS_BUILD)/bad/views
