@@ -213,10 +213,39 @@ if {$side eq "block"} {
   set figures [all_figures]
   report_groups block $figures $means
 
+  # Whether the worst setup and hold path of each group passes an SRAM, whose model is typical only
+  set srams {}
+  foreach {group clock budget patterns} $groups {
+    foreach kind {setup hold} side {max min} {
+      set worst_name ""
+      foreach {name_group name setup hold setup_slack hold_slack} $figures {
+        set slack [expr {$kind eq "setup" ? $setup_slack : $hold_slack}]
+        if {$name_group eq $group && $slack ne "none" && ($worst_name eq "" || $slack < $worst_slack)} {
+          set worst_name $name
+          set worst_slack $slack
+        }
+      }
+      set direction [expr {[get_property [get_ports $worst_name] direction] eq "input" ? "-from" : "-to"}]
+      sta::redirect_string_begin
+      report_checks $direction [get_ports $worst_name] -path_delay $side
+      set path [sta::redirect_string_end]
+      if {![regexp {Startpoint} $path]} {
+        fail "no $kind path of $worst_name to report"
+      }
+      lappend srams $group $kind $worst_name [expr {[regexp {fakeram_256x128} $path] ? "sram" : "cells"}]
+    }
+  }
+
   set file [open $::env(CHECK_FIGURES) w]
   puts $file "# Port figures of the final block at $corner in ps: group port setup hold setup_slack hold_slack"
   dict for {clock mean} $means {
     puts $file [format "mean %s %.3f" $clock $mean]
+  }
+  foreach {group clock budget patterns} $groups {
+    puts $file "group $group $clock $budget"
+  }
+  foreach {group kind name through} $srams {
+    puts $file "worst $group $kind $name $through"
   }
   foreach {group name setup hold setup_slack hold_slack} $figures {
     if {$setup eq "none"} {
@@ -245,6 +274,8 @@ foreach line [split [read $file] "\n"] {
   } elseif {[regexp {^port (\S+) (\S+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+)$} $line -> group name setup hold \
               setup_slack hold_slack]} {
     dict set block_figures $name [list $group $setup $hold $setup_slack $hold_slack]
+  } elseif {[regexp {^(group|worst) } $line]} {
+    continue
   } elseif {[regexp {^port (\S+) (\S+) none$} $line -> group name]} {
     dict set block_figures $name [list $group none none none none]
   } else {

@@ -37,6 +37,30 @@ to every clock pin, to match the neighbours on the shared tree.
 
 In the scan shift mode both clocks run at 200 MHz.
 
+The insertion delays below run from each clock port to every clock pin
+(flip-flops, clock gates and SRAMs), as the clock insertion check measures
+them. The mean is sign-off's mean arrival at the flip-flops, which the port
+budgets count from, and the top balances its own tree against it. A maximum
+over 350 ps at SS is a miss of that run, on the latest scatter FIFO entries.
+
+.. generated clocks begin
+.. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
+
+**Clock insertion delay (ps)**
+
+============ ====== ===== ===== =====
+Clock        Corner Min   Mean  Max
+============ ====== ===== ===== =====
+``core_clk`` SS     131.9 289.5 387.1
+``core_clk`` TT     101.2 224.6 300.8
+``core_clk`` FF     86.1  192.3 256.7
+``cfg_clk``  SS     240.0 291.6 312.9
+``cfg_clk``  TT     184.1 223.0 238.6
+``cfg_clk``  FF     153.5 185.8 200.2
+============ ====== ===== ===== =====
+
+.. generated clocks end
+
 Resets
 ------
 
@@ -64,6 +88,68 @@ Scan           ``core_clk``       0.5 (func),    0.5 (func),
                                   2.0 (shift)    2.0 (shift)
 ============== ================== ============== ===============
 
+The tables below give what the block itself needs at each interface, timed
+on the final database with its extracted parasitics, one corner a session,
+with the drivers, loads and budgets above. All times are in ps from the mean
+clock arrival of the corner. For inputs, Setup is the latest arrival at the
+pin that still meets setup and Hold the earliest change that still meets
+hold; the top must deliver inputs between the two. For outputs, Setup and
+Hold are the latest and earliest arrival at the pin. Slack is the block's own
+slack against the budget, as sign-off computes it, so it also covers the
+driver's delay and the variation of the reference register's clock. Unread
+inputs and constant outputs have no timing and are counted apart. A figure
+whose worst path passes an SRAM would be marked as an estimate, because the
+SRAM model has only a typical corner; no worst path of these tables does.
+
+.. generated ports begin
+.. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
+
+**Ingress on core_clk (ps)**
+
+====== ==================================== ====== ===== ===== ===== =====
+Corner Ports                                Budget Setup Slack Hold  Slack
+====== ==================================== ====== ===== ===== ===== =====
+SS     390 inputs (+124 constant or unread) 400    484.6 46.5  -40.1 28.7
+SS     1 output                             400    389.6 218.5 175.0 178.4
+FF     390 inputs (+124 constant or unread) 400    679.2 267.8 -15.2 -1.3
+FF     1 output                             400    213.9 367.5 101.6 110.1
+====== ==================================== ====== ===== ===== ===== =====
+
+**Egress on core_clk (ps)**
+
+====== ===================================== ====== ===== ===== ===== =====
+Corner Ports                                 Budget Setup Slack Hold  Slack
+====== ===================================== ====== ===== ===== ===== =====
+SS     1 input                               500    568.0 30.0  -56.7 45.3
+SS     531 outputs (+111 constant or unread) 500    337.8 170.2 68.2  71.7
+FF     1 input                               500    737.5 226.1 -16.7 0.2
+FF     531 outputs (+111 constant or unread) 500    170.1 311.3 28.5  37.0
+====== ===================================== ====== ===== ===== ===== =====
+
+**AXI4-Lite on cfg_clk (ps)**
+
+====== ================================== ====== ====== ===== ===== =====
+Corner Ports                              Budget Setup  Slack Hold  Slack
+====== ================================== ====== ====== ===== ===== =====
+SS     20 inputs (+37 constant or unread) 1000   1506.8 485.6 -64.8 45.2
+SS     37 outputs (+4 constant or unread) 1000   192.0  799.3 72.9  84.5
+FF     20 inputs (+37 constant or unread) 1000   1720.8 708.3 -29.1 17.0
+FF     37 outputs (+4 constant or unread) 1000   104.1  878.3 36.0  40.1
+====== ================================== ====== ====== ===== ===== =====
+
+**Scan (functional mode) on core_clk (ps)**
+
+====== ========== ====== ===== ===== ===== =====
+Corner Ports      Budget Setup Slack Hold  Slack
+====== ========== ====== ===== ===== ===== =====
+SS     16 inputs  500    772.5 234.5 -23.4 12.0
+SS     16 outputs 500    285.3 222.7 120.8 124.3
+FF     16 inputs  500    841.7 330.3 -11.7 -4.8
+FF     16 outputs 500    177.7 303.7 61.4  69.9
+====== ========== ====== ===== ===== ===== =====
+
+.. generated ports end
+
 Egress receiver
 ---------------
 
@@ -75,11 +161,77 @@ document, Framing).
 Scan
 ----
 
-The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-14 are on ``core_clk`` with 797 or 798 flip-flops each, and chain 15 is on
-``cfg_clk`` with 38. The scan flip-flops have only an inverted output and the
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, listed
+below from the flow's chain list. The scan flip-flops have only an inverted output and the
 links have no inverters, so a chain of odd length returns its input inverted
 and one of even length returns it as shifted in. ``scan_en`` must be 0 in functional operation.
+
+.. generated chains begin
+.. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
+
+**Scan chains**
+
+===== ============ ====== =============== ================
+Chain Clock        Length Input           Output
+===== ============ ====== =============== ================
+0     ``core_clk`` 798    ``scan_in[0]``  ``scan_out[0]``
+1     ``core_clk`` 797    ``scan_in[1]``  ``scan_out[1]``
+2     ``core_clk`` 797    ``scan_in[2]``  ``scan_out[2]``
+3     ``core_clk`` 797    ``scan_in[3]``  ``scan_out[3]``
+4     ``core_clk`` 797    ``scan_in[4]``  ``scan_out[4]``
+5     ``core_clk`` 797    ``scan_in[5]``  ``scan_out[5]``
+6     ``core_clk`` 797    ``scan_in[6]``  ``scan_out[6]``
+7     ``core_clk`` 797    ``scan_in[7]``  ``scan_out[7]``
+8     ``core_clk`` 797    ``scan_in[8]``  ``scan_out[8]``
+9     ``core_clk`` 797    ``scan_in[9]``  ``scan_out[9]``
+10    ``core_clk`` 798    ``scan_in[10]`` ``scan_out[10]``
+11    ``core_clk`` 797    ``scan_in[11]`` ``scan_out[11]``
+12    ``core_clk`` 797    ``scan_in[12]`` ``scan_out[12]``
+13    ``core_clk`` 797    ``scan_in[13]`` ``scan_out[13]``
+14    ``core_clk`` 797    ``scan_in[14]`` ``scan_out[14]``
+15    ``cfg_clk``  38     ``scan_in[15]`` ``scan_out[15]``
+===== ============ ====== =============== ================
+
+.. generated chains end
+
+Power and supplies
+------------------
+
+The top supplies VDD and VSS through M8 straps every 20 um for each net, VDD
+at y = 5 + 20k um and VSS at y = 15 + 20k um, and each rail is fed where its
+own M7 straps cross those lines. The IR analysis takes those crossings as
+ideal sources at the nominal TT supply, with the power of the workload run
+below. Each SRAM counts with its Liberty power plus the 3.5 mW that the
+specification assumes, so the SRAM power, the total and the IR drop are
+estimates. The drops of the block and of the top add, so the top's
+own drop up to the M8 straps must stay within what is left of the 3% limit.
+
+.. generated power begin
+.. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
+
+**Power at TT on the workload (test=workload, mode func, 14756 ns, 1048 nJ; each SRAM at its Liberty power plus 3.5 mW)**
+
+========================== =====
+Part                       mW
+========================== =====
+Clock tree and clock gates 5.75
+Flip-flops                 5.57
+Logic                      8.50
+Eight SRAMs (estimate)     51.20
+Total (estimate)           71.03
+of which leakage           1.24
+========================== =====
+
+**Static IR drop at 0.70 V, fed at 176 points a rail (%, mV, um)**
+
+==== =============== ==== ================ ================
+Rail Drop            mV   Left for the top Worst at
+==== =============== ==== ================ ================
+VDD  1.05 (estimate) 7.38 1.95             (17.982, 46.17)
+VSS  1.10 (estimate) 7.67 1.90             (124.686, 68.58)
+==== =============== ==== ================ ================
+
+.. generated power end
 
 Views
 -----
@@ -87,24 +239,83 @@ Views
 ``make views`` builds the hand-off views from the final database into
 ``build/flow/views``, and ``make signoff`` builds them too:
 
-================ ==============================================================
-View             Contents
-================ ==============================================================
-``mts.gds``      The layout (``build/flow/results/6_final.gds``), with the SRAMs
-                 as empty cells to be replaced by their own layout
-``mts.lef``      Abstract: outline 174.528 x 218.160 um, pins, obstructions on
-                 the layers used
-``mts_SS.lib``,  Liberty timing models at SS, TT and FF, each written in a
-``mts_TT.lib``,  session with only that corner's libraries loaded, with the
-``mts_FF.lib``   port driver taken off so that the top's own drivers count
-``mts.v``        The final netlist without fillers and taps
-``mts.sdc``      The functional constraints as read on the final block, with
-                 the clock references of the port budgets resolved
-``mts.spef``     Parasitics extracted with the platform's rules
-================ ==============================================================
+================== ============================================================
+View               How it is written
+================== ============================================================
+``mts.gds``        Copy of the final GDS, streamed by KLayout from the final
+                   DEF with the kit's cell layouts; the SRAMs are empty cells
+                   to be replaced by their own layout
+``mts.lef``        ``write_abstract_lef -bloat_occupied_layers`` on the final
+                   database: outline, pins, obstructions on the layers used
+``mts_SS.lib``,    ``write_timing_model`` on the final database and its
+``mts_TT.lib``,    parasitics, one session a corner with only that corner's
+``mts_FF.lib``     libraries, from the functional SDC without
+                   ``set_driving_cell``
+``mts.v``          ``write_verilog`` of the final netlist without fillers, taps
+                   and decaps
+``mts_func.sdc``,  ``write_sdc`` after reading the mode's SDC on the final
+``mts_shift.sdc``  database at SS, one session a mode, with the reference pins
+                   of the port budgets resolved
+``mts.spef``       Copy of the final SPEF, extracted by OpenRCX with the
+                   platform's rules
+================== ============================================================
 
-The views were first written from the routed block of the first whole
-sign-off run (commit ``fd39828``); the top has not read them yet, and no
-flat timing with a top has been run. At FF the model gives 333 ps from
-``core_clk`` to ``m_axis_tvalid`` at the smallest load, 411 ps at TT and
-555 ps at SS.
+The models are written without the SDC's driving cell, because
+``write_timing_model`` counts the clock port's driver into every arc (10.1 ps
+at SS on ``core_clk``), and the top's own driver would then count twice.
+``set_drive 0`` does not take a driving cell off.
+
+Views check
+~~~~~~~~~~~
+
+``make views-check`` (run by ``make signoff`` after the views) reads the views
+as the top does. For SS and for FF, one session times every budgeted port on
+the final database with its parasitics and the functional SDC. A second
+session reads the kit's technology LEF, ``mts.lef``, that corner's model and
+a top netlist with one instance, sets the clocks, drivers, loads, derates and
+budgets above (each budget plus the block's mean clock arrival), and times
+the same ports. Port by port, it compares the input's latest and earliest
+arrival and the output's latest and earliest arrival, and fails where model
+and block differ by more than 8 ps. It also fails where the LEF's outline is
+not the frozen one, where a pin is not on its edge and layer from the pin
+constraints (west and east on M4, south on M5), or where a file is missing or
+a line of the block's figures cannot be read. ``make views-check-bad`` shows
+it failing on bad copies of the views that ``tests/cases/views_faults.py``
+makes: an SS setup arc 100 ps longer, a pin moved to the north edge, and no FF
+model.
+
+The tolerance covers what the model cannot hold, with 2 ps to spare:
+
+- The model is written with an ideal edge at the clock pins, while the top's
+  ``BUFx4`` gives ``core_clk`` a 27 ps edge at SS, which slows the first clock
+  buffer. With all derates off, the block's latest arrival at
+  ``s_axis_tready`` was 4.7 ps later than the model's at SS, which we put
+  down to this edge.
+- The setup and hold values are single numbers, computed with an ideal edge
+  at the data pin. The ``BUFx4`` gives about 15 ps, which slows a ``BUFx2``
+  input buffer by up to 4 ps (from its SS table). This moves inputs the other
+  way from the clock edge, so the two do not add.
+- The clock-to-output tables are read between load points at 5 and 10 fF,
+  where the delay is linear to within 0.2 ps.
+- The driver in the top sees the model's pin capacitance as one lump instead
+  of the wire's resistance and capacitance, under 1 ps on wires of 0.4 to
+  1 fF.
+
+That makes about 6 ps. A driver counted into the arcs (10.1 ps at SS) is over
+the tolerance.
+
+On the views of the second whole run (commit ``68dc948``) the check fails:
+
+- ``write_timing_model`` leaves out the block's derates. With the top's own 5%
+  derates on its arcs, the outputs' latest arrivals agree within 5 ps, but the
+  setup and hold values of the inputs carry none of the variation between the
+  block's clock and data paths. Inputs read 15 to 36 ps better for setup and
+  9 to 24 ps better for hold than on the block.
+- Each output has one clock-to-output table, written from the latest path,
+  which the top also uses as the earliest. The outputs' earliest arrivals read
+  18 to 145 ps later than on the block, which hides hold misses at the top.
+
+So the top closes its port paths against the tables above, not against the
+models alone, until the views carry these figures. The outline and all 1,293
+signal pins pass. No top has read the views yet, and no flat timing with a top
+has been run.
