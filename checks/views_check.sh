@@ -49,8 +49,8 @@ done
 
 seconds=$((SECONDS - start))
 if [ -n "$failed" ]; then
-  failed=$(echo "$failed" | tr ' ' '\n' | sort -u | tr '\n' ' ')
-  echo "views_check: FAIL: the views differ from the block, or were not judged, at $failed($seconds s, logs in $work)"
+  failed=$(echo $failed | tr ' ' '\n' | sort -u | xargs)
+  echo "views_check: FAIL: the views differ from the block, or were not judged, at $failed ($seconds s, logs in $work)"
   exit 1
 fi
 echo "views_check: PASS: the views of $views match the block's port timing at SS and FF, its outline and pins ($seconds s)"

@@ -297,19 +297,20 @@ foreach name {CHECK_VIEWS CHECK_OUTLINE CHECK_PINS CHECK_PLACE CHECK_WORK} {
 }
 set views $::env(CHECK_VIEWS)
 set tech_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-foreach path [list $tech_lef $views/mts.lef $views/mts_$corner.lib $driver_lib $::env(CHECK_OUTLINE) $::env(CHECK_PINS) \
-                $::env(CHECK_PLACE)] {
+foreach path [list $tech_lef $views/mts.lef $views/mts_$corner.lib $views/mts_${corner}_min.lib $driver_lib \
+                $::env(CHECK_OUTLINE) $::env(CHECK_PINS) $::env(CHECK_PLACE)] {
   require_file $path
 }
 read_lef $tech_lef
 read_lef $views/mts.lef
-read_liberty $views/mts_$corner.lib
+read_liberty -max $views/mts_$corner.lib
+read_liberty -min $views/mts_${corner}_min.lib
 read_liberty $driver_lib
 set master [[ord::get_db] findMaster mts]
 if {$master eq "NULL"} {
   fail "no macro mts in $views/mts.lef"
 }
-puts "views_check: $corner: top of one mts from $views/mts.lef and $views/mts_$corner.lib"
+puts "views_check: $corner: top of one mts from $views/mts.lef, mts_$corner.lib and mts_${corner}_min.lib"
 
 # One-instance top, its ports named and ordered as the block's
 set buses [dict create]
@@ -528,6 +529,6 @@ if {[llength $problems] > 0} {
   foreach problem $problems {
     puts "views_check: $corner: $problem"
   }
-  fail "[llength $problems] problems with the views"
+  fail "problems with the views: [llength $problems]"
 }
 puts "views_check: $corner: PASS: port timing of the model within $tolerance_ps ps of the block, outline and pins as frozen"

@@ -114,7 +114,9 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(KLAYOUT_TECH)
 # netlist without physical cells and the parasitics, and each mode's constraints as read on the final block
 VIEW_DIR := $(BUILD_DIR)/views
 SHIFT_SDC := $(PROJECT_DIR)/constraints/shift.sdc
-VIEW_FILES := $(addprefix $(VIEW_DIR)/,mts.gds mts_SS.lib mts_TT.lib mts_FF.lib mts_func.sdc mts_shift.sdc)
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := $(addprefix $(VIEW_DIR)/,mts.gds $(foreach corner,$(VIEW_CORNERS),mts_$(corner).lib mts_$(corner)_min.lib) \
+  mts_func.sdc mts_shift.sdc)
 .PHONY: views
 views: $(VIEW_FILES)
 
@@ -122,7 +124,8 @@ $(VIEW_DIR)/mts.gds: $(RESULTS_DIR)/6_final.gds
 	mkdir -p $(VIEW_DIR)
 	cp -p $< $@
 
-# The slow corner's session writes the LEF, the netlist and the parasitics too
+# Each corner's session writes its library for the earliest delays too, and the slow corner's the LEF, the netlist
+# and the parasitics
 $(VIEW_DIR)/mts_SS.lib: VIEW_LIBS = $(SLOW_LIB_FILES)
 $(VIEW_DIR)/mts_TT.lib: VIEW_LIBS = $(TYPICAL_LIB_FILES)
 $(VIEW_DIR)/mts_FF.lib: VIEW_LIBS = $(FAST_LIB_FILES)
@@ -130,6 +133,8 @@ $(VIEW_DIR)/mts_%.lib: $(RESULTS_DIR)/6_final.odb $(REPORTS_DIR)/6_final_timing.
 	mkdir -p $(VIEW_DIR)
 	VIEW_KIND=model VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS)" VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_$*.log; exit 1)
+$(VIEW_CORNERS:%=$(VIEW_DIR)/mts_%_min.lib): $(VIEW_DIR)/mts_%_min.lib: $(VIEW_DIR)/mts_%.lib
+	test -f $@
 $(VIEW_DIR)/mts.lef $(VIEW_DIR)/mts.v $(VIEW_DIR)/mts.spef: $(VIEW_DIR)/mts_SS.lib
 
 # Constraints of each mode, with the reference pins of the slow corner

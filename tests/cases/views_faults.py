@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Bad copies of the hand-off views for the views check, each in a folder of its own.
 
-liberty_arc: the SS model's setup arc of s_axis_tlast 100 ps longer, more than any present difference in its group.
+liberty_arc: the SS model's setup arc of s_axis_tlast 20 ps longer, the variation that the first models left out.
 lef_pin: m_axis_tvalid moved from the east edge to the north edge of the LEF.
 missing_lib: no FF model.
 The other files are links to the good views.
@@ -12,7 +12,7 @@ import os
 import re
 import sys
 
-VIEWS = ["mts.lef", "mts_SS.lib", "mts_TT.lib", "mts_FF.lib"]
+VIEWS = ["mts.lef"] + [f"mts_{corner}{kind}.lib" for corner in ("SS", "TT", "FF") for kind in ("", "_min")]
 
 
 def fail(message):
@@ -53,10 +53,10 @@ def liberty_arc(good, folder):
         fail("no scalar setup arc on s_axis_tlast in mts_SS.lib")
     old = float(arc.group(1))
     start = pin.start() + arc.start(1)
-    text = text[:start] + f"{old + 100.0:.5f}" + text[pin.start() + arc.end(1):]
+    text = text[:start] + f"{old + 20.0:.5f}" + text[pin.start() + arc.end(1):]
     link_views(good, folder, skip=["mts_SS.lib"])
     write(folder, "mts_SS.lib", text)
-    print(f"views_faults: liberty_arc: setup of s_axis_tlast at SS {old:.3f} -> {old + 100.0:.3f} ps")
+    print(f"views_faults: liberty_arc: setup of s_axis_tlast at SS {old:.3f} -> {old + 20.0:.3f} ps")
 
 
 def lef_pin(good, folder):
