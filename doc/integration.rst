@@ -239,31 +239,50 @@ Views
 ``make views`` builds the hand-off views from the final database into
 ``build/flow/views``, and ``make signoff`` builds them too:
 
-================== ============================================================
-View               How it is written
-================== ============================================================
-``mts.gds``        Copy of the final GDS, streamed by KLayout from the final
-                   DEF with the kit's cell layouts; the SRAMs are empty cells
-                   to be replaced by their own layout
-``mts.lef``        ``write_abstract_lef -bloat_occupied_layers`` on the final
-                   database: outline, pins, obstructions on the layers used
-``mts_SS.lib``,    ``write_timing_model`` on the final database and its
-``mts_TT.lib``,    parasitics, one session a corner with only that corner's
-``mts_FF.lib``     libraries, from the functional SDC without
-                   ``set_driving_cell``
-``mts.v``          ``write_verilog`` of the final netlist without fillers, taps
-                   and decaps
-``mts_func.sdc``,  ``write_sdc`` after reading the mode's SDC on the final
-``mts_shift.sdc``  database at SS, one session a mode, with the reference pins
-                   of the port budgets resolved
-``mts.spef``       Copy of the final SPEF, extracted by OpenRCX with the
-                   platform's rules
-================== ============================================================
+==================== ==========================================================
+View                 How it is written
+==================== ==========================================================
+``mts.gds``          Copy of the final GDS, streamed by KLayout from the final
+                     DEF with the kit's cell layouts; the SRAMs are empty
+                     cells to be replaced by their own layout
+``mts.lef``          ``write_abstract_lef -bloat_occupied_layers`` on the
+                     final database: outline, pins, obstructions on the layers
+                     used
+``mts_SS.lib``,      ``write_timing_model`` on the final database and its
+``mts_TT.lib``,      parasitics, one session a corner with only that corner's
+``mts_FF.lib``       libraries, from the functional SDC without
+                     ``set_driving_cell``; setup and hold values moved by the
+                     block's own variation (below)
+``mts_SS_min.lib``,  The same, with each clock-to-output table moved to the
+``mts_TT_min.lib``,  earliest path, for the top's hold analysis
+``mts_FF_min.lib``
+``mts.v``            ``write_verilog`` of the final netlist without fillers,
+                     taps and decaps
+``mts_func.sdc``,    ``write_sdc`` after reading the mode's SDC on the final
+``mts_shift.sdc``    database at SS, one session a mode, with the reference
+                     pins of the port budgets resolved
+``mts.spef``         Copy of the final SPEF, extracted by OpenRCX with the
+                     platform's rules
+==================== ==========================================================
 
 The models are written without the SDC's driving cell, because
 ``write_timing_model`` counts the clock port's driver into every arc (10.1 ps
 at SS on ``core_clk``), and the top's own driver would then count twice.
 ``set_drive 0`` does not take a driving cell off.
+
+``write_timing_model`` also leaves out the block's derates, and it writes one
+clock-to-output table for each output, from the latest path. The top's own 5%
+derates reach the model's clock-to-output arcs, but not its setup and hold
+values. So the session that writes a model times every port twice, with the
+block's derates and without them, and moves each setup and hold value by the
+difference. The library for the earliest delays moves each clock-to-output
+table by the difference between the earliest and the latest arrival, both
+without derates. The top reads the pair as one corner, the first with
+``read_liberty -max`` and the second with ``-min``, and derates them by 5% as
+the block is derated. For comparison, the first models of the same database,
+written without these steps, read 15 to 36 ps better than the block for the
+inputs' setup and 9 to 24 ps for their hold, and 18 to 145 ps late for the
+outputs' earliest arrival, which would have hidden hold misses at the top.
 
 Views check
 ~~~~~~~~~~~
@@ -271,9 +290,9 @@ Views check
 ``make views-check`` (run by ``make signoff`` after the views) reads the views
 as the top does. For SS and for FF, one session times every budgeted port on
 the final database with its parasitics and the functional SDC. A second
-session reads the kit's technology LEF, ``mts.lef``, that corner's model and
-a top netlist with one instance, sets the clocks, drivers, loads, derates and
-budgets above (each budget plus the block's mean clock arrival), and times
+session reads the kit's technology LEF, ``mts.lef``, that corner's two models
+and a top netlist with one instance, sets the clocks, drivers, loads, 5% derates
+and budgets above (each budget plus the block's mean clock arrival), and times
 the same ports. Port by port, it compares the input's latest and earliest
 arrival and the output's latest and earliest arrival, and fails where model
 and block differ by more than 8 ps. It also fails where the LEF's outline is
@@ -281,7 +300,7 @@ not the frozen one, where a pin is not on its edge and layer from the pin
 constraints (west and east on M4, south on M5), or where a file is missing or
 a line of the block's figures cannot be read. ``make views-check-bad`` shows
 it failing on bad copies of the views that ``tests/cases/views_faults.py``
-makes: an SS setup arc 100 ps longer, a pin moved to the north edge, and no FF
+makes: an SS setup arc 20 ps longer, a pin moved to the north edge, and no FF
 model.
 
 The tolerance covers what the model cannot hold, with 2 ps to spare:
@@ -304,18 +323,7 @@ The tolerance covers what the model cannot hold, with 2 ps to spare:
 That makes about 6 ps. A driver counted into the arcs (10.1 ps at SS) is over
 the tolerance.
 
-On the views of the second whole run (commit ``68dc948``) the check fails:
-
-- ``write_timing_model`` leaves out the block's derates. With the top's own 5%
-  derates on its arcs, the outputs' latest arrivals agree within 5 ps, but the
-  setup and hold values of the inputs carry none of the variation between the
-  block's clock and data paths. Inputs read 15 to 36 ps better for setup and
-  9 to 24 ps better for hold than on the block.
-- Each output has one clock-to-output table, written from the latest path,
-  which the top also uses as the earliest. The outputs' earliest arrivals read
-  18 to 145 ps later than on the block, which hides hold misses at the top.
-
-So the top closes its port paths against the tables above, not against the
-models alone, until the views carry these figures. The outline and all 1,293
-signal pins pass. No top has read the views yet, and no flat timing with a top
-has been run.
+On the views of the second whole run (commit ``68dc948``) the check passes at
+SS and FF. The largest difference is 5.9 ps, on the setup of ``s_axis_tdata``
+at SS, and the outline and all 1,293 signal pins are as frozen. No top has
+read the views yet, and no flat timing with a top has been run.
