@@ -95,8 +95,8 @@ clock arrival of the corner. For inputs, Setup is the latest arrival at the
 pin that still meets setup and Hold the earliest change that still meets
 hold; the top must deliver inputs between the two. For outputs, Setup and
 Hold are the latest and earliest arrival at the pin. Slack is the block's own
-slack against the budget, as sign-off computes it, so it also covers the
-driver's delay and the variation of the reference register's clock. Unread
+slack against the budget under the functional constraints, so it also covers
+the driver's delay and the variation of the reference register's clock. Unread
 inputs and constant outputs have no timing and are counted apart. A figure
 whose worst path passes an SRAM would be marked as an estimate, because the
 SRAM model has only a typical corner; no worst path of these tables does.

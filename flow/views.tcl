@@ -99,7 +99,7 @@ proc port_times {} {
   return $times
 }
 
-# Block's variation and earliest outputs in the model
+# The block's variation and the earliest outputs in the model
 # write_timing_model leaves out the derates. The top's own derates reach the model's clock-to-output arcs but not its
 # setup and hold values, which therefore take the difference between the block's derated and plain times. The model
 # has one clock-to-output table, from the latest path; a second library for the earliest delays (mts_CORNER_min.lib)
