@@ -46,6 +46,8 @@ over 350 ps at SS is a miss of that run, on the latest scatter FIFO entries.
 .. generated clocks begin
 .. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
 
+Figures of the second whole run (commit 68dc948):
+
 **Clock insertion delay (ps)**
 
 ============ ====== ===== ===== =====
@@ -103,6 +105,8 @@ SRAM model has only a typical corner; no worst path of these tables does.
 
 .. generated ports begin
 .. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
+
+Figures of the second whole run (commit 68dc948):
 
 **Ingress on core_clk (ps)**
 
@@ -169,6 +173,8 @@ and one of even length returns it as shifted in. ``scan_en`` must be 0 in functi
 .. generated chains begin
 .. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
 
+Figures of the second whole run (commit 68dc948):
+
 **Scan chains**
 
 ===== ============ ====== =============== ================
@@ -208,6 +214,8 @@ own drop up to the M8 straps must stay within what is left of the 3% limit.
 
 .. generated power begin
 .. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
+
+Figures of the second whole run (commit 68dc948):
 
 **Power at TT on the workload (test=workload, mode func, 14756 ns, 1048 nJ; each SRAM at its Liberty power plus 3.5 mW)**
 

@@ -222,7 +222,7 @@ def main():
         body = "\n\n".join(f"**{title}**\n\n{rest.lstrip()}"
                            for title, rest in (table_text.split("\n", 1) for table_text in tables))
         generated = (f"{begin}\n.. Written by doc/integration_tables.py from the reports of the {arguments.run}.\n\n"
-                     f"{body}\n\n{end}")
+                     f"Figures of the {arguments.run}:\n\n{body}\n\n{end}")
         start = document.index(begin)
         stop = document.index(end) + len(end)
         document = document[:start] + generated + document[stop:]
