@@ -116,6 +116,9 @@ module mts_tb;
   int cfg_high_edges;
   int core_fall_count;
   int cfg_fall_count;
+  bit core_was_reset;
+  bit cfg_was_reset;
+  string power_on;
 
   // sender
   beat_t send_queue[$];
@@ -487,13 +490,15 @@ module mts_tb;
     if (!core_rst_n) core_low_edges++;
     else if (core_high_edges < 1000) core_high_edges++;
     closed = (!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2);
+    if (!core_rst_n && core_low_edges >= 3) core_was_reset = 1'b1;
     ingress_handshake = s_axis_tvalid && sample_s_tready;
     egress_handshake = sample_m_tvalid && m_axis_tready;
     if (closed && ingress_handshake) fail("ingress handshake while the core is in reset");
     if (closed && egress_handshake) fail("egress handshake while the core is in reset");
+    if (closed && (sample_s_tready || sample_m_tvalid)) fail("s_axis_tready or m_axis_tvalid high while the core is in reset");
 
-    // egress beat held until taken
-    exempt = !core_rst_n || core_high_edges <= 3;
+    // egress beat held until taken, from the first core reset on
+    exempt = !core_was_reset || !core_rst_n || core_high_edges <= 3;
     if (pending_egress && !exempt) begin
       if (!sample_m_tvalid) fail("m_axis_tvalid fell before a handshake");
       else if (sample_m_tdata != pending_data || sample_m_tlast != pending_last) fail("m_axis_tdata or m_axis_tlast changed before a handshake");
@@ -640,6 +645,7 @@ module mts_tb;
     if (!cfg_rst_n) cfg_low_edges++;
     else if (cfg_high_edges < 1000) cfg_high_edges++;
     closed = (!cfg_rst_n && cfg_low_edges >= 3) || (cfg_rst_n && cfg_high_edges <= 2);
+    if (!cfg_rst_n && cfg_low_edges >= 3) cfg_was_reset = 1'b1;
     aw_handshake = s_axil_awvalid && sample_awready;
     w_handshake = s_axil_wvalid && sample_wready;
     b_handshake = s_axil_bready && sample_bvalid;
@@ -648,6 +654,10 @@ module mts_tb;
     if (closed && (aw_handshake || w_handshake || b_handshake || ar_handshake || r_handshake)) begin
       fail("AXI4-Lite handshake while the cfg domain is in reset");
     end
+    if (closed && (sample_awready || sample_wready || sample_bvalid || sample_arready || sample_rvalid)) begin
+      fail("an AXI4-Lite ready or valid output high while the cfg domain is in reset");
+    end
+    if (!cfg_was_reset) return;
     if (aw_handshake != w_handshake) fail("write address and write data not accepted together");
     if (sample_awready != sample_wready) fail("s_axil_awready and s_axil_wready differ");
     if (sample_awready && sample_bvalid) fail("write channels ready while a write response is pending");
@@ -976,6 +986,35 @@ module mts_tb;
     #(2.0 * period * low_edges);
     cfg_rst_n = 1'b1;
     #0.001;
+  endtask
+
+  // Power-on from random register contents. The pins start high, so the block runs from
+  // whatever it holds until the first pulse. Each step pulses the core reset, the cfg
+  // reset or both at the minimum length, and only the handshake rules are judged until
+  // both domains have been reset.
+  task automatic power_on_resets(input string steps);
+    string items[$];
+    split_list(steps, items);
+    core_cycles(random_range(4, 40));
+    foreach (items[i]) begin
+      if (items[i] == "core") begin
+        core_reset_pulse(4, random_below(2));
+      end else if (items[i] == "cfg") begin
+        cfg_reset_pulse(4, -1);
+      end else if (items[i] == "both") begin
+        fork
+          core_reset_pulse(4, random_below(2));
+          cfg_reset_pulse(4, -1);
+        join
+      end else begin
+        fail($sformatf("unknown power-on step %s", items[i]));
+      end
+      cfg_cycles(4);
+      if (verbose) $display("core cycle %0d: power-on step %s done", core_cycle, items[i]);
+      if (core_was_reset && sample_m_tvalid) fail($sformatf("power-on, %s: m_axis_tvalid high with no chunk loaded", items[i]));
+      core_cycles(random_range(4, 40));
+    end
+    if (!core_was_reset || !cfg_was_reset) fail($sformatf("power-on %s leaves a domain without a reset", steps));
   endtask
 
   // record and chunk generation
@@ -1976,6 +2015,15 @@ module mts_tb;
              reads_done, carries_done, stalls_value, model_framing, model_raw, model_order, model_chunks);
   endtask
 
+  function automatic void split_list(input string text, ref string items[$]);
+    for (int start = 0; start < text.len(); ) begin
+      int stop = start;
+      while (stop < text.len() && text[stop] != ",") stop++;
+      items.push_back(text.substr(start, stop - 1));
+      start = stop + 1;
+    end
+  endfunction
+
   task automatic run_test(input string name);
     if (name == "workload") test_workload();
     else if (name == "dense") test_dense();
@@ -2032,6 +2080,8 @@ module mts_tb;
     cfg_high_edges = 1000;
     core_fall_count = 0;
     cfg_fall_count = 0;
+    core_was_reset = 1'b0;
+    cfg_was_reset = 1'b0;
     send_queue.delete();
     send_hold = 1'b0;
     send_drop_in_reset = 1'b0;
@@ -2115,12 +2165,22 @@ module mts_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
+    if (!$value$plusargs("power_on=%s", power_on)) power_on = "";
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'(seed), ~32'(seed)};
     repeat (8) void'(random32());
     timestamp_now = random32();
     watchdog_cycles = 100000;
     for (int i = 0; i + 8 <= test_name.len(); i++) if (test_name.substr(i, i + 7) == "coherent") watchdog_cycles = 200000;
-    $display("run test=%s seed=%0d period_ns=%0.3f", test_name, seed, period);
+    $display("run test=%s seed=%0d period_ns=%0.3f%s", test_name, seed, period, power_on == "" ? "" : {" power_on=", power_on});
+
+    // For a power-on from random contents the pins start high, which is no release
+    if (power_on != "") begin
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      #0.001;
+      core_high_edges = 1000;
+      cfg_high_edges = 1000;
+    end
 
     fork
       run_clocks();
@@ -2129,26 +2189,35 @@ module mts_tb;
       watchdog();
     join_none
 
-    // power-on reset of both domains
+    // power-on reset of both domains, from time 0 or from random contents
     @(posedge core_clk);
     monitors_on = 1'b1;
-    cfg_cycles(6);
-    #(period * 0.37);
-    core_rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
-    cfg_cycles(4);
+    if (power_on == "") begin
+      cfg_cycles(6);
+      #(period * 0.37);
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      cfg_cycles(4);
+    end else begin
+      power_on_resets(power_on);
+    end
     receiver_on = 1'b1;
     s_axil_bready = 1'b1;
     s_axil_rready = 1'b1;
     cfg_cycles(2);
+    if (power_on != "") begin
+      check_counters("power-on");
+      check_register(ADDR_STALLS, 32'h0, '1, "power-on, STALLS");
+      check_register(ADDR_CTRL, 32'h0, '1, "power-on, CTRL");
+      check_register(ADDR_STATUS, 32'h0, '1, "power-on, STATUS");
+      check_register(ADDR_ID, ID_VALUE, '1, "power-on, ID");
+    end
 
     // a comma-separated list runs its tests in turn
-    for (int start = 0; start < test_name.len(); ) begin
-      int stop;
-      stop = start;
-      while (stop < test_name.len() && test_name[stop] != ",") stop++;
-      run_test(test_name.substr(start, stop - 1));
-      start = stop + 1;
+    begin
+      string tests[$];
+      split_list(test_name, tests);
+      foreach (tests[i]) run_test(tests[i]);
     end
 
     // nothing left over
