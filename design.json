@@ -30,7 +30,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=dense", "+test=backpressure", "+test=gaps", "+test=framing", "+test=conflicts", "+test=core_reset", "+test=cfg_reset", "+test=reset_length", "+test=registers", "+test=toggles", "+test=clear_race,coherent"]
+    "plusargs": ["+test=workload", "+test=dense", "+test=backpressure", "+test=gaps", "+test=framing", "+test=conflicts", "+test=core_reset +power_on=both,cfg,core +verilator+rand+reset+2 +verilator+seed+7", "+test=cfg_reset +power_on=cfg,core,both +verilator+rand+reset+2 +verilator+seed+8", "+test=reset_length +power_on=core,cfg,both +verilator+rand+reset+2 +verilator+seed+3", "+test=registers", "+test=toggles", "+test=clear_race,coherent"]
   },
   "spec": "doc/spec.rst",
   "model": "model/mts_model.py",
