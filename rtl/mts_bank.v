@@ -172,6 +172,10 @@ module mts_bank #(
   assign out_compare = (holding_full & holding_compare) | (read_flight & compare_flight);
   assign out_row = ({8{holding_full}} & holding_row) | ({8{read_flight}} & row_flight);
 
+  // The checks start at the first reset, because a simulation can begin from
+  // random register contents. Synthesis reads them as they were, so that its
+  // netlist stays the same.
+`ifdef SYNTHESIS
   // Holding register never written while full
   always @(posedge clk) begin
     if (reset_n && capture) begin
@@ -189,5 +193,32 @@ module mts_bank #(
       assert (!(read_waiting && write_request));
     end
   end
+`else
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Holding register never written while full
+  always @(posedge clk) begin
+    if (checking && reset_n && capture) begin
+      assert (!holding_full);
+    end
+  end
+
+  // One request at a time, no write meets a waiting read, and the holding
+  // register and the macro never answer together
+  always @(posedge clk) begin
+    if (checking && reset_n) begin
+      assert (!(holding_full && read_flight));
+      assert (!(read_request && write_request));
+      assert (!(drain_request && load_request));
+      assert (!(read_waiting && write_request));
+    end
+  end
+`endif
 
 endmodule

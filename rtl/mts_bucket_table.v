@@ -146,11 +146,31 @@ module mts_bucket_table (
     dest_records <= lane_records;
   end
 
+  // The checks start at the first reset, because a simulation can begin from
+  // random register contents. Synthesis reads them as they were, so that its
+  // netlist stays the same.
+`ifdef SYNTHESIS
   // No pass row meets a table load
   always @(posedge clk) begin
     if (reset_n && table_load) begin
       assert (!row_valid);
     end
   end
+`else
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // No pass row meets a table load
+  always @(posedge clk) begin
+    if (checking && reset_n && table_load) begin
+      assert (!row_valid);
+    end
+  end
+`endif
 
 endmodule

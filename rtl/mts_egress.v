@@ -74,6 +74,10 @@ module mts_egress (
   assign m_axis_tlast = output_beat[640];
   assign skid_busy = skid_full[0];
 
+  // The checks start at the first reset, because a simulation can begin from
+  // random register contents. Synthesis reads them as they were, so that its
+  // netlist stays the same.
+`ifdef SYNTHESIS
   // No push into a full queue
   always @(posedge clk) begin
     if (reset_n && push) begin
@@ -87,5 +91,28 @@ module mts_egress (
       assert (!output_load);
     end
   end
+`else
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // No push into a full queue
+  always @(posedge clk) begin
+    if (checking && reset_n && push) begin
+      assert (!(output_full && skid_full[1]));
+    end
+  end
+
+  // Waiting beat held
+  always @(posedge clk) begin
+    if (checking && m_axis_tvalid && !m_axis_tready) begin
+      assert (!output_load);
+    end
+  end
+`endif
 
 endmodule

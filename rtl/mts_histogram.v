@@ -84,6 +84,10 @@ module mts_histogram (
 
   assign prefix = counters;
 
+  // The checks start at the first reset, because a simulation can begin from
+  // random register contents. Synthesis reads them as they were, so that its
+  // netlist stays the same.
+`ifdef SYNTHESIS
   // Load and pass never count together, and a count never meets the clear
   always @(posedge clk) begin
     if (reset_n) begin
@@ -91,5 +95,22 @@ module mts_histogram (
       assert (!(table_load && increment_valid));
     end
   end
+`else
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Load and pass never count together, and a count never meets the clear
+  always @(posedge clk) begin
+    if (checking && reset_n) begin
+      assert (!(load_valid && lane_take));
+      assert (!(table_load && increment_valid));
+    end
+  end
+`endif
 
 endmodule

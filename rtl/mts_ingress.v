@@ -187,11 +187,31 @@ module mts_ingress (
   assign load_records = head[387:0];
   assign load_digits = {head[294:291], head[197:194], head[100:97], head[3:0]};
 
+  // The checks start at the first reset, because a simulation can begin from
+  // random register contents. Synthesis reads them as they were, so that its
+  // netlist stays the same.
+`ifdef SYNTHESIS
   // Skid never overflows
   always @(posedge clk) begin
     if (reset_n && take) begin
       assert (!(spare_valid && !head_free));
     end
   end
+`else
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Skid never overflows
+  always @(posedge clk) begin
+    if (checking && reset_n && take) begin
+      assert (!(spare_valid && !head_free));
+    end
+  end
+`endif
 
 endmodule

@@ -144,11 +144,31 @@ module mts_scatter_fifo #(
   // it, so up to DEPTH - 3 entries leave room for four writes.
   assign stall_request = count_next > DEPTH - 3;
 
+  // The checks start at the first reset, because a simulation can begin from
+  // random register contents. Synthesis reads them as they were, so that its
+  // netlist stays the same.
+`ifdef SYNTHESIS
   // No overflow
   always @(posedge clk) begin
     if (reset_n) begin
       assert (count_next <= DEPTH);
     end
   end
+`else
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // No overflow
+  always @(posedge clk) begin
+    if (checking && reset_n) begin
+      assert (count_next <= DEPTH);
+    end
+  end
+`endif
 
 endmodule

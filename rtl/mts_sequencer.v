@@ -169,6 +169,10 @@ module mts_sequencer (
     end
   end
 
+  // The checks start at the first reset, because a simulation can begin from
+  // random register contents. Synthesis reads them as they were, so that its
+  // netlist stays the same.
+`ifdef SYNTHESIS
   // Tile hand-offs never collide
   always @(posedge clk) begin
     if (reset_n) begin
@@ -177,5 +181,23 @@ module mts_sequencer (
       assert (!(beat_last_taken && sending == 2'd0));
     end
   end
+`else
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Tile hand-offs never collide
+  always @(posedge clk) begin
+    if (checking && reset_n) begin
+      assert (!(chunk_loaded && free_tile));
+      assert (!(chunk_loaded && !load_free));
+      assert (!(beat_last_taken && sending == 2'd0));
+    end
+  end
+`endif
 
 endmodule

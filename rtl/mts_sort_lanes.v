@@ -115,6 +115,10 @@ module mts_sort_lanes (
   assign compare_first = row_first;
   assign compare_last = row_last;
 
+  // The checks start at the first reset, because a simulation can begin from
+  // random register contents. Synthesis reads them as they were, so that its
+  // netlist stays the same.
+`ifdef SYNTHESIS
   // Both tiles never answer at once
   always @(posedge clk) begin
     if (reset_n) begin
@@ -123,5 +127,23 @@ module mts_sort_lanes (
       assert (bank_valid[7:4] == {4{bank_valid[4]}});
     end
   end
+`else
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Both tiles never answer at once
+  always @(posedge clk) begin
+    if (checking && reset_n) begin
+      assert (!(bank_valid[0] && bank_valid[4]));
+      assert (bank_valid[3:0] == {4{bank_valid[0]}});
+      assert (bank_valid[7:4] == {4{bank_valid[4]}});
+    end
+  end
+`endif
 
 endmodule
