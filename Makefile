@@ -2,7 +2,7 @@
 
 include flow/Makefile
 include tests/cases/check_placement.mk
-include tests/cases/bench_faults.mk
+include formal/formal.mk tests/cases/bench_faults.mk
 
 .PHONY: check-placement early image signoff
 
