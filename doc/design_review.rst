@@ -140,8 +140,14 @@ pending means that the run has not been made yet.
        after an edge of its own clock.
      - ``test=core_reset``, ``test=cfg_reset``, ``test=reset_length``
        (resets at their minimum length, alone and together, at each cycle of
-       a crossing)
-     - passes
+       a crossing). The three runs start from random register contents
+       (Verilator seeds 7, 8 and 3) with both pins high, and first pulse each
+       reset alone and both together at the minimum length (``power_on``).
+       Every run checks that the handshake outputs are low while their
+       domain is in reset. ``make bench-random-start-bad`` shows the three
+       runs failing on a STALLS whose bits 31:16 neither a core reset nor
+       CLEAR clears, which every run from zeros passes
+     - passes, from random contents since commit ``e8611db``
    * - R2-2
      - A core reset alone in a compare sweep after 100 egress beats. After
        the reset the next chunk sends 256 beats, and a receiver that counts

@@ -110,11 +110,10 @@ Open:
   the placement estimate. CI covers them only through detailed placement.
 
 Known weaknesses:
-- The RTL's immediate assertions are qualified only by the synchronized
-  reset. An RTL simulation that starts from random register contents (for
-  example Verilator with `+verilator+rand+reset+2`) can fire the scatter FIFO
-  overflow assertion before the reset has acted. The sign-off bench runs start
-  from zeros and do not see it.
+- Only three of the twelve bench runs start from random register contents
+  (`test=core_reset`, `test=cfg_reset` and `test=reset_length`, one Verilator
+  seed each), and the RTL's assertions check nothing before the first
+  synchronized reset.
 - The bench reaches the carry from bit 15 to 16 only in STALLS; the other
   counters are read across carries up to bit 13 at most, and no counter
   reaches bit 31 in a run of the bench's length (`test=coherent`).
