@@ -26,7 +26,7 @@ mkdir -p "$work/source"
 cp -r "$root/design.json" "$root/rtl" "$root/tb" "$root/model" "$work/source/"
 (cd "$work/source" && patch -s -p1 < "$fault") > "$work/patch.log" 2>&1 || fail "the patch does not apply, see $work/patch.log"
 
-# bench build as the sign-off builds it, with the clock gate on the kit's model
+# bench build with the sign-off's Verilator options at -O0, and the clock gate on the kit's model
 mapfile -t sources < <(python3 -c 'import json, sys
 design = json.load(open(sys.argv[1]))
 print("\n".join(design["files"] + design["bench"]["files"]))' "$work/source/design.json")
@@ -40,6 +40,7 @@ mapfile -t runs < <(python3 -c 'import json, sys
 design = json.load(open(sys.argv[1]))
 print("\n".join(design["bench"]["plusargs"]))' "$work/source/design.json")
 random_runs=0
+zeros_failed=0
 missed=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
@@ -62,11 +63,12 @@ for run in "${runs[@]}"; do
   (cd "$work/source" && timeout 300 "$work/obj/bench" $zeros +period_ns=1) > "$work/$name.zeros.log" 2>&1
   if ! grep -q '^BENCH PASS' "$work/$name.zeros.log"; then
     echo "bench-random-start-bad: FAIL: the run from zeros ($zeros) fails on the fault too, see $work/$name.zeros.log"
+    zeros_failed=$((zeros_failed + 1))
     missed=$((missed + 1))
   fi
 done
 [ $random_runs -gt 0 ] || fail "design.json has no random-start run"
-echo "bench-random-start-bad: all ${#runs[@]} runs started from zeros pass on the fault"
+[ $zeros_failed -eq 0 ] && echo "bench-random-start-bad: all ${#runs[@]} runs started from zeros pass on the fault"
 
 [ $missed -eq 0 ] || fail "$missed runs did not behave as they should on the fault ($((SECONDS - start)) s)"
 echo "bench-random-start-bad: PASS: $random_runs random-start runs fail on $(basename "$fault"), which every start from zeros misses ($((SECONDS - start)) s)"
