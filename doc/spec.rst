@@ -562,13 +562,12 @@ script swaps in ``SDFHx1`` and stitches the chains by location after global
 placement, since the stock replacement fails on ASAP7. Each chain runs north
 through one half of a slab of equal count and back south through the other,
 and within each half it takes the flip-flops of one clock gate together, since
-arrivals under different gates differ by up to 170 ps at SS and a link between
-them is a hold path with that skew. ``SDFHx1`` has only a
+a link between two gates' trees is a hold path with the skew between them. ``SDFHx1`` has only a
 QN output, so each link inverts, and the shift simulation counts the
 inversions. The synchronizer flip-flops stay out of the chains, and no chain
-ends on a first synchronizer stage. Every ICG (``ICGx1_ASAP7_75t_L``, behind
-``mts_clock_gate``) has its test enable tied to ``scan_en``, so the gated
-registers shift.
+ends on a first synchronizer stage. Every ICG (``ICGx1_ASAP7_75t_L`` behind
+``mts_clock_gate``, and its copies of one to three times the drive) has its
+test enable tied to ``scan_en``, so the gated registers shift.
 
 The scan ports stand in the RTL with the outputs tied low and the inputs
 unread, so the RTL and the layout have the same ports. They are listed as
@@ -882,10 +881,18 @@ would be clocked about 160 ps after the registers that feed it. Each macro
 gets a buffer of its own beside its clock pin instead, fed from the clock net
 of the nearest clock gate. The buffer stands in for the gate, so the macro is
 clocked with the gated bank registers that feed it, slightly ahead of them,
-which adds hold margin at the SRAM inputs. A leaf whose clock pins see more
-than 60 ps of slew at SS in the placement estimate gets one more buffer at the
-centroid of those pins, which then drives them alone; such leaves reach
-flip-flops that lie far from the rest of their clock gate's registers. The ``cfg_clk`` tree
+which adds hold margin at the SRAM inputs.
+
+Synthesis gives each enable one clock gate, and some groups spread far: a
+scatter FIFO entry's 105 flip-flops lie in a strip up to 160 um tall, next to
+the logic that reads each bit. Below such a gate the tree builder made three
+levels and then delayed the other branches to match, which put the latest
+flip-flops over 350 ps. So after placement each gate whose flip-flops span
+more than 35 um is cloned once a 35 um tile, with at most 64 flip-flops a
+copy, and each copy is placed at the centroid of its own flip-flops. The 98
+gates of synthesis become 596, and each gets two levels below it. A leaf whose
+clock pins still see more than 45 ps of slew at SS in the placement estimate
+would get one more buffer at the centroid of those pins. The ``cfg_clk`` tree
 is small and is given the insertion delay of the ``core_clk`` tree by a chain
 of buffers at its root, so that the timed paths between the domains see little
 skew.

@@ -101,3 +101,88 @@ returns paths, in ``reports/4_cts_scan_hold.rpt`` of the flow.
 
 These runs were made while the stages were written. The committed flow is
 the one of the last run.
+
+Clock gates split by tile
+-------------------------
+
+The second whole run missed the 350 ps insertion target at SS on 322 clock
+pins (387.1 ps on the routed block). The latest pins were flip-flops of
+scatter FIFO entries. Synthesis gives each enable one ``ICGx1``, and an
+entry's 105 flip-flops lie in a strip up to 160 um tall, because each bit sits
+near the logic that reads it. The tree builder made three H-tree levels below
+such a gate (it stops at 15 sinks a leaf) and then padded the other branches
+with delay buffers. The earliest clock pins, at 132 ps on the routed block and
+150 ps here, were not registers but the gates of the largest groups
+(``ingress.head_gate``, ``ingress.spare_gate``, ``sort_lanes.lane_gate``, each
+with 390 to 480 flip-flops over 130 um), which the builder clocked early to
+make up for their deep trees.
+
+::
+
+   [INFO CTS-0098] Clock net "fifo_1.entries\[6\].entry_clk"
+   [INFO CTS-0099]  Sinks 111
+   [INFO CTS-0102]  Path depth 3 - 3
+   clock_latency: SS: core_clk 149.6 to 419.7 ps, latest at fifo_1.entries[6].data[54]$_DFF_P_/CLK, 2898 of them over 350.0 ps
+
+``flow/clock_gates.tcl`` now runs after timing-driven placement, ahead of the
+scan stitch. It cuts the flip-flops of each gate at the median of their
+longer side until every part fits a 35 um tile and holds at most 64 of them,
+clones the gate once a part (same clock, enable and test enable), sizes each
+copy by its flip-flops (``ICGx1`` to ``ICGx3``) and puts it at their centroid.
+Of the 98 gates, 74 were split, into 596 in all. The equivalence check takes
+cloned clock gates as enables. Below each tile's gate the builder now makes two
+levels, while the tree above the gates grew from two or three levels to five,
+since it reaches six times as many gates.
+
+Figures with placement parasitics, tree and repair after it as in the flow
+(stage ``4_cts``); arrivals from the own clock-insertion check, means from the
+flow's report. "Before" is the flow of the second whole run (68dc948), "after"
+the flow of da394c9 on the same netlist.
+
+=========================================== ============ ============
+Figure                                      Before       After
+=========================================== ============ ============
+``core_clk`` at SS, min / mean / max (ps)   150 / 309 /  216 / 289 /
+                                            420          338
+``core_clk`` at FF, min / mean / max (ps)   95 / 201 /   141 / 188 /
+                                            276          220
+``cfg_clk`` at SS, min / mean / max (ps)    254 / 304 /  254 / 296 /
+                                            325          318
+``cfg_clk`` at FF, min / mean / max (ps)    163 / 194 /  163 / 190 /
+                                            208          203
+Clock pins over 350 ps at SS                2,898        0
+Levels below the latest pin's gate          3            2
+Levels of the tree above the gates          2 to 3       5
+Clock gates                                 98           596
+Tree buffers / dummy loads                  1,016 / 407  2,194 / 827
+Delay buffers above gates (``cfg_clk``)     88 (8)       113 (8)
+Hold buffers after the tree                 5,297        5,165
+Hold buffers added at global route          2,853        2,111
+Cells after the tree, before repair         56,967       59,056
+Cells after repair (``4_cts``)              62,264       64,224
+Setup WNS at global route (ps)              -3.3         +0.8
+Hold WNS at FF at global route (ps)         +3.6         +4.5
+=========================================== ============ ============
+
+Hold buffers are counted in the database (``BUFx2`` cells named ``hold*``).
+The repair's own line reads fewer after the split (``Inserted 2409 hold
+buffers``) than the cells it left; the table gives the cells.
+
+The insertion target is met with 12 ps to spare at SS in this estimate, which
+read 17 ps more than the routed block in the second run. Clock-pin slew is at
+most 42.5 ps at SS, so the leaf step of ``flow/cts.tcl`` adds no buffer.
+
+The hold buffers hardly fell. Classified by what each chain of them drives
+(after the split), 2,567 are ahead of logic gates on short paths between
+flip-flops, 833 at SRAM inputs, 726 at scan inputs and 979 at data inputs.
+Across the flip-flops the arrivals still spread over 57 ps at SS (284 to
+342 ps), and the repair works to a 10 ps margin on top of the 8 ps hold
+uncertainty, so a short path between two tiles of different depth needs a
+buffer as before. The SRAMs need 50 ps of hold at every input, and their
+leaf buffers are fed from the clock net of the nearest gate, which for
+``bank_b1`` and ``bank_b2`` now lies below delay buffers (316 and 325 ps). The
+tree itself doubled, with two buffers below each of the 596 gates where one
+would serve a tile of 15 flip-flops, and 827 dummy loads for balance. What we
+would try next: feed each SRAM from a net about 50 ps ahead of its input
+registers, let each tile's gate drive its flip-flops directly where it can,
+and give the builder ``-dont_use_dummy_load``.
