@@ -32,7 +32,7 @@ corner_libs = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_21
   $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(LIB_DIR)/fakeram_256x128.lib
 export SLOW_LIB_FILES := $(call corner_libs,SS)
 export FAST_LIB_FILES := $(call corner_libs,FF)
-TYPICAL_LIB_FILES := $(call corner_libs,TT)
+export TYPICAL_LIB_FILES := $(call corner_libs,TT)
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(BUILD_DIR) \
   RESULTS_DIR=$(RESULTS_DIR) LOG_DIR=$(LOG_DIR) REPORTS_DIR=$(REPORTS_DIR) OBJECTS_DIR=$(BUILD_DIR)/objects \
@@ -82,7 +82,7 @@ $(eval $(call stage,4_cts,4_1_cts.odb,cts_repair.tcl))
 $(eval $(call stage,5_1_grt,4_cts.odb,global_route.tcl))
 $(eval $(call stage,5_route,5_1_grt.odb,detail_route.tcl))
 $(eval $(call stage,6_1_fill,5_route.odb,fill.tcl))
-$(eval $(call stage,6_final,6_1_fill.odb,eco.tcl))
+$(eval $(call stage,6_final,6_1_fill.odb,eco.tcl,$(FLOW_DIR)/eco_corner.tcl))
 
 # Parasitics and timing of the final layout
 $(REPORTS_DIR)/6_final_timing.rpt: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/report.tcl $(STAGE_DEPENDS)
