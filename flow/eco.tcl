@@ -70,6 +70,8 @@ if {$lost > 0} {
 # The routed block keeps the guides of every net from global route, and detailed_route routes every net that has
 # guides, over its old wires. Only the touched nets keep theirs, and lose their wires. The other nets' guides are
 # kept aside for nets that the router can't reach without routing them again.
+# On the second run's block this still fails: the first pass also rips up untouched nets beside the touched ones,
+# cannot route them again without guides, and left 3,850 of them open before the router crashed.
 array set guides {}
 set rerouted 0
 foreach net [$block getNets] {
@@ -107,8 +109,6 @@ proc restore_guides {net} {
 }
 
 # Fillers, each flavour its own
-# They go back before the route. With them removed, the router's first pass on this block reported 1.17 million
-# markers on the nets that it kept, from the first tenth of its work on, both here and in the first attempt.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Route

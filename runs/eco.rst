@@ -1,0 +1,130 @@
+ECO stage on the second run's routed block
+==========================================
+
+The ECO stage (``6_final``) was made a repair on the routed block, for the
+misses that the second whole sign-off run left: hold at the input ports (FF
+-4.2 ps, SS -1.5 ps, TT -0.01 ps on ``scan_in[5]``), signal slew at SS (41
+pins, worst 462 ps) and clock-pin slew at TT (7 pins, 64.1 ps). It ran in a
+clone from that run's ``6_1_fill.odb`` (commit ``68dc948``), with
+``make NUM_CORES=4`` on 4 threads. The stage repairs each corner in a session
+of its own, routes the touched nets and times each corner again. It does not
+yet finish: the router's first pass leaves 3,850 untouched nets open and
+2.9 million markers, and the router then crashes, so no ``6_final.odb`` is
+written. No sign-off has run on a result of it.
+
+Timing each corner alone
+------------------------
+
+Each repair session loads one corner's libraries, extracts the routed block
+with OpenRCX and reads the repair constraints after the SPEF, so that the
+port budgets count from that corner's own mean clock arrival, as at sign-off.
+On the unchanged block these sessions read what sign-off read:
+
+============================== ==================== ====================
+Figure                         ECO session          Second sign-off run
+============================== ==================== ====================
+Setup, SS                      +40.5 ps             +40.5 ps
+Hold, SS / TT / FF             -1.7 / -0.0 / -4.8   -1.5 / -0.0 / -4.2 ps
+Signal slew over 320 ps, SS    41 pins              41 pins
+Clock-pin slew, TT             64.1 ps, 7 pins      64.1 ps, 7 pins
+Setup, TT                      +160.5 ps            +160.5 ps
+============================== ==================== ====================
+
+The repair constraints take the inputs' earliest arrival 20 ps sooner, which
+covers the difference between the flow's two-corner sessions and sign-off.
+Timed alone, FF read ``scan_in[5]`` at -24.8 ps with that margin and -4.8 ps
+without it, so the ECO sessions set the input budgets back to 0 and repair
+hold with a 5 ps margin of their own. The SS figures above come after the TT
+changes, which are on four clock leaves only; the FF figures are from a
+session on the unchanged block.
+
+Repairs
+-------
+
+- TT: 36 clock pins over 54 ps. A larger leaf driver helped none, since the
+  slew comes from the leaf wire (BUFx16f, 27 ps at its output, 64 ps at the
+  far pins), so a BUFx12f at the centroid of the slow pins took them over on
+  four leaves (7, 8, 18 and 3 pins).
+- SS: 221 pins over 288 ps (10% margin). Resizing 50 drivers (48
+  ``SDFHx1`` to ``SDFHx2``, one AND3, one buffer) brought every one under
+  it, the worst from 462 to 269 ps, and ``repair_design`` had nothing left.
+- FF: 16 endpoints under 0, -8.8 ps at worst, once the faster scan links of
+  the resized flip-flops were counted. ``repair_timing -hold -hold_margin 5``
+  inserted 103 buffers.
+
+The three sessions touched 438 nets (8, 227 and 205), in 2.5 to 3.5 minutes
+each.
+
+Routing
+-------
+
+The first attempt gave every net new guides and the router routed all of
+them again. The cause is in the database, not in the incremental global
+route: the routed block keeps the guides of all 58,560 nets from global
+route, and ``detailed_route`` routes every net that has guides, over its old
+wires. With four nets' wires destroyed and the guides of all other nets
+cleared, the router read 25 guides and assigned 20 wires, where the first
+attempt read 668,944 guides and assigned 520,000 wires, and its first pass
+stood at 0 markers at 70%.
+
+That test, with the fillers in place, stopped at the end of the pass with
+``[ERROR DRT-1231] Pin fifo_1.entries\[1\].data\[47\]$_DFF_P_/SE does not
+have access point``, on an untouched net. The stage catches this error, gives
+the nets named there their guides back and routes again.
+
+Global route between ``-start_incremental`` and ``-end_incremental`` routes
+only the nets that change in that session, and removes their wires at the
+end. Changes made inside the bracket in a corner session therefore left the
+next corner without parasitics on those nets (FF then read -37 ps on a scan
+link that had lost its wire, and repair added 709 buffers). The corner
+sessions now change cells outside any bracket, and the route session routes
+the block globally again and keeps the guides of the touched nets only.
+
+With 438 nets to route, 10,108 guides and 7,581 wires in track assignment,
+the router's first pass reported 1,168,650 markers at 30% and 2,924,304 at
+its end, with or without the fillers in place (the first attempt: 1,164,097
+at 30%). Its connectivity check then found 3,850 nets open, untouched ones
+among them, and 9,271 pins not reached::
+
+   Error: checkConnectivity break, net _00009_
+   INSTTERM: (INST/CELL/TERM/NET) _41475_ XOR2x2_ASAP7_75t_L A _00009_
+   Error: _23650_ 2 pin not visited #guides = 7
+
+and OpenROAD stopped on signal 11 after 2,039 s. This points to the first
+pass ripping up the nets around each touched one and finding no guides to
+route the untouched ones again; the test with four nets, all at the south
+edge, did not show it before 70%. Placement differs from the routed block only in 107 new cells,
+50 resized, 15 moved and 4 turned. So neither setting of the guides gives an
+incremental route on this block: with all guides, every net is routed again
+over its old wires; with the touched nets' guides only, their neighbours
+are left open.
+
+Runs
+----
+
+===== ========================================= ======= ==============================================
+Run   Change                                    Time    Result
+===== ========================================= ======= ==============================================
+1     repairs inside the incremental route      310 s   stopped by the stage: a new clock net without
+                                                        guides
+2     whole global route, fillers out           1,460 s stopped by hand at 50% of the first pass,
+                                                        1,168,635 markers
+3     fillers back before the route             2,039 s first pass 2,924,304 markers, 3,850 nets
+                                                        open, OpenROAD crashed (signal 11)
+===== ========================================= ======= ==============================================
+
+The corner sessions took about 5 minutes together (run 1 stopped right after
+them, at 310 s), the router's pin access 5 minutes and its first pass about
+23 minutes.
+
+Left
+----
+
+- Routing the changes. Two ways remain: destroy every wire and route the
+  whole block from its guides, which the second run's detailed route did in
+  64 minutes on 8 threads; or route the touched nets in a scratch session
+  from the DEF with the other nets made special, and splice their wiring
+  into the database.
+- Sign-off on the ECO result (timing, electrical, clocks, routing, DRC).
+- The hold repair at FF is judged at SS and TT only by the stage's final
+  timing sessions, which have not run yet.
