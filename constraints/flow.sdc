@@ -12,10 +12,10 @@ set_multicycle_path -setup 5 -from [get_ports scan_en]
 set_multicycle_path -hold -end 4 -from [get_ports scan_en]
 
 # Hold margin at the input ports
-# Sign-off times each corner from that corner's own mean clock arrival, while the flow's sessions, which load both
-# corners, take the slow corner's reference pin for the fast corner too. The second whole run left 13 input-port
-# paths up to 4.2 ps short at FF after repair with a 15 ps margin; on that block this session read the worst of them
-# 13.5 ps better than sign-off. So the flow takes the inputs' earliest arrival 20 ps sooner than the port budget.
+# The port budgets count from the mean clock arrival. With both corners loaded, as in every stage before the ECO,
+# the fast corner takes the slow corner's reference pin, which reads input hold about 13 ps better at FF than a
+# session of the fast corner alone, as sign-off times it. So these constraints take the inputs' earliest arrival
+# 20 ps sooner than the budget. The ECO stage times each corner alone and sets the budget back.
 # Setup budgets are unchanged.
 set_input_delay {*}$core -min -20 [concat $ingress_inputs $egress_inputs $scan_inputs]
 set_input_delay {*}$cfg -min -20 $control_inputs

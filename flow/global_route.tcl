@@ -14,13 +14,12 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt -verbose
 
-# Repair on the routed parasitics, then route again
-# The incremental route gives new and changed nets their own routes while the repair runs. Sign-off found slews over
-# the Liberty limit on long scan links that the placement estimate missed, and read hold about 7 ps worse at FF than
-# the flow, which times the fast corner against the slow corner's mean arrival; hence the margins. Hold repair here
-# is quick since the scan stitch keeps each clock gate's flip-flops together (91 endpoints to repair, against about
-# 1,400 before, when it made no step in five minutes). With a 10% slew margin the second whole run still had 41 pins
-# over the limit at SS, up to 462 ps, so the margin is 20%.
+# Repair on the global route's parasitics, then route again
+# The incremental route gives new and changed nets their own routes while the repair runs. Long scan links read
+# slews over the Liberty limit on the routed block that the placement estimate missed, so slew is repaired with a
+# 20% margin (with 10%, 41 pins at SS were still over on the routed block). The hold margin covers the difference
+# between this two-corner session and sign-off's timing of each corner alone. Hold repair here is quick, since the
+# scan stitch keeps each clock gate's flip-flops together.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
