@@ -46,105 +46,26 @@ if {[dict size $touched] == 0} {
 read_db $results/6_eco_FF.odb
 set block [ord::get_db_block]
 
-# Guides of the touched nets
-# The corner sessions change cells outside any incremental global route, so that each corner's extraction still
-# reads the old wires, and their new nets have no guides. Global route between -start_incremental and
-# -end_incremental routes only the nets that change in that session: a new net whose pin was taken off and put back
-# there got no guides. So the whole block is routed globally again, and the untouched nets keep their wires and
-# lose these guides below.
+# Route again
+# The router routes every net that has guides, over whatever wires the net already has, and it rips up the nets
+# around a changed one, which then need guides of their own. On the second run's block, routing only the touched
+# nets left 3,850 nets open and crashed, and routing on the old guides laid new wires over the old ones (2.5 million
+# markers in the first pass). So every signal wire goes, and the block is routed again, globally and in detail,
+# as at the route stage, on cells that the corner sessions have repaired.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route -congestion_iterations 50
-set lost 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] eq "NULL"
-      && [$net getITermCount] + [$net getBTermCount] > 1} {
-    incr lost
-  }
-}
-if {$lost > 0} {
-  error "eco: $lost untouched nets lost their wires in global route"
-}
-
-# Guides and wires
-# The routed block keeps the guides of every net from global route, and detailed_route routes every net that has
-# guides, over its old wires. Only the touched nets keep theirs, and lose their wires. The other nets' guides are
-# kept aside for nets that the router can't reach without routing them again.
-# On the second run's block this still fails: the first pass also rips up untouched nets beside the touched ones,
-# cannot route them again without guides, and left 3,850 of them open before the router crashed.
-array set guides {}
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {[dict exists $touched [$net getName]]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {[llength [$net getGuides]] == 0} {
-      error "eco: [$net getName] was touched but has no guides from global route"
-    }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr rerouted
-    continue
   }
-  set kept {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  set guides([$net getName]) $kept
   $net clearGuides
 }
-puts "eco: $rerouted nets to route again"
-
-proc restore_guides {net} {
-  foreach kept $::guides([$net getName]) {
-    lassign $kept layer via_layer x1 y1 x2 y2 congested jumper term
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x1 $y1 $x2 $y2] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $term
-  }
-}
-
-# Fillers, each flavour its own
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
-# Route
-# detailed_route on a routed block can stop with DRT-1231 at a pin with no access point, on a net that the ECO
-# did not touch: that net gets its guides back, loses its wire, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0 || $attempt == 3} {
-    error $message
-  }
-  set freed 0
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ ""} $pin]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![info exists guides([[$iterm getNet] getName])]} {
-      error "eco: DRT-1231 at $pin, whose net can't be routed again"
-    }
-    set net [$iterm getNet]
-    restore_guides $net
-    unset guides([$net getName])
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr freed
-    incr rerouted
-  }
-  puts "eco: DRT-1231, $freed more nets to route again"
-}
+puts "eco: [dict size $touched] nets touched, $rerouted nets to route again"
+pin_access
+global_route -congestion_iterations 50 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Unrouted nets and markers
 set unrouted {}
@@ -164,7 +85,8 @@ if {$markers > 0} {
 }
 puts "eco: $rerouted nets routed again, no markers"
 
-# Supplies
+# Fillers, each flavour its own, and supplies
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 set open 0
 foreach inst [$block getInsts] {
