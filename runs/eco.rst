@@ -1,16 +1,20 @@
 ECO stage on the second run's routed block
 ==========================================
 
-The ECO stage (``6_final``) was made a repair on the routed block, for the
-misses that the second whole sign-off run left: hold at the input ports (FF
--4.2 ps, SS -1.5 ps, TT -0.01 ps on ``scan_in[5]``), signal slew at SS (41
-pins, worst 462 ps) and clock-pin slew at TT (7 pins, 64.1 ps). It ran in a
-clone from that run's ``6_1_fill.odb`` (commit ``68dc948``), with
-``make NUM_CORES=4`` on 4 threads. The stage repairs each corner in a session
-of its own, routes the touched nets and times each corner again. It does not
-yet finish: the router's first pass leaves 3,850 untouched nets open and
-2.9 million markers, and the router then crashes, so no ``6_final.odb`` is
-written. No sign-off has run on a result of it.
+The ECO stage (``6_final``) repairs the routed block for what the routed
+parasitics show and the earlier stages cannot see: hold at the input ports,
+signal slew at SS and clock-pin slew at TT. Each corner is repaired in an
+OpenROAD session of its own (``flow/eco_corner.tcl``), and the repaired block
+is then routed again, globally and in detail, filled, extracted and timed at
+each corner once more. When no corner finds anything to repair, the stage
+says so and writes the routed block unchanged.
+
+It was developed on the second whole run's ``6_1_fill.odb`` (commit
+``68dc948``), in a separate build folder with ``make NUM_CORES=4`` and later
+6 threads. Routing only the touched nets failed in three ways, given below,
+so the stage now routes every net again. That costs a whole detailed route
+(64 minutes on 8 threads in the second run) on top of about 10 minutes of
+corner sessions.
 
 Timing each corner alone
 ------------------------
@@ -69,16 +73,15 @@ stood at 0 markers at 70%.
 
 That test, with the fillers in place, stopped at the end of the pass with
 ``[ERROR DRT-1231] Pin fifo_1.entries\[1\].data\[47\]$_DFF_P_/SE does not
-have access point``, on an untouched net. The stage catches this error, gives
-the nets named there their guides back and routes again.
+have access point``, on an untouched net.
 
 Global route between ``-start_incremental`` and ``-end_incremental`` routes
 only the nets that change in that session, and removes their wires at the
 end. Changes made inside the bracket in a corner session therefore left the
 next corner without parasitics on those nets (FF then read -37 ps on a scan
 link that had lost its wire, and repair added 709 buffers). The corner
-sessions now change cells outside any bracket, and the route session routes
-the block globally again and keeps the guides of the touched nets only.
+sessions therefore change cells outside any bracket. The third attempt then
+routed the block globally again and kept the guides of the touched nets only.
 
 With 438 nets to route, 10,108 guides and 7,581 wires in track assignment,
 the router's first pass reported 1,168,650 markers at 30% and 2,924,304 at
@@ -117,14 +120,34 @@ The corner sessions took about 5 minutes together (run 1 stopped right after
 them, at 310 s), the router's pin access 5 minutes and its first pass about
 23 minutes.
 
-Left
-----
+Routing every net again
+-----------------------
 
-- Routing the changes. Two ways remain: destroy every wire and route the
-  whole block from its guides, which the second run's detailed route did in
-  64 minutes on 8 threads; or route the touched nets in a scratch session
-  from the DEF with the other nets made special, and splice their wiring
-  into the database.
-- Sign-off on the ECO result (timing, electrical, clocks, routing, DRC).
-- The hold repair at FF is judged at SS and TT only by the stage's final
-  timing sessions, which have not run yet.
+The stage now removes every signal wire and every guide of the repaired
+block, runs ``pin_access`` and ``global_route`` as the route stage does, and
+then ``detailed_route`` on the whole block. On the second run's repaired
+block (438 nets touched) the global route had no overflow and the router's
+first pass went as at the route stage::
+
+   eco: 438 nets touched, 58560 nets to route again
+   [INFO GRT-0018] Total wirelength: 807102 um
+       Completing 10% with 0 violations.
+       Completing 30% with 8269 violations.
+       Completing 60% with 14573 violations.
+
+That run was stopped in its first pass to free the cores for the third whole
+run's ECO, so its result was not judged. The stage's tail (markers of the
+router, fillers, supplies, extraction, each corner timed again) was run on
+its own on the second run's routed block, with the route left out, in 269 s,
+and it read what sign-off read::
+
+   TT after the ECO: setup 160.5 ps (TNS 0.0), hold -0.0 ps (TNS -0.0, 1 endpoints), ..., clock-pin slew 64.1 ps (7 pins over 60 ps)
+   SS after the ECO: setup 40.5 ps (TNS 0.0), hold -1.5 ps (TNS -2.2, 2 endpoints), slew 41 pins over, ...
+   FF after the ECO: setup 221.6 ps (TNS 0.0), hold -4.2 ps (TNS -11.8, 15 endpoints), ...
+
+Because the route is new, the repairs are made on parasitics that the stage
+then replaces. The margins (5 ps of hold, 10% of slew, 54 ps of clock-pin
+slew at TT) are there to cover that, and the final sessions and sign-off
+show whether they did. The scratch session from the DEF, with the other nets
+made special and the new wiring spliced back, would keep the other wires and
+was not tried.
