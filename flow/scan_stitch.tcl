@@ -397,13 +397,14 @@ namespace eval scan_stitch {
     set count [expr {int(ceil(double($length - $buffer_offset) / $buffer_reach))}]
     set spacing [expr {double($length - $buffer_offset) / $count}]
     lappend segments $buffer_offset {*}[lrepeat $count [expr {int($spacing)}]]
-    set load_pin [get_pins [$load getName]/SI]
+    # insert_buffer numbers the names, so each new buffer is found as the driver of the pin that it took
+    set load_term [$load findITerm SI]
     for {set step [expr {$count - 1}]} {$step >= 0} {incr step -1} {
       set fraction [expr {($buffer_offset + $step * $spacing) / $length}]
-      set name scan_link_buffer_$buffers
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load_pin -buffer_name $name -net_name scan_link_$buffers \
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [[$load_term getInst] getName]/[[$load_term getMTerm] getName]] \
+        -buffer_name scan_link_buffer -net_name scan_link \
         -location [list [expr {($x0 + $fraction * ($x1 - $x0)) / $dbu}] [expr {($y0 + $fraction * ($y1 - $y0)) / $dbu}]]
-      set load_pin [get_pins $name/A]
+      set load_term [[[[$load_term getNet] getFirstOutput] getInst] findITerm A]
       incr buffers
     }
   }
