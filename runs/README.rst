@@ -25,6 +25,8 @@ Leaf buffers, grt   68dc948  global route -3.3     -4.0     +3.6   0        n/a 
   repair
 Second sign-off     68dc948  sign-off     +40.5    0        -4.2   0        0     9,454     Second whole sign-off run
 Next-run margins    1dc76cc  global route +1.3     0        +0.6   0        n/a   9,818     Second whole sign-off run
+Scan links          129def5  clock tree   +5.8     0        -24.2  n/a      n/a   n/a       Scan links by location
+Scan links          129def5  global route +5.9     0        +2.6   0        n/a   9,810     Scan links by location
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
