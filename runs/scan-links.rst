@@ -139,3 +139,16 @@ What failed or was not run
   own-scan-shift OWN_ODB=.../3_place.odb``: all 16 chains shift 926 cycles
   with their length and inversion), and ``check_placement`` passed its 12
   checks on the global placement.
+
+Not taken into the flow
+-----------------------
+
+This stitch (commit ``129def5``) was measured on the flow without the clock
+gates split by tile. With the split, which the third whole run uses, the
+stitch by clock gate already keeps each group within a 35 um tile, and the
+longest link came to 101.5 um (56,019 um of link wire in all, 1,758 links
+across clock nets, since there are six times as many gates). Its hold repair
+after the tree also stopped at -24.2 ps at FF, where the old stitch closed.
+The ECO stage resizes the drivers of the links that the routed block shows
+over the slew limit. So ``flow/scan_stitch.tcl`` is kept as it was, and this
+stitch can be rebuilt from ``129def5``.
