@@ -27,15 +27,19 @@ corner_session SS 6_eco_TT.odb 6_eco_SS.odb "as routed, after TT"
 corner_session FF 6_eco_SS.odb 6_eco_FF.odb "as routed, after TT and SS"
 
 set touched {}
+set swapped 0
 foreach corner {TT SS FF} {
   set file [open $results/6_eco_$corner.nets]
   foreach name [read $file] {
     dict set touched $name 1
   }
   close $file
+  set file [open $results/6_eco_$corner.swaps]
+  incr swapped [llength [read $file]]
+  close $file
 }
 
-if {[dict size $touched] == 0} {
+if {[dict size $touched] == 0 && $swapped == 0} {
   puts "eco: nothing to repair at any corner, so the routed database is written unchanged"
   read_db $results/6_1_fill.odb
   write_db $results/6_final.odb
@@ -51,39 +55,44 @@ set block [ord::get_db_block]
 # around a changed one, which then need guides of their own. On the second run's block, routing only the touched
 # nets left 3,850 nets open and crashed, and routing on the old guides laid new wires over the old ones (2.5 million
 # markers in the first pass). So every signal wire goes, and the block is routed again, globally and in detail,
-# as at the route stage, on cells that the corner sessions have repaired.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# as at the route stage, on cells that the corner sessions have repaired. Cells swapped to their SLVT twins keep
+# their pins and wires, so a repair of swaps alone is routed no further.
 set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+if {[dict size $touched] == 0} {
+  puts "eco: $swapped cells swapped to their SLVT twins and no net touched, so no net is routed again"
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    $net clearGuides
   }
-  $net clearGuides
-}
-puts "eco: [dict size $touched] nets touched, $rerouted nets to route again"
-pin_access
-global_route -congestion_iterations 50 -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+  puts "eco: [dict size $touched] nets touched, $rerouted nets to route again"
+  pin_access
+  global_route -congestion_iterations 50 -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 
-# Unrouted nets and markers
-set unrouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
+  # Unrouted nets and markers
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
   }
+  if {[llength $unrouted] > 0} {
+    error "eco: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+  }
+  set file [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
+  if {$markers > 0} {
+    error "eco: $markers markers of the router's checker left"
+  }
+  puts "eco: $rerouted nets routed again, no markers"
 }
-if {[llength $unrouted] > 0} {
-  error "eco: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
-}
-set file [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-set markers [regexp -all {violation type} [read $file]]
-close $file
-if {$markers > 0} {
-  error "eco: $markers markers of the router's checker left"
-}
-puts "eco: $rerouted nets routed again, no markers"
 
 # Fillers, each flavour its own, and supplies
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -113,5 +122,5 @@ foreach corner {TT SS FF} {
   corner_session $corner 6_final.odb "" "after the ECO"
 }
 set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
-puts $report "nets routed again: $rerouted; stage time: [expr {[clock seconds] - $start}] s"
+puts $report "cells swapped to their SLVT twins: $swapped; nets routed again: $rerouted; stage time: [expr {[clock seconds] - $start}] s"
 close $report
