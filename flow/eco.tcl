@@ -27,7 +27,7 @@ corner_session SS 6_eco_TT.odb 6_eco_SS.odb "as routed, after TT"
 corner_session FF 6_eco_SS.odb 6_eco_FF.odb "as routed, after TT and SS"
 
 set touched {}
-set swapped 0
+set swaps {}
 foreach corner {TT SS FF} {
   set file [open $results/6_eco_$corner.nets]
   foreach name [read $file] {
@@ -35,9 +35,10 @@ foreach corner {TT SS FF} {
   }
   close $file
   set file [open $results/6_eco_$corner.swaps]
-  incr swapped [llength [read $file]]
+  set swaps [concat $swaps [read $file]]
   close $file
 }
+set swapped [llength $swaps]
 
 if {[dict size $touched] == 0 && $swapped == 0} {
   puts "eco: nothing to repair at any corner, so the routed database is written unchanged"
@@ -47,8 +48,24 @@ if {[dict size $touched] == 0 && $swapped == 0} {
   exit
 }
 
-read_db $results/6_eco_FF.odb
-set block [ord::get_db_block]
+# The corner sessions' databases hold the wires as extraction reordered them, and KLayout's DEF reader drops the
+# short end segments of such paths (16 M2 shapes went missing from the GDS). Swaps alone are therefore made again
+# on the routed block as it was written by the router; a new route writes wires of its own.
+if {[dict size $touched] == 0} {
+  read_db $results/6_1_fill.odb
+  set block [ord::get_db_block]
+  foreach name $swaps {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: swapped cell $name is not in the routed block"
+    }
+    regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+} else {
+  read_db $results/6_eco_FF.odb
+  set block [ord::get_db_block]
+}
 
 # Route again
 # The router routes every net that has guides, over whatever wires the net already has, and it rips up the nets
@@ -94,8 +111,10 @@ if {[dict size $touched] == 0} {
   puts "eco: $rerouted nets routed again, no markers"
 }
 
-# Fillers, each flavour its own, and supplies
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# Fillers, each flavour its own, where the corner sessions took them out, and supplies
+if {[dict size $touched] > 0} {
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+}
 global_connect
 set open 0
 foreach inst [$block getInsts] {
@@ -110,11 +129,11 @@ if {$open > 0} {
 }
 check_placement
 
-# Parasitics of the result
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/6_final.spef
+# The database before extraction, which reorders the wires, then the parasitics of the result
 write_db $results/6_final.odb
 write_def $results/6_final.def
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/6_final.spef
 
 # Timing again, each corner alone
 set ::env(ECO_SPEF) $results/6_final.spef
