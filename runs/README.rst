@@ -27,6 +27,13 @@ Second sign-off     68dc948  sign-off     +40.5    0        -4.2   0        0   
 Next-run margins    1dc76cc  global route +1.3     0        +0.6   0        n/a   9,818     Second whole sign-off run
 Scan links          129def5  clock tree   +5.8     0        -24.2  n/a      n/a   n/a       Scan links by location
 Scan links          129def5  global route +5.9     0        +2.6   0        n/a   9,810     Scan links by location
+Gates by tile       a121167  clock tree   +8.6     0        +8.3   n/a      n/a   n/a       Clock trees
+Gates by tile       a121167  global route +0.8     0        +4.5   0        n/a   n/a       Clock trees
+Third sign-off      da394c9  sign-off     +7.4     0        +7.2   0        0     9,929     Third whole sign-off run
+ECO, third run      e9a5594  sign-off     +7.4     0        +7.2   0        0     9,929     Third whole sign-off run
+Fourth sign-off     e9a5594  sign-off     +7.4     0        +7.2   0        0     9,929     Fourth whole sign-off run
+ECO, nothing to     e9a5594  ECO only     +7.4     0        +7.2   n/a      n/a   9,929     ECO stage on the routed
+  fix                                                                                       block
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
@@ -35,5 +42,6 @@ were kept. The clock-tree and global-route rows were made with the stage
 scripts of the commit named, before it was made.
 
 ``signoff.csv`` holds the main figures of the last whole run made with
-``make signoff RECORD=1`` (the second), as written by the sign-off command's
-``--record``; the command's check ``record`` compares later runs with it.
+``make signoff RECORD=1`` (the fourth, whose figures equal the third's after
+its ECO), as written by the sign-off command's ``--record``; the command's
+check ``record`` compares later runs with it.

@@ -1,5 +1,5 @@
-ECO stage on the second run's routed block
-==========================================
+ECO stage on the routed block
+=============================
 
 The ECO stage (``6_final``) repairs the routed block for what the routed
 parasitics show and the earlier stages cannot see: hold at the input ports,
@@ -151,3 +151,37 @@ slew at TT) are there to cover that, and the final sessions and sign-off
 show whether they did. The scratch session from the DEF, with the other nets
 made special and the new wiring spliced back, would keep the other wires and
 was not tried.
+
+SLVT twins first
+----------------
+
+On the third whole run's routed block the corner sessions found only signal
+slew at SS (2 pins over 320 ps, 59 over 288 ps), and resizing 9 drivers had
+the whole block routed again for 27 touched nets. A driver's SLVT twin has
+the same outline, pins and wiring, so since ``25a648c`` the SS session tries
+it first, for pins over 310 ps (a 3% margin, since the wires stay as they
+are), and only a larger cell or a buffer, with the 10% margin, has the block
+routed again. On the same block the stage then swapped four drivers and
+touched no net (``runs/third-signoff.rst``). The fourth whole run, from a
+clean clone at ``e9a5594``, did the same in 461 s (``runs/fourth-signoff.rst``)::
+
+   eco: 9 pins over 310 ps, 4 drivers changed
+   eco: 4 cells swapped to their SLVT twins and no net touched, so no net is routed again
+   eco: SS after the ECO: setup 7.4 ps (TNS 0.0), hold 24.8 ps (TNS 0.0, 0 endpoints), slew 0 pins over, ...
+
+Neither run needed a new route, so the route of every net after a larger
+cell or a buffer has run only in the attempt above that was stopped.
+
+Nothing to repair
+-----------------
+
+To see the stage with nothing to fix, it was run once more, on 4 threads in
+a build folder of its own, with the fourth run's ``6_final.odb`` as its
+input ``6_1_fill.odb``. Each corner session found nothing (0 clock pins over
+54 ps at TT, 0 pins over 310 ps at SS, hold +7.2 ps at FF), and the stage
+ended in 266 s with::
+
+   eco: nothing to repair at any corner, so the routed database is written unchanged
+
+Its ``6_final.odb`` and ``6_final.def`` are byte for byte the input
+database and the fourth run's DEF (``cmp``).
