@@ -101,7 +101,11 @@ pending means that the run has not been made yet.
        endpoints that miss. With the hold margin at global route, the second
        run (commit ``68dc948``) leaves 13 endpoints at FF, worst -4.2 ps, all
        from input ports (four scan-in ports and ``s_axis_tdata``), and no
-       link between scan flip-flops; listed in the pending items
+       link between scan flip-flops. The third run (commit ``da394c9``, ECO at
+       ``e9a5594``) and the fourth, from a clean clone at ``e9a5594``, pass
+       hold in ``shift`` and ``func`` at every corner, worst +7.2 ps at FF,
+       with the clock gates split by tile and the input margin in the flow's
+       repair constraints
    * - DR-6
      - The CLEAR toggle is 1 on both sides and ``cfg_rst_n`` pulses alone.
        The cfg copy returns to 0, the core sees a change and clears its

@@ -40,25 +40,25 @@ In the scan shift mode both clocks run at 200 MHz.
 The insertion delays below run from each clock port to every clock pin
 (flip-flops, clock gates and SRAMs), as the clock insertion check measures
 them. The mean is sign-off's mean arrival at the flip-flops, which the port
-budgets count from, and the top balances its own tree against it. A maximum
-over 350 ps at SS is a miss of that run, on the latest scatter FIFO entries.
+budgets count from, and the top balances its own tree against it. The
+maximum at SS is within the 350 ps target for both clocks.
 
 .. generated clocks begin
-.. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
+.. Written by doc/integration_tables.py from the reports of the fourth whole run (commit e9a5594).
 
-Figures of the second whole run (commit 68dc948):
+Figures of the fourth whole run (commit e9a5594):
 
 **Clock insertion delay (ps)**
 
 ============ ====== ===== ===== =====
 Clock        Corner Min   Mean  Max
 ============ ====== ===== ===== =====
-``core_clk`` SS     131.9 289.5 387.1
-``core_clk`` TT     101.2 224.6 300.8
-``core_clk`` FF     86.1  192.3 256.7
-``cfg_clk``  SS     240.0 291.6 312.9
-``cfg_clk``  TT     184.1 223.0 238.6
-``cfg_clk``  FF     153.5 185.8 200.2
+``core_clk`` SS     196.2 269.7 316.9
+``core_clk`` TT     152.7 209.3 244.3
+``core_clk`` FF     131.1 179.0 214.7
+``cfg_clk``  SS     239.9 283.1 304.9
+``cfg_clk``  TT     184.0 216.9 233.2
+``cfg_clk``  FF     153.4 181.1 194.5
 ============ ====== ===== ===== =====
 
 .. generated clocks end
@@ -104,41 +104,41 @@ whose worst path passes an SRAM would be marked as an estimate, because the
 SRAM model has only a typical corner; no worst path of these tables does.
 
 .. generated ports begin
-.. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
+.. Written by doc/integration_tables.py from the reports of the fourth whole run (commit e9a5594).
 
-Figures of the second whole run (commit 68dc948):
+Figures of the fourth whole run (commit e9a5594):
 
 **Ingress on core_clk (ps)**
 
 ====== ==================================== ====== ===== ===== ===== =====
 Corner Ports                                Budget Setup Slack Hold  Slack
 ====== ==================================== ====== ===== ===== ===== =====
-SS     390 inputs (+124 constant or unread) 400    484.6 46.5  -40.1 28.7
-SS     1 output                             400    389.6 218.5 175.0 178.4
-FF     390 inputs (+124 constant or unread) 400    679.2 267.8 -15.2 -1.3
-FF     1 output                             400    213.9 367.5 101.6 110.1
+SS     390 inputs (+124 constant or unread) 400    429.2 7.9   -75.0 53.1
+SS     1 output                             400    385.3 206.1 150.2 164.0
+FF     390 inputs (+124 constant or unread) 400    642.4 226.9 -34.2 22.3
+FF     1 output                             400    211.6 374.0 78.9  82.8
 ====== ==================================== ====== ===== ===== ===== =====
 
 **Egress on core_clk (ps)**
 
-====== ===================================== ====== ===== ===== ===== =====
-Corner Ports                                 Budget Setup Slack Hold  Slack
-====== ===================================== ====== ===== ===== ===== =====
-SS     1 input                               500    568.0 30.0  -56.7 45.3
-SS     531 outputs (+111 constant or unread) 500    337.8 170.2 68.2  71.7
-FF     1 input                               500    737.5 226.1 -16.7 0.2
-FF     531 outputs (+111 constant or unread) 500    170.1 311.3 28.5  37.0
-====== ===================================== ====== ===== ===== ===== =====
+====== ===================================== ====== ===== ===== ====== =====
+Corner Ports                                 Budget Setup Slack Hold   Slack
+====== ===================================== ====== ===== ===== ====== =====
+SS     1 input                               500    548.2 26.9  -104.0 82.2
+SS     531 outputs (+111 constant or unread) 500    318.4 172.9 68.4   82.2
+FF     1 input                               500    719.1 203.6 -42.9  31.1
+FF     531 outputs (+111 constant or unread) 500    154.6 331.0 34.7   38.5
+====== ===================================== ====== ===== ===== ====== =====
 
 **AXI4-Lite on cfg_clk (ps)**
 
 ====== ================================== ====== ====== ===== ===== =====
 Corner Ports                              Budget Setup  Slack Hold  Slack
 ====== ================================== ====== ====== ===== ===== =====
-SS     20 inputs (+37 constant or unread) 1000   1506.8 485.6 -64.8 45.2
-SS     37 outputs (+4 constant or unread) 1000   192.0  799.3 72.9  84.5
-FF     20 inputs (+37 constant or unread) 1000   1720.8 708.3 -29.1 17.0
-FF     37 outputs (+4 constant or unread) 1000   104.1  878.3 36.0  40.1
+SS     20 inputs (+37 constant or unread) 1000   1497.0 475.8 -92.2 75.1
+SS     37 outputs (+4 constant or unread) 1000   184.5  806.8 76.2  85.2
+FF     20 inputs (+37 constant or unread) 1000   1716.9 704.1 -45.2 34.7
+FF     37 outputs (+4 constant or unread) 1000   98.2   884.6 37.9  40.4
 ====== ================================== ====== ====== ===== ===== =====
 
 **Scan (functional mode) on core_clk (ps)**
@@ -146,10 +146,10 @@ FF     37 outputs (+4 constant or unread) 1000   104.1  878.3 36.0  40.1
 ====== ========== ====== ===== ===== ===== =====
 Corner Ports      Budget Setup Slack Hold  Slack
 ====== ========== ====== ===== ===== ===== =====
-SS     16 inputs  500    772.5 234.5 -23.4 12.0
-SS     16 outputs 500    285.3 222.7 120.8 124.3
-FF     16 inputs  500    841.7 330.3 -11.7 -4.8
-FF     16 outputs 500    177.7 303.7 61.4  69.9
+SS     16 inputs  500    737.0 215.7 -46.6 24.8
+SS     16 outputs 500    288.7 202.6 83.5  97.3
+FF     16 inputs  500    833.8 318.2 -29.4 17.6
+FF     16 outputs 500    185.0 300.6 37.2  41.0
 ====== ========== ====== ===== ===== ===== =====
 
 .. generated ports end
@@ -171,9 +171,9 @@ links have no inverters, so a chain of odd length returns its input inverted
 and one of even length returns it as shifted in. ``scan_en`` must be 0 in functional operation.
 
 .. generated chains begin
-.. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
+.. Written by doc/integration_tables.py from the reports of the fourth whole run (commit e9a5594).
 
-Figures of the second whole run (commit 68dc948):
+Figures of the fourth whole run (commit e9a5594):
 
 **Scan chains**
 
@@ -213,31 +213,31 @@ estimates. The drops of the block and of the top add, so the top's
 own drop up to the M8 straps must stay within what is left of the 3% limit.
 
 .. generated power begin
-.. Written by doc/integration_tables.py from the reports of the second whole run (commit 68dc948).
+.. Written by doc/integration_tables.py from the reports of the fourth whole run (commit e9a5594).
 
-Figures of the second whole run (commit 68dc948):
+Figures of the fourth whole run (commit e9a5594):
 
-**Power at TT on the workload (test=workload, mode func, 14756 ns, 1048 nJ; each SRAM at its Liberty power plus 3.5 mW)**
+**Power at TT on the workload (test=workload, mode func, 14756 ns, 1121 nJ; each SRAM at its Liberty power plus 3.5 mW)**
 
 ========================== =====
 Part                       mW
 ========================== =====
-Clock tree and clock gates 5.75
-Flip-flops                 5.57
-Logic                      8.50
-Eight SRAMs (estimate)     51.20
-Total (estimate)           71.03
-of which leakage           1.24
+Clock tree and clock gates 10.69
+Flip-flops                 5.52
+Logic                      8.55
+Eight SRAMs (estimate)     51.21
+Total (estimate)           75.96
+of which leakage           1.34
 ========================== =====
 
 **Static IR drop at 0.70 V, fed at 176 points a rail (%, mV, um)**
 
-==== =============== ==== ================ ================
+==== =============== ==== ================ =================
 Rail Drop            mV   Left for the top Worst at
-==== =============== ==== ================ ================
-VDD  1.05 (estimate) 7.38 1.95             (17.982, 46.17)
-VSS  1.10 (estimate) 7.67 1.90             (124.686, 68.58)
-==== =============== ==== ================ ================
+==== =============== ==== ================ =================
+VDD  0.94 (estimate) 6.60 2.06             (124.794, 134.73)
+VSS  1.12 (estimate) 7.85 1.88             (124.686, 61.56)
+==== =============== ==== ================ =================
 
 .. generated power end
 
@@ -331,7 +331,8 @@ The tolerance covers what the model cannot hold, with 2 ps to spare:
 That makes about 6 ps. A driver counted into the arcs (10.1 ps at SS) is over
 the tolerance.
 
-On the views of the second whole run (commit ``68dc948``) the check passes at
-SS and FF. The largest difference is 5.9 ps, on the setup of ``s_axis_tdata``
-at SS, and the outline and all 1,293 signal pins are as frozen. No top has
-read the views yet, and no flat timing with a top has been run.
+On the views of the fourth whole run (commit ``e9a5594``) the check passes
+at SS and FF. The largest difference is 6.7 ps, on the setup of
+``s_axis_tdata[300]`` at SS, and the outline and all 1,293 signal pins are as
+frozen. No top has read the views beyond this one-instance top, and no flat
+timing with a top has been run.
