@@ -123,7 +123,8 @@ Known weaknesses:
   TT), and left the hold buffers nearly as many as before (5,165 after the
   tree, against 5,297).
 - Setup at SS has 7.4 ps to spare, on the ingress valid into the enables of
-  the split ingress gates.
+  the split ingress gates, and hold at FF 7.2 ps, between the ingress spare
+  and head registers.
 - Each of the three random-start runs draws one start state (Verilator seeds
   7, 8 and 3); the gate-level runs of the sign-off command repeat them from
   three more seeds and from all ones.
