@@ -359,6 +359,7 @@ flip-flops, so ``m_axis_tready`` reaches only their load enables. A beat pushed
 into an empty egress is on the port right after its edge. ``m_axis_tvalid`` is
 gated by the core's synchronized reset, a register of the same domain. Bits
 159:133 of every row are constant, so synthesis removes their flip-flops.
+(Release 1.1 drives bit 133 of row 3 from the output register, see ECO 1.)
 
 Framing and the ingress
 -----------------------
@@ -906,3 +907,143 @@ default rule. The rule does not double the width, because wide wires meet the
 vias in shapes that break the kit's rectangle-only rule on M4 and M5. The tree is estimated with the M5 wire resistance,
 which M4 matches within 5%. The SRAM clock arrival is an estimate, because the
 macro has only a typical view.
+
+ECO 1: chunk fault flag
+-----------------------
+
+Release 1.1 is release 1.0 with one ECO. The permutation-argument block that
+takes the egress stream drops a faulty chunk at its end, and it asks for one
+bit that says so, rather than counting fault rows itself. The rule is in the
+interface document (Egress row): ``chunk_fault``, bit 133 of row 3 of the beat
+with ``m_axis_tlast`` (``m_axis_tdata[613]``), is 1 when any row of the chunk
+has ``raw_fault`` or ``order_fault`` set. Release 1.0 ties that pin low, and it
+keeps its pin, edge and layer in release 1.1.
+
+Logic
+~~~~~
+
+The flag is formed at the egress output register, so nothing behind it
+changes. A new register ``fault_seen`` in ``mts_egress`` holds the OR of the
+fault bits of the chunk's beats ahead of the one in the output register. It
+loads with the output register, from the beat that is leaving it:
+
+.. code-block:: text
+
+   beat_faults  = OR of bits 130 and 131 of rows 0 to 3 of the output register
+   chunk_faults = beat_faults | (fault_seen & ~first of row 0)
+   fault_seen   <= chunk_faults            at each load of the output register
+   chunk_fault  = tlast of the output register & chunk_faults
+
+The first row of a chunk masks whatever ``fault_seen`` holds, so the register
+needs neither a beat count nor a reset. A chunk that a core reset abandons
+leaves its faults in ``fault_seen``, and the next chunk's first beat discards
+them. Because the register loads only with the output register, and that
+register loads only when it is empty or its beat is taken, the flag holds
+while the receiver holds ``m_axis_tready`` low, as every data bit must. The
+counters, CLEAR and RUN do not reach it.
+
+On the routed block this is one scan flip-flop and eight gates. ``SDFHx1``
+has only QN, so the cone takes the QN outputs of the ten output-register
+flip-flops that it reads (bits 130, 131, 290, 291, 450, 451, 610, 611, 132 and
+640):
+
+======== ============ ===================================================
+Cell     Count        Job
+======== ============ ===================================================
+SDFHx1   1            ``fault_seen``, on the output register's gated clock
+AND4x1   2            No fault in rows 0 and 1, and none in rows 2 and 3
+INVx1    2            ``first`` from QN, and ``chunk_faults`` into D
+OR2x2    1            ``fault_seen`` is clear or the beat is a first beat
+AND3x1   1            Inverse of ``chunk_faults``
+NOR2x1   1            ``chunk_fault``, from QN of tlast and the inverse
+BUFx2    1            Output buffer of ``m_axis_tdata[613]``, as on every
+                      output that switches
+======== ============ ===================================================
+
+The longest new path, from the flip-flop of bit 132, passes four gates and
+the output buffer. The ten flip-flops lie within 13 x 83 um of the east
+column, and timed before the route the new output path has 270.6 ps of setup
+slack at SS, about as much as the release's other egress outputs.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stays as it is. Its RTL, testbench and scripts are unchanged and
+``make`` still builds it. The ECO's RTL, model and testbench changes are one
+patch, ``eco/eco1.patch``, which make applies to a copy under
+``build/eco1/source``. Synthesis of the patched RTL gives the netlist that the
+equivalence check compares the ECO'd block with. The layout change is a
+script, ``eco/eco1.tcl``, on the routed and filled database of release 1.0.
+
+The script finds every object by query: the tie cell by the port
+``m_axis_tdata[613]``, the ten flip-flops by their register names, the clock
+net by the flip-flop that it clocks, the scan enable and the chain by pin
+function. It then works in this order:
+
+1. Remove the fillers, keeping a list of each one's name, cell and place.
+   Open an incremental global route.
+2. Remove the tie cell, create the new cells, connect them, and put each one
+   at the mean of the pins that it connects. The flip-flop joins the clock net
+   of the nearest output-register flip-flop.
+3. Stitch the flip-flop into the chain of 797 flip-flops that passes nearest
+   to it, between two neighbours of that chain, and write the chains file of
+   the ECO with that chain one longer.
+4. Lock every other cell, legalize the new cells, and unlock.
+5. Time the edited block at each corner in a session of its own, with the
+   release's extracted parasitics on the nets that did not change and the
+   global-route estimate on the rest, against the ECO stage's margins (5 ps of
+   hold). A hold buffer that this calls for is made here, before the route.
+6. Close the incremental global route, so that only the touched nets get
+   guides, clear the guides of every other net, destroy the wires of the
+   touched nets, and run the detailed router. A net that stops the router with
+   DRT-1231 has its wires destroyed and gets guides, and the router runs
+   again.
+7. Put back every filler that no new cell overlaps, with its name, cell and
+   place, and fill only the gaps that are left.
+
+The new flip-flop counts as one sink of the clock tree, and no other clock
+cell changes. Only SLVT swaps of a cell may follow the route without routing
+again. Any larger change goes back through the ECO's own route as a new pass,
+never through the release's ECO stage, which routes every net again and fills
+the whole block.
+
+The ECO has its own sign-off configuration, ``signoff/mts_eco1.toml``. It
+includes the same locked limits as release 1.0, and adds a ``[frozen]`` table
+against the release's routed database that keeps the ports, pins, pin order,
+outline and placement. The tie cell and the fillers that new cells displace
+are the only cells removed, each listed under ``except`` with its reason.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+Two goals of the ECO's configuration bound its size:
+
+* ``nets_rerouted`` at most 585, 1% of the block's 58,560 nets;
+* ``cells_added`` at most twice our estimate, 44.
+
+The estimate is 22. It counts the nine cells above, one hold buffer on the
+new scan link (release 1.0 has 7.2 ps of hold slack at FF against a 5 ps
+margin), and the fillers that sign-off counts as added. A new cell of width w
+sites replaces the fillers under it, and each of its two ends can cut a
+two-site filler, whose other half then needs a new one-site filler. Ten new
+cells therefore leave at most 20 new fillers. About half of the ends fall on a
+filler boundary, so we expect about 10, and two more (a two-site and a
+one-site filler) in the three sites of the removed tie cell. We estimate the
+touched nets at about 25: the ten QN nets that gain a load, the scan enable,
+the clock net, the chain link that is cut, the net of the port, and eight new
+nets.
+
+Verification
+~~~~~~~~~~~~
+
+The patched testbench checks ``chunk_fault`` on every row of every beat of
+every run against its patched model, in the same twelve runs as release 1.0.
+The new cases are folded into existing runs: a clean chunk, single faults on
+row 1, on row 1,023 and on a row of beat 255 other than row 3, faults in two
+consecutive chunks, a clean chunk after a faulty one, backpressure held on the
+last beat, a core reset inside a faulty chunk followed by a clean chunk, and
+CLEAR written during a faulty chunk. The ECO's sign-off runs the bench,
+coverage and mutants on the patched RTL, gate simulation on the ECO'd netlist,
+and the equivalence of that netlist with the patched RTL's synthesis. The
+scan shift check and the floorplan check run on the ECO'd database with the
+ECO's chains file.
