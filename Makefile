@@ -3,6 +3,7 @@
 include flow/Makefile
 include tests/cases/check_placement.mk
 include formal/formal.mk tests/cases/bench_faults.mk
+include eco/eco1.mk
 
 .PHONY: check-placement early image signoff
 
