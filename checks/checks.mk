@@ -11,6 +11,7 @@ OWN_SYNTH ?= $(CHECKS_RESULTS)/1_synth.v
 OWN_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 OWN_SDC ?= $(CHECKS_ROOT)/constraints/func.sdc
 OWN_OUTLINE ?= $(CHECKS_DIR)/outline.txt
+OWN_DESIGN ?= $(CHECKS_ROOT)/design.json
 
 # Bad inputs are planted in a copy of the final database, or of the placed one before it exists
 OWN_PLACED_ODB ?= $(CHECKS_RESULTS)/3_place.odb
@@ -50,7 +51,7 @@ own-scan-shift: own-netlist
 	  status=$$?; grep "^scan_shift:" $(CHECKS_BUILD)/scan_shift.log || tail -5 $(CHECKS_BUILD)/scan_shift.log; exit $$status
 
 own-reset-state: own-netlist
-	@python3 -B $(CHECKS_DIR)/reset_state.py --design $(CHECKS_ROOT)/design.json --netlist $(OWN_SYNTH) --netlist $(OWN_NETLIST) \
+	@python3 -B $(CHECKS_DIR)/reset_state.py --design $(OWN_DESIGN) --netlist $(OWN_SYNTH) --netlist $(OWN_NETLIST) \
 	  --work $(CHECKS_BUILD)/reset_state --bench $(CHECKS_DIR)/reset_state_tb.v --rtl-cells $(CHECKS_DIR)/rtl_cells.v \
 	  --flop-cells $(CHECKS_DIR)/flop_cells.v --macro-model $(CHECKS_ROOT)/model/fakeram_256x128.v \
 	  > $(CHECKS_BUILD)/reset_state.log 2>&1; \

@@ -164,3 +164,157 @@ pending means that the run has not been made yet.
      - ``test=core_reset`` (reset in a compare sweep, receiver discards the
        partial chunk, next chunk bit-exact)
      - passes
+
+ECO 1
+-----
+
+The plan of ECO 1, the chunk fault flag of release 1.1 (specification, ECO
+1), was read in the same way twice. The first reading, of the first draft of
+the plan, found E1-1 to E1-5, and the plan was fixed before any work. The
+second reading, of the fixed plan in the specification and the interface
+document, by a reader who had no part in either, found R1-1 to R1-6 while the
+ECO's scripts were being written. Both readings found the flag's logic sound
+in every case that they worked: a fault on row 1 or row 1,023 only,
+backpressure held on the last beat, a core reset in mid-chunk, a random start,
+the egress filling and draining, and a beat pushed into an empty egress.
+
+Runs of the ECO are named as in its run record (``runs/eco1.rst``), and the
+status is that of the whole run listed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1-1
+     - The route keeps the wires and guides of the untouched nets and runs
+       the detailed router on the block. The routed block holds guides for
+       all 58,560 nets, and the router routes every net that has guides over
+       its old wires, so ``nets_rerouted`` comes out near 58,560 against a
+       goal of 585.
+     - high
+     - Only the touched nets get guides, their wires are destroyed, and the
+       untouched nets keep their wires without guides. A net that stops the
+       router with DRT-1231 has its wires destroyed and gets guides, and the
+       router runs again.
+     - The route passes in the ECO record, with the nets re-routed and the
+       markers, and ``nets_rerouted`` in the ECO's sign-off
+     - see record
+   * - E1-2
+     - A new flip-flop's scan link misses the 5 ps hold margin at FF. The
+       release's ECO stage adds a buffer and then destroys every wire,
+       routes every net again and fills the whole block, which also fails
+       ``[frozen] placement``.
+     - high
+     - The edited block is timed at each corner before its route, a hold
+       buffer or resize is part of the edits, and the ECO is routed once by
+       its own route. After extraction only SLVT swaps go without a route,
+       and a larger change is a new pass of the ECO's own route.
+     - The per-corner timing before the route in the ECO record, and the
+       slack in the ECO's sign-off
+     - see record
+   * - E1-3
+     - Release 1.0 drives ``m_axis_tdata[613]`` from a tie cell, and fill
+       occupies every free site. The new driver leaves the tie cell without
+       a load, and new cells need sites that fillers hold. Removing either is
+       a removed start cell, which ``[frozen] placement`` fails.
+     - medium
+     - Only the tie cell and the displaced fillers are removed, each listed
+       under ``except`` with the reason, and only their gaps are filled
+       again. The ``cells_added`` estimate says whether fillers count.
+     - ``frozen`` in the ECO's sign-off
+     - see record
+   * - E1-4
+     - ``nets_rerouted`` misses after three attempts and is listed in
+       pending. The verdict is then SIGNOFF OPEN, never PASS, yet the draft
+       asked for PASS with the row listed.
+     - medium
+     - Done is either SIGNOFF PASS, or SIGNOFF OPEN with only rows that three
+       well-founded attempts back, and the README then says that release
+       1.1 is not signed off. Release 1.0 gives SIGNOFF PASS either way.
+     - The ECO's whole sign-off from a clean clone
+     - see record
+   * - E1-5
+     - The draft let the new accumulator register stay off the chains with
+       a reason. The block has full scan with 16 chains, and the floorplan
+       check fails any flip-flop outside the chains other than a
+       synchronizer.
+     - medium
+     - Every new flip-flop is stitched, at most one into each chain near the
+       egress, so that the ``core_clk`` chains stay within one flip-flop of
+       each other.
+     - The floorplan check and the scan shift check on the ECO'd database
+     - see record
+   * - R1-1
+     - Each new cell goes to the mean of the pins that it connects, but
+       most of those pins are on other new cells, which sit at (0, 0) until
+       placed. The cone then lands near the south-west corner, about 170 um
+       from the ten flip-flops and pin 613, and the new register hangs on a
+       clock leaf there.
+     - medium
+     - Every new cell starts at the centroid of the ten flip-flops that the
+       cone reads, and the means are then taken over eight rounds. The
+       output buffer goes to the port. The register's clock net is chosen
+       after that, from the nearest output-register flip-flop.
+     - The places of the new cells in the ECO record (all in the east
+       column), and ``clocks`` (port skew, clock-pin slew) in the ECO's
+       sign-off
+     - fixed in the script
+   * - R1-2
+     - A hold buffer made in a corner session after the legalization is
+       never legalized, and its nets are never seen by the incremental
+       global route of the main session.
+     - medium
+     - The session that makes a hold buffer legalizes it with every other
+       cell locked and adds its nets to the list of touched nets. The route
+       routes every net on that list (the incremental global route is not
+       used, see the ECO record).
+     - ``check_placement`` in the fill step, and ``placement`` and
+       ``frozen`` in the ECO's sign-off
+     - fixed in the script
+   * - R1-3
+     - The fillers are put back by name, cell and place, without their
+       orientation. Rows alternate R0 and MX, so a filler of an MX row put
+       back in R0 has its VDD rail on the row's VSS rail.
+     - high
+     - The list keeps each filler's orientation and placement status, and
+       both are restored.
+     - ``lvs``, ``drc`` and ``frozen`` in the ECO's sign-off
+     - fixed in the script
+   * - R1-4
+     - The margin of the new output path is argued from the gate count
+       alone. With the fault bits of all four rows spread over the east
+       edge, the wires could cost the 267 ps of slack at SS.
+     - medium
+     - The path was timed before the route, and the specification gives
+       that figure. The ten flip-flops lie within 13 x 83 um of the east
+       column (bit 132 at y = 49 um, bit 130 at y = 132 um).
+     - The timing before the route in the ECO record, and ``slack`` in the
+       ECO's sign-off
+     - fixed in the specification
+   * - R1-5
+     - The chain is chosen by distance alone, not by clock gate, so a new
+       link can join two gated trees. A skew of 30 to 50 ps at FF would need
+       several buffers, and the estimate counts one.
+     - low
+     - No change. The links were timed at each corner before the route, with
+       ``scan_en`` free as in the flow. The worst, from the new register to
+       the next flip-flop of chain 8 on another gate, has 6.8 ps of hold at
+       FF against the 5 ps margin, so no buffer is needed.
+     - Hold at FF in the ECO's sign-off (both modes)
+     - measured, no change
+   * - R1-6
+     - The release's configuration allows ``m_axis_tdata[613]`` as a
+       constant output, with the reason that bits 159:133 are zero. Copied
+       into the ECO's configuration, that reason is false, and it would also
+       excuse a tie cell left on the port by a fault of the script.
+     - low
+     - The ECO's configuration leaves bit 613 out of that entry and gives
+       the reason for bits 159:134.
+     - ``structure`` in the ECO's sign-off
+     - fixed in the configuration

@@ -6,6 +6,9 @@ ECO1_RESULTS := $(ECO1_DIR)/results
 ECO1_REPORTS := $(ECO1_DIR)/reports
 ECO1_LOGS := $(ECO1_DIR)/logs
 
+# The ECO's own rules are left out of the sub-make that runs the release's rules in the ECO's build folder.
+ifneq ($(abspath $(BUILD_DIR)),$(ECO1_DIR))
+
 # Release sources, copied and patched
 # The copy is made again from scratch whenever the patch or a release source changes.
 ECO1_COPIED := rtl model tb
@@ -71,25 +74,28 @@ $(ECO1_RESULTS)/eco1_2_timed.odb: $(ECO1_RESULTS)/eco1_1_edit.odb $(ECO1_BASE)/6
 	done
 	cat $(ECO1_REPORTS)/eco1_timing.rpt
 
-# Route of the touched nets. A pass that stops on DRT-1231 names an untouched net, which the next pass routes too.
-ECO1_ROUTE_PASSES := 1 2 3 4
-
+# Route of the touched nets: their guides on the block, then the detailed route in a scratch session
 .PHONY: eco1-route eco1-fill eco1-final eco1-signoff eco1-floorplan-check
 eco1-route: $(ECO1_RESULTS)/eco1_3_route.odb
 eco1-fill: $(ECO1_RESULTS)/6_final.odb
 
-$(ECO1_RESULTS)/eco1_3_route.odb: $(ECO1_RESULTS)/eco1_2_timed.odb $(PROJECT_DIR)/eco/eco1_route.tcl
-	cp $(ECO1_RESULTS)/eco1_touched.txt $(ECO1_RESULTS)/eco1_route_nets.txt
-	rm -f $@
-	for pass in $(ECO1_ROUTE_PASSES); do \
-	  env $(ECO1_ENV) ECO1_INPUT=eco1_2_timed.odb ECO1_OUTPUT=eco1_3_route.odb ECO1_NETS=$(ECO1_RESULTS)/eco1_route_nets.txt \
-	    $(ECO1_TIME) $(ECO1_OPENROAD) $(PROJECT_DIR)/eco/eco1_route.tcl > $(ECO1_LOGS)/eco1_3_route_$$pass.log 2>&1; \
-	  status=$$?; \
-	  grep "^eco1_route:" $(ECO1_LOGS)/eco1_3_route_$$pass.log; \
-	  [ $$status -eq 0 ] && break; \
-	  [ $$status -eq 2 ] || { tail -20 $(ECO1_LOGS)/eco1_3_route_$$pass.log; exit 1; }; \
-	done; \
-	test -f $@ || { echo "eco1_route: no clean route in $(words $(ECO1_ROUTE_PASSES)) passes"; exit 1; }
+# New cells have pins and obstructions on M1 and M2, so the untouched nets whose wires cross them there are routed
+# too: the router may not move their wires, and their markers would stay.
+$(ECO1_RESULTS)/eco1_3_route.odb: $(ECO1_RESULTS)/eco1_2_timed.odb $(ECO1_BASE)/6_final.def $(PROJECT_DIR)/eco/eco1_route.tcl \
+  $(PROJECT_DIR)/eco/eco1_route_scratch.tcl $(PROJECT_DIR)/eco/nets_over.py
+	python3 $(PROJECT_DIR)/eco/nets_over.py $(ECO1_BASE)/6_final.def $(ECO1_RESULTS)/eco1_cells.txt \
+	  --skip $(ECO1_RESULTS)/eco1_touched.txt > $(ECO1_RESULTS)/eco1_crossing.txt
+	cat $(ECO1_RESULTS)/eco1_touched.txt $(ECO1_RESULTS)/eco1_crossing.txt > $(ECO1_RESULTS)/eco1_route_nets.txt
+	env $(ECO1_ENV) ECO1_INPUT=eco1_2_timed.odb ECO1_OUTPUT=eco1_3_guided.odb ECO1_NETS=$(ECO1_RESULTS)/eco1_route_nets.txt \
+	  $(ECO1_TIME) $(ECO1_OPENROAD) $(PROJECT_DIR)/eco/eco1_route.tcl > $(ECO1_LOGS)/eco1_3_guides.log 2>&1 \
+	  || (tail -20 $(ECO1_LOGS)/eco1_3_guides.log; exit 1)
+	grep "^eco1_route:" $(ECO1_LOGS)/eco1_3_guides.log
+	rm -rf $(ECO1_DIR)/route_scratch
+	env ROUTE_INPUT=$(ECO1_RESULTS)/eco1_3_guided.odb ROUTE_NETS=$(ECO1_RESULTS)/eco1_route_nets.txt \
+	  ROUTE_OUTPUT=$@ ROUTE_WORK=$(ECO1_DIR)/route_scratch ROUTE_THREADS=$(NUM_CORES) \
+	  $(ECO1_TIME) $(ECO1_OPENROAD) $(PROJECT_DIR)/eco/eco1_route_scratch.tcl > $(ECO1_LOGS)/eco1_3_route.log 2>&1 \
+	  || (tail -20 $(ECO1_LOGS)/eco1_3_route.log; exit 1)
+	grep "^route:\|^scratch:" $(ECO1_LOGS)/eco1_3_route.log
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/eco1_3_route.odb $(PROJECT_DIR)/eco/eco1_fill.tcl
 	env $(ECO1_ENV) ECO1_INPUT=eco1_3_route.odb $(ECO1_TIME) $(ECO1_OPENROAD) $(PROJECT_DIR)/eco/eco1_fill.tcl \
@@ -98,36 +104,57 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/eco1_3_route.odb $(PROJECT_DIR)/eco
 
 # The rest is the release's own rules, run in the ECO's build folder on its final database: the report and
 # parasitics, the GDS, the picture and the hand-off views. -o keeps make from building that database again from
-# the release's stages.
+# the release's stages, and it also keeps make from seeing that the database changed, so whatever those rules
+# made from an older one is removed first.
 ECO1_MAKE = $(MAKE) -C $(PROJECT_DIR) --no-print-directory BUILD_DIR=$(ECO1_DIR) NUM_CORES=$(NUM_CORES) \
   -o $(ECO1_RESULTS)/6_final.odb
+ECO1_FINAL = $(ECO1_RESULTS)/6_final.gds $(ECO1_REPORTS)/6_final_timing.rpt $(ECO1_DIR)/route.png
 
-eco1-final: $(ECO1_RESULTS)/6_final.odb
-	$(ECO1_MAKE) $(ECO1_RESULTS)/6_final.gds $(ECO1_REPORTS)/6_final_timing.rpt $(ECO1_DIR)/route.png views
+eco1-final: $(ECO1_DIR)/final.done
+
+$(ECO1_DIR)/final.done: $(ECO1_RESULTS)/6_final.odb
+	rm -rf $(ECO1_FINAL) $(ECO1_RESULTS)/6_final.spef $(ECO1_DIR)/views $@
+	$(ECO1_MAKE) $(ECO1_FINAL) views
+	touch $@
 
 # Floorplan check on the ECO's database. Its utilization band is a target of placement, which the release's routed
 # block is already over (58.7% against 58%), so the ECO is held to every check that the release's database passes.
-ECO1_CHECK_PLACEMENT = env SCAN_CHAINS_FILE=$(1)/scan_chains.txt CHECK_ODB=$(1)/6_final.odb openroad -exit -no_init \
-  $(FLOW_DIR)/check_placement.tcl
+ECO1_CHECK_ODB ?= $(ECO1_RESULTS)/6_final.odb
+ECO1_CHECK_LOG ?= $(ECO1_LOGS)/check_placement.log
 
-eco1-floorplan-check: $(ECO1_RESULTS)/6_final.odb
-	$(call ECO1_CHECK_PLACEMENT,$(ECO1_BASE)) > $(ECO1_LOGS)/check_placement_release.log 2>&1; true
-	$(call ECO1_CHECK_PLACEMENT,$(ECO1_RESULTS)) > $(ECO1_LOGS)/check_placement.log 2>&1; true
-	@grep "^check_placement:" $(ECO1_LOGS)/check_placement.log
+eco1-floorplan-check: $(ECO1_CHECK_ODB)
+	env SCAN_CHAINS_FILE=$(ECO1_BASE)/scan_chains.txt CHECK_ODB=$(ECO1_BASE)/6_final.odb openroad -exit -no_init \
+	  $(FLOW_DIR)/check_placement.tcl > $(ECO1_LOGS)/check_placement_release.log 2>&1; true
+	env SCAN_CHAINS_FILE=$(ECO1_RESULTS)/scan_chains.txt CHECK_ODB=$(ECO1_CHECK_ODB) openroad -exit -no_init \
+	  $(FLOW_DIR)/check_placement.tcl > $(ECO1_CHECK_LOG) 2>&1; true
+	@grep "^check_placement:" $(ECO1_CHECK_LOG)
 	@grep -q "^check_placement: [0-9]* checks" $(ECO1_LOGS)/check_placement_release.log \
-	  && grep -q "^check_placement: [0-9]* checks" $(ECO1_LOGS)/check_placement.log \
+	  && grep -q "^check_placement: [0-9]* checks" $(ECO1_CHECK_LOG) \
 	  || { echo "eco1 floorplan check: FAIL, the check did not run to its end"; exit 1; }
 	@new=""; \
-	  for check in $$(sed -n 's/^check_placement: FAIL \([a-z_]*\):.*/\1/p' $(ECO1_LOGS)/check_placement.log); do \
+	  for check in $$(sed -n 's/^check_placement: FAIL \([a-z_]*\):.*/\1/p' $(ECO1_CHECK_LOG)); do \
 	    grep -q "^check_placement: FAIL $$check:" $(ECO1_LOGS)/check_placement_release.log || new="$$new $$check"; \
 	  done; \
 	  if [ -n "$$new" ]; then echo "eco1 floorplan check: FAIL, not failed by the release:$$new"; exit 1; fi; \
 	  echo "eco1 floorplan check: PASS, every check that the release's routed database passes"
 
+# The same check on the ECO with its flip-flop taken off the chain again, which it must fail
+.PHONY: eco1-floorplan-check-bad
+eco1-floorplan-check-bad: $(ECO1_RESULTS)/6_final.odb
+	mkdir -p $(ECO1_DIR)/bad
+	env ECO1_ODB=$< FAULT_ODB=$(ECO1_DIR)/bad/unstitched.odb openroad -exit -no_init \
+	  $(PROJECT_DIR)/tests/cases/eco1_unstitched.tcl > $(ECO1_DIR)/bad/unstitched.plant.log 2>&1
+	if $(MAKE) --no-print-directory eco1-floorplan-check ECO1_CHECK_ODB=$(ECO1_DIR)/bad/unstitched.odb \
+	  ECO1_CHECK_LOG=$(ECO1_DIR)/bad/unstitched.log > $(ECO1_DIR)/bad/unstitched.out 2>&1; then \
+	  echo "eco1 floorplan fault unstitched: the check passed"; exit 1; fi
+	grep "eco1 floorplan check: FAIL" $(ECO1_DIR)/bad/unstitched.out
+
 # Sign-off of the ECO: the command, the own checks, the views check and the floorplan check, on the ECO'd block
 eco1-signoff: eco1-final $(ECO1_RESULTS)/1_synth.v
-	signoff run signoff/mts_eco1.toml --out build/signoff/mts_eco1 -j $(NUM_CORES) > $(ECO1_LOGS)/signoff.log 2>&1; \
+	signoff run signoff/mts_eco1.toml $(if $(RECORD),--record) --out build/signoff/mts_eco1 -j $(NUM_CORES) > $(ECO1_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(ECO1_LOGS)/signoff.log; \
-	  $(ECO1_MAKE) CHECKS_BUILD=$(ECO1_DIR)/checks own-checks || status=1; \
+	  $(ECO1_MAKE) CHECKS_BUILD=$(ECO1_DIR)/checks OWN_DESIGN=$(PROJECT_DIR)/eco/design.json own-checks || status=1; \
 	  $(ECO1_MAKE) CHECKS_BUILD=$(ECO1_DIR)/checks views-check || status=1; \
 	  $(MAKE) --no-print-directory eco1-floorplan-check || status=1; exit $$status
+
+endif

@@ -105,7 +105,7 @@ foreach {role master_name} $cells {
   if {$master eq "NULL"} {
     error "eco1: no cell $master_name"
   }
-  set name [expr {$role eq "flop" ? $flop_name : "eco1_$role"}]
+  set name [expr {$role eq "flop" ? $flop_name : "eco1_${role}_cell"}]
   set new($role) [odb::dbInst_create $block $master $name]
 }
 

@@ -1,4 +1,4 @@
-# ECO 1, route: the touched nets alone, over the wires of every other net
+# ECO 1, route, first step: guides for the touched nets alone, and no wires on them
 
 set start [clock seconds]
 set results $::env(ECO1_RESULTS)
@@ -12,10 +12,17 @@ set nets {}
 foreach name $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
     error "eco1_route: no net $name"
   }
   lappend nets $net
 }
+set touched [lsort [lmap net $nets {$net getName}]]
+set file [open $::env(ECO1_NETS) w]
+puts $file [join $touched \n]
+close $file
 puts "eco1_route: [llength $nets] nets to route"
 
 # Guides of the touched nets alone
@@ -52,42 +59,7 @@ if {$guided != [llength $nets]} {
 }
 puts "eco1_route: guides for the $guided touched nets only"
 
-# Route
-# The router stops with DRT-1231 when it needs a pin of an untouched net that has no access point. Such a net
-# is written out for the next pass, which routes it too.
-set failed [catch {
-  detailed_route -output_drc $::env(ECO1_REPORTS)/eco1_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-} message]
-if {$failed} {
-  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin]} {
-    regsub {/[^/]+$} $pin "" inst_name
-    set pin_name [lindex [split $pin /] end]
-    set inst [$block findInst $inst_name]
-    set extra [[$inst findITerm $pin_name] getNet]
-    set file [open $::env(ECO1_NETS) a]
-    puts $file [$extra getName]
-    close $file
-    puts "eco1_route: DRT-1231 on $pin, net [$extra getName] added for the next pass"
-    exit 2
-  }
-  error $message
-}
-
-# Unrouted nets and markers
-set unrouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted] > 0} {
-  error "eco1_route: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
-}
-set file [open $::env(ECO1_REPORTS)/eco1_route_drc.rpt]
-set markers [regexp -all {violation type} [read $file]]
-close $file
-puts "eco1_route: [llength $nets] nets routed, $markers markers, [expr {[clock seconds] - $start}] s"
-if {$markers > 0} {
-  error "eco1_route: $markers markers of the router's checker left"
-}
+# The detailed router runs in a scratch session of its own (eco/eco1_route_scratch.tcl). On the block itself it
+# walks every route box of the die in three full passes, 25 minutes each on 4 threads, whatever the number of nets.
 write_db $results/$::env(ECO1_OUTPUT)
+puts "eco1_route: guides written, [expr {[clock seconds] - $start}] s"

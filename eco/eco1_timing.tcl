@@ -102,5 +102,16 @@ if {[info exists ::env(ECO1_OUTPUT)]} {
     read_spef $::env(ECO1_SPEF)
     figures "with $buffered hold buffers"
   }
+
+  # Boxes of the new cells, for the nets whose wires cross them
+  set file [open $results/eco1_cells.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match eco1_* $name] || $name eq {egress.fault_seen$_DFFE_PP_}} {
+      set box [$inst getBBox]
+      puts $file "$name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  close $file
   write_db $results/$::env(ECO1_OUTPUT)
 }
