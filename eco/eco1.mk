@@ -10,9 +10,10 @@ ECO1_LOGS := $(ECO1_DIR)/logs
 ifneq ($(abspath $(BUILD_DIR)),$(ECO1_DIR))
 
 # Release sources, copied and patched
-# The copy is made again from scratch whenever the patch or a release source changes.
+# The copy is made again from scratch whenever the patch or a release source changes. The release's design.json goes
+# with it, so that its paths name the patched files when read from the copy.
 ECO1_COPIED := rtl model tb
-ECO1_INPUTS := $(PROJECT_DIR)/eco/eco1.patch $(RTL) $(wildcard $(PROJECT_DIR)/model/*) $(PROJECT_DIR)/tb/mts_tb.sv
+ECO1_INPUTS := $(PROJECT_DIR)/eco/eco1.patch $(PROJECT_DIR)/design.json $(RTL) $(wildcard $(PROJECT_DIR)/model/*) $(PROJECT_DIR)/tb/mts_tb.sv
 
 .PHONY: eco1-source eco1-synth
 eco1-source: $(ECO1_SOURCE)/patched
@@ -20,7 +21,7 @@ eco1-source: $(ECO1_SOURCE)/patched
 $(ECO1_SOURCE)/patched: $(ECO1_INPUTS)
 	rm -rf $(ECO1_SOURCE)
 	mkdir -p $(ECO1_SOURCE)
-	cp -r $(addprefix $(PROJECT_DIR)/,$(ECO1_COPIED)) $(ECO1_SOURCE)/
+	cp -r $(addprefix $(PROJECT_DIR)/,$(ECO1_COPIED)) $(PROJECT_DIR)/design.json $(ECO1_SOURCE)/
 	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $(PROJECT_DIR)/eco/eco1.patch
 	touch $@
 
@@ -153,7 +154,7 @@ eco1-floorplan-check-bad: $(ECO1_RESULTS)/6_final.odb
 eco1-signoff: eco1-final $(ECO1_RESULTS)/1_synth.v
 	signoff run signoff/mts_eco1.toml $(if $(RECORD),--record) --out build/signoff/mts_eco1 -j $(NUM_CORES) > $(ECO1_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(ECO1_LOGS)/signoff.log; \
-	  $(ECO1_MAKE) CHECKS_BUILD=$(ECO1_DIR)/checks OWN_DESIGN=$(PROJECT_DIR)/eco/design.json own-checks || status=1; \
+	  $(ECO1_MAKE) CHECKS_BUILD=$(ECO1_DIR)/checks OWN_DESIGN=$(ECO1_SOURCE)/design.json own-checks || status=1; \
 	  $(ECO1_MAKE) CHECKS_BUILD=$(ECO1_DIR)/checks views-check || status=1; \
 	  $(MAKE) --no-print-directory eco1-floorplan-check || status=1; exit $$status
 
