@@ -980,8 +980,8 @@ The script finds every object by query: the tie cell by the port
 net by the flip-flop that it clocks, the scan enable and the chain by pin
 function. It then works in this order:
 
-1. Remove the fillers, keeping a list of each one's name, cell and place.
-   Open an incremental global route.
+1. Remove the fillers, keeping a list of each one's name, cell, place,
+   orientation and status.
 2. Remove the tie cell, create the new cells, connect them, and put each one
    at the mean of the pins that it connects. The flip-flop joins the clock net
    of the nearest output-register flip-flop.
@@ -993,11 +993,18 @@ function. It then works in this order:
    release's extracted parasitics on the nets that did not change and the
    global-route estimate on the rest, against the ECO stage's margins (5 ps of
    hold). A hold buffer that this calls for is made here, before the route.
-6. Close the incremental global route, so that only the touched nets get
-   guides, clear the guides of every other net, destroy the wires of the
-   touched nets, and run the detailed router. A net that stops the router with
-   DRT-1231 has its wires destroyed and gets guides, and the router runs
-   again.
+6. Route the touched nets alone. Untouched nets whose wires cross a new cell
+   on M1 or M2 are routed too, since a new cell has pins and obstructions
+   there and the router may not move another net's wire. Every guide is
+   cleared, the wires of the nets to route are destroyed, and a global route
+   of the block then gives guides to those nets alone, because it passes over
+   every net that has wires. The detailed router runs in a scratch session
+   read from the DEF, with every other net within 10 um held as special
+   wires and the cells further away left out, and the new wiring is copied
+   back into the block net by net. The new wires keep twice the layer's
+   spacing, because the router's checker does not apply the corner spacing
+   rule between a new wire and a special one. A net that the router leaves a
+   marker on goes into the next pass.
 7. Put back every filler that no new cell overlaps, with its name, cell and
    place, and fill only the gaps that are left.
 
@@ -1019,19 +1026,20 @@ Targets of the ECO
 Two goals of the ECO's configuration bound its size:
 
 * ``nets_rerouted`` at most 585, 1% of the block's 58,560 nets;
-* ``cells_added`` at most twice our estimate, 44.
+* ``cells_added`` at most twice our estimate, 20.
 
-The estimate is 22. It counts the nine cells above, one hold buffer on the
-new scan link (release 1.0 has 7.2 ps of hold slack at FF against a 5 ps
-margin), and the fillers that sign-off counts as added. A new cell of width w
-sites replaces the fillers under it, and each of its two ends can cut a
-two-site filler, whose other half then needs a new one-site filler. Ten new
-cells therefore leave at most 20 new fillers. About half of the ends fall on a
-filler boundary, so we expect about 10, and two more (a two-site and a
-one-site filler) in the three sites of the removed tie cell. We estimate the
+The estimate is 10: the nine cells above and one hold buffer on a new scan
+link, since release 1.0 has only 7.2 ps of hold slack at FF against the ECO's
+margin of 5 ps. Sign-off does not count fillers in ``cells_added``. A new cell
+of width w sites replaces the fillers under it, and each of its two ends can
+cut a two-site filler, whose other half then needs a new one-site filler, so
+ten new cells would leave at most 20 new fillers, and the removed tie cell's
+three sites two more. The plan first counted those too (an estimate of 22 and
+a goal of 44), until the first sign-off of the ECO showed that the figure
+leaves them out. We estimate the
 touched nets at about 25: the ten QN nets that gain a load, the scan enable,
 the clock net, the chain link that is cut, the net of the port, and eight new
-nets.
+nets. The nets that cross the new cells come on top (28 in the ECO's run).
 
 Verification
 ~~~~~~~~~~~~

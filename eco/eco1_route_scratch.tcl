@@ -181,7 +181,30 @@ if {$step eq "scratch"} {
     global_route -allow_congestion
   }
 
+  # The router's checker passes corner spacing between a new wire and a special one (sign-off found four such
+  # pairs on M2 and M3), so the new wires keep twice the spacing of the layer, which covers the corner rule.
+  create_ndr -name eco1_spacing -spacing {M2:2* M3:2* M4:2* M5:2* M6:2* M7:2*}
+  foreach name $names {
+    assign_ndr -ndr eco1_spacing -net $name
+  }
+
   detailed_route -output_drc $work/drc.rpt -verbose 1
+
+  # Nets named by a marker go on the list of the next pass.
+  set others {}
+  if {[file exists $work/drc.rpt]} {
+    set file [open $work/drc.rpt]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      if {![dict exists $routed $name]} {
+        dict set others $name 1
+      }
+    }
+    close $file
+  }
+  set file [open $work/others.txt w]
+  puts $file [join [dict keys $others] \n]
+  close $file
+  puts "scratch: [dict size $others] other nets marked: [lrange [dict keys $others] 0 9]"
 
   # New wires, as the decoder reads them
   # The decoder gives a patch's offsets to Tcl only by reference, so patches are read from the wire's data, in order.
@@ -231,6 +254,7 @@ if {$step eq "scratch"} {
           set patches [lassign $patches patch]
           lappend codes [list RECT {*}$patch]
         } \
+        $odb::dbWireDecoder_RULE {} \
         $odb::dbWireDecoder_ITERM {} \
         $odb::dbWireDecoder_BTERM {} \
         default {
@@ -303,8 +327,24 @@ foreach lef $lefs {
 set ::env(ROUTE_LEFS) $lefs
 set ::env(ROUTE_STEP) scratch
 set ::env(ROUTE_WORK) $work
-puts "route: scratch session in $work, [elapsed]"
-exec openroad -exit -no_init -threads $threads [info script] >@ stdout 2>@ stderr
+# Passes, each with the nets that the one before left markers on
+for {set pass 1} {1} {incr pass} {
+  puts "route: scratch pass $pass with [llength $names] nets in $work, [elapsed]"
+  exec openroad -exit -no_init -threads $threads [info script] >@ stdout 2>@ stderr
+  set file [open $work/others.txt]
+  set others [split [string trim [read $file]] \n]
+  close $file
+  if {[llength $others] == 0} {
+    break
+  }
+  if {$pass == 4} {
+    error "route: after $pass passes the router still left markers on [llength $others] other nets: [lrange $others 0 9]"
+  }
+  set names [concat $names $others]
+  set file [open $::env(ROUTE_NETS) w]
+  puts $file [join $names \n]
+  close $file
+}
 set ::env(ROUTE_STEP) main
 
 # New wires into the database
