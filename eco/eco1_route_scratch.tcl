@@ -121,59 +121,54 @@ if {$step eq "scratch"} {
   }
   puts "scratch: [dict size $near_bins] bins of [expr {$bin / double($dbu)}] um near the nets to route"
 
-  # Other nets near them are held as special wires, and the rest lose their wires
+  # Other nets near them keep their wires, without guides, as ordinary nets, so that the router's checker judges
+  # the new wires against them with every rule (against special wires it passed corner spacing that sign-off
+  # failed). Nets further away lose their wires and become special, so that nothing routes them.
   set held 0
-  set boxes 0
+  set near_nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
       continue
     }
+    $net clearGuides
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set shapes {}
       set near 0
       $path_iterator begin $wire
-      while {[$path_iterator getNextPath $wire_path]} {
+      while {!$near && [$path_iterator getNextPath $wire_path]} {
         while {[$path_iterator getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {!$near && [near $shape]} {
+          if {[near [$path_shape cget -shape]]} {
             set near 1
-          }
-          if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            set point [$path_shape cget -point]
-            lappend shapes [list $via [$point x] [$point y]]
-          } else {
-            lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            break
           }
         }
       }
       if {$near} {
-        set special_wire [odb::dbSWire_create $net ROUTED]
-        foreach shape $shapes {
-          odb::dbSBox_create $special_wire {*}$shape NONE
-        }
+        dict set near_nets [$net getName] [wire_shapes $wire]
         incr held
-        incr boxes [llength $shapes]
+        continue
       }
       odb::dbWire_destroy $wire
     }
-    $net clearGuides
     $net setSpecial
   }
+  set boxes 0
 
-  # Cells away from them
+  # Cells away from them, except those on the kept nets, whose wires must still end on pins
+  set kept_cells {}
+  foreach name [dict keys $near_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      dict set kept_cells [[$iterm getInst] getName] 1
+    }
+  }
   set removed 0
   foreach inst [$block getInsts] {
-    if {![near [$inst getBBox]]} {
+    if {![near [$inst getBBox]] && ![dict exists $kept_cells [$inst getName]]} {
       odb::dbInst_destroy $inst
       incr removed
     }
   }
-  puts "scratch: $held nets held as $boxes special shapes, $removed cells removed, [llength [$block getInsts]] kept, [elapsed]"
+  puts "scratch: $held nets near them kept with their wires, $removed cells removed, [llength [$block getInsts]] kept, [elapsed]"
 
   # Nets without guides get them from a global route of the listed nets alone.
   if {[llength $unguided] > 0} {
@@ -181,17 +176,16 @@ if {$step eq "scratch"} {
     global_route -allow_congestion
   }
 
-  # The router's checker passes corner spacing between a new wire and a special one (sign-off found four such
-  # pairs on M2 and M3), so the new wires keep twice the spacing of the layer, which covers the corner rule.
-  create_ndr -name eco1_spacing -spacing {M2:2* M3:2* M4:2* M5:2* M6:2* M7:2*}
-  foreach name $names {
-    assign_ndr -ndr eco1_spacing -net $name
-  }
-
   detailed_route -output_drc $work/drc.rpt -verbose 1
 
-  # Nets named by a marker go on the list of the next pass.
+  # Nets kept whose wires the router moved, and nets named by a marker, go on the list of the next pass.
   set others {}
+  dict for {name shapes} $near_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [wire_shapes $wire] ne $shapes} {
+      dict set others $name 1
+    }
+  }
   if {[file exists $work/drc.rpt]} {
     set file [open $work/drc.rpt]
     foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
@@ -204,7 +198,7 @@ if {$step eq "scratch"} {
   set file [open $work/others.txt w]
   puts $file [join [dict keys $others] \n]
   close $file
-  puts "scratch: [dict size $others] other nets marked: [lrange [dict keys $others] 0 9]"
+  puts "scratch: [dict size $others] other nets moved or marked: [lrange [dict keys $others] 0 9]"
 
   # New wires, as the decoder reads them
   # The decoder gives a patch's offsets to Tcl only by reference, so patches are read from the wire's data, in order.
@@ -297,9 +291,9 @@ foreach net [$block getNets] {
 }
 
 # Scratch session
-# On the block itself, detailed_route routes again every net that has guides, and with the guides of these nets
-# alone it rips up their neighbours and leaves them open. So they are routed in a session read from the DEF, in
-# which the nets near them are special and keep their shapes, and the new wires are copied back.
+# On the block itself, detailed_route walks every route box of the die in its first three passes, whatever the
+# number of nets. So the listed nets are routed in a session read from the DEF that holds only the nets near them,
+# with their wires and cells, and the new wires are copied back.
 file mkdir $work
 file delete -force $work/drc.rpt $work/wires.txt
 set file [open $work/guides.txt w]
@@ -327,7 +321,7 @@ foreach lef $lefs {
 set ::env(ROUTE_LEFS) $lefs
 set ::env(ROUTE_STEP) scratch
 set ::env(ROUTE_WORK) $work
-# Passes, each with the nets that the one before left markers on
+# Passes, each with the nets that the one before moved or left markers on
 for {set pass 1} {1} {incr pass} {
   puts "route: scratch pass $pass with [llength $names] nets in $work, [elapsed]"
   exec openroad -exit -no_init -threads $threads [info script] >@ stdout 2>@ stderr
@@ -338,7 +332,7 @@ for {set pass 1} {1} {incr pass} {
     break
   }
   if {$pass == 4} {
-    error "route: after $pass passes the router still left markers on [llength $others] other nets: [lrange $others 0 9]"
+    error "route: after $pass passes the router still moved or marked [llength $others] other nets: [lrange $others 0 9]"
   }
   set names [concat $names $others]
   set file [open $::env(ROUTE_NETS) w]
