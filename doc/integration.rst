@@ -4,7 +4,9 @@ Integration notes for mts
 The block is one flat hard macro of 174.528 x 218.160 um in ASAP7, with the
 ports of the interface document (Interface of mts) on three edges and its
 supply pins on M7. The top places eight copies, one per proving cluster. This
-note says what the top must provide and what it can rely on.
+note says what the top must provide and what it can rely on. It is written for
+release 1.0; what release 1.1 changes is in the Integration notes for mts
+release 1.1.
 
 Placement and pins
 ------------------

@@ -999,12 +999,12 @@ function. It then works in this order:
    cleared, the wires of the nets to route are destroyed, and a global route
    of the block then gives guides to those nets alone, because it passes over
    every net that has wires. The detailed router runs in a scratch session
-   read from the DEF, with every other net within 10 um held as special
-   wires and the cells further away left out, and the new wiring is copied
-   back into the block net by net. The new wires keep twice the layer's
-   spacing, because the router's checker does not apply the corner spacing
-   rule between a new wire and a special one. A net that the router leaves a
-   marker on goes into the next pass.
+   read from the DEF, with the nets further than 10 um and their cells left
+   out, and the new wiring is copied back into the block net by net. The
+   nets within 10 um stay ordinary nets
+   with their wires and all their cells, so that the router judges the new
+   wires against them by every rule, and a net whose wire the router moves,
+   or that it leaves a marker on, goes into the next pass.
 7. Put back every filler that no new cell overlaps, with its name, cell and
    place, and fill only the gaps that are left.
 

@@ -6,7 +6,8 @@ sorts each chunk with a stable radix sort in eight 4-bit passes, four records a
 cycle, between two tiles of four `fakeram_256x128` SRAMs, and then compares
 every record with its predecessor. The sorted records leave on a 640-bit
 stream as 160-bit rows that carry the same-address flag, the two 16-bit range
-limbs and the read-after-write and ordering faults. An AXI4-Lite port on
+limbs and the read-after-write and ordering faults; release 1.1 also flags a
+faulty chunk in its last row (`chunk_fault`). An AXI4-Lite port on
 `cfg_clk` starts the block and reads its chunk and fault counters. The block
 is hardened in ASAP7 as one flat macro at 1.0 GHz.
 
