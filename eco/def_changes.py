@@ -32,7 +32,9 @@ def read_def(path):
             statement = []
             name = text.split()[1]
             if section == "COMPONENTS":
-                components[name] = text
+                # The source attribute (DIST for fillers) is compared apart from cell, place and orientation.
+                source = re.search(r"\+ SOURCE (\S+)", text)
+                components[name] = (re.sub(r" \+ SOURCE \S+", "", text), source.group(1) if source else "")
             else:
                 head, _, wiring = text.partition("+ ROUTED")
                 pins = sorted(re.findall(r"\( (\S+ \S+) \)", head))
@@ -52,11 +54,12 @@ def main():
 
     added = sorted(set(components_after) - set(components_before))
     removed = sorted(set(components_before) - set(components_after))
-    changed = sorted(name for name in set(components_before) & set(components_after)
-                     if components_before[name] != components_after[name])
+    kept = set(components_before) & set(components_after)
+    changed = sorted(name for name in kept if components_before[name][0] != components_after[name][0])
+    sourced = sorted(name for name in kept if components_before[name][1] != components_after[name][1])
     print(f"def_changes: cells added {len(added)} ({sum(not PHYSICAL.match(name) for name in added)} logic), "
           f"removed {len(removed)} ({sum(not PHYSICAL.match(name) for name in removed)} logic), "
-          f"moved or changed {len(changed)}")
+          f"moved or changed {len(changed)}, only the source attribute changed {len(sourced)}")
     for name in [name for name in added + removed if not PHYSICAL.match(name)] + changed:
         where = "added" if name in added else "removed" if name in removed else "changed"
         print(f"def_changes: {where} {name}")
