@@ -178,8 +178,9 @@ in every case that they worked: a fault on row 1 or row 1,023 only,
 backpressure held on the last beat, a core reset in mid-chunk, a random start,
 the egress filling and draining, and a beat pushed into an empty egress.
 
-Runs of the ECO are named as in its run record (``runs/eco1.rst``), and the
-status is that of the whole run listed there.
+Runs of the ECO are named as in its run record (``runs/eco1.rst``). A status
+of passes means that the check named passes in the ECO's whole run there
+(``make signoff`` in a clean clone, commit ``e2940b9`` for the ECO stages).
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +205,7 @@ status is that of the whole run listed there.
        router runs again.
      - The route passes in the ECO record, with the nets re-routed and the
        markers, and ``nets_rerouted`` in the ECO's sign-off
-     - see record
+     - passes
    * - E1-2
      - A new flip-flop's scan link misses the 5 ps hold margin at FF. The
        release's ECO stage adds a buffer and then destroys every wire,
@@ -217,7 +218,7 @@ status is that of the whole run listed there.
        and a larger change is a new pass of the ECO's own route.
      - The per-corner timing before the route in the ECO record, and the
        slack in the ECO's sign-off
-     - see record
+     - passes
    * - E1-3
      - Release 1.0 drives ``m_axis_tdata[613]`` from a tie cell, and fill
        occupies every free site. The new driver leaves the tie cell without
@@ -228,7 +229,7 @@ status is that of the whole run listed there.
        under ``except`` with the reason, and only their gaps are filled
        again. The ``cells_added`` estimate says whether fillers count.
      - ``frozen`` in the ECO's sign-off
-     - see record
+     - passes
    * - E1-4
      - ``nets_rerouted`` misses after three attempts and is listed in
        pending. The verdict is then SIGNOFF OPEN, never PASS, yet the draft
@@ -238,7 +239,7 @@ status is that of the whole run listed there.
        well-founded attempts back, and the README then says that release
        1.1 is not signed off. Release 1.0 gives SIGNOFF PASS either way.
      - The ECO's whole sign-off from a clean clone
-     - see record
+     - passes
    * - E1-5
      - The draft let the new accumulator register stay off the chains with
        a reason. The block has full scan with 16 chains, and the floorplan
@@ -249,7 +250,7 @@ status is that of the whole run listed there.
        egress, so that the ``core_clk`` chains stay within one flip-flop of
        each other.
      - The floorplan check and the scan shift check on the ECO'd database
-     - see record
+     - passes
    * - R1-1
      - Each new cell goes to the mean of the pins that it connects, but
        most of those pins are on other new cells, which sit at (0, 0) until

@@ -961,9 +961,10 @@ BUFx2    1            Output buffer of ``m_axis_tdata[613]``, as on every
 ======== ============ ===================================================
 
 The longest new path, from the flip-flop of bit 132, passes four gates and
-the output buffer. The ten flip-flops lie within 13 x 83 um of the east
-column, and timed before the route the new output path has 270.6 ps of setup
-slack at SS, about as much as the release's other egress outputs.
+the output buffer, and the ten flip-flops lie within 13 x 83 um of the east
+column. After the route it makes ``m_axis_tdata[613]`` the latest egress
+output, 333.8 ps after the mean clock arrival at SS against 318.4 ps for the
+latest output of release 1.0, which leaves 157.2 ps of the budget.
 
 How the ECO is made
 ~~~~~~~~~~~~~~~~~~~

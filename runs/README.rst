@@ -34,6 +34,10 @@ ECO, third run      e9a5594  sign-off     +7.4     0        +7.2   0        0   
 Fourth sign-off     e9a5594  sign-off     +7.4     0        +7.2   0        0     9,929     Fourth whole sign-off run
 ECO, nothing to     e9a5594  ECO only     +7.4     0        +7.2   n/a      n/a   9,929     ECO stage on the routed
   fix                                                                                       block
+Release 1.0 again   8490572  sign-off     +7.4     0        +7.2   0        0     9,929     ECO 1 on the routed block
+ECO 1, scratch      9e4ac9b  ECO 1        +6.3     0        +7.2   n/a      1     9,930     ECO 1 on the routed block
+  route
+ECO 1, whole run    e2940b9  ECO 1        +6.3     0        +7.2   n/a      0     9,930     ECO 1 on the routed block
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no

@@ -144,3 +144,103 @@ the tie cell. ``check_placement`` passed. Sign-off's ``frozen`` check does not
 compare fillers, so only the tie cell and the new register are listed under
 ``except``; the 38 displaced fillers are in ``eco1_displaced.txt`` in the
 build folder.
+
+Whole run
+---------
+
+``make signoff NUM_CORES=8 RECORD=1`` ran in a clean clone made at commit
+``622dff7``, with an empty build folder and an empty HOME. While it built
+release 1.0 the clone was brought forward to ``e2940b9``, which changed only
+the ECO's scripts, its configuration and documents (``git diff --name-only
+622dff7 e2940b9``: ``eco/eco1.mk``, ``eco/eco1_route_scratch.tcl``,
+``signoff/mts_eco1.toml`` and five documents), so the release was built from
+the same inputs as at ``622dff7`` and the ECO's stages, which make starts in a
+sub-make after the release's sign-off, ran at ``e2940b9``. The run took
+2 h 56 min (10,565 s) on 8 threads:
+
+- Release 1.0 was built from the RTL to GDS and its views, with no stage
+  reused, and its final DEF and chain list are byte for byte those of the
+  fourth whole run. ``signoff run signoff/mts.toml`` gave SIGNOFF PASS mts, 28
+  passed, with the same figures (setup +7.4 ps at SS, hold +7.2 ps at FF),
+  and the own checks and the views check passed. An earlier clean clone at
+  ``8490572``, before any ECO file existed, had given the same, and 29 passed
+  with the record compared.
+- The ECO's stages took 10 s for the edits, about 3 minutes for the three
+  corner sessions, 8 s for the guides, 217 s for the route on 8 threads, 22 s
+  for the fill and about 6 minutes for the final report, GDS and views. Every
+  file that the stages wrote matched the development run's (the chain list,
+  the nets routed, the fillers displaced).
+- ``signoff run signoff/mts_eco1.toml --record`` ended in::
+
+     SIGNOFF PASS mts_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+  and wrote the ECO's figures to ``runs/signoff.csv``. On the ECO'd block the
+  own checks passed (scan shift through all 16 chains with chain 8 at 798,
+  four-state reset on the patched RTL, its synthesis and the final netlist,
+  clock insertion, SLVT share, outline), the views check passed at SS and FF,
+  and the floorplan check passed every check that the release's routed
+  database passes. The one that it fails on both is the utilization band of
+  placement (58.8% against 58%; the release's routed block reads 58.7%).
+  ``make eco1-floorplan-check-bad`` shows that comparison failing on the ECO's
+  database with its flip-flop taken off chain 8 again (``scan_chains`` and
+  ``chain_list``).
+
+Before and after
+----------------
+
+Release 1.0 is the rebuild above, release 1.1 the ECO, both as sign-off read
+them in the same run.
+
+=============================== ================ ================
+Figure                          Release 1.0      Release 1.1
+=============================== ================ ================
+Setup slack SS / TT / FF        +7.4 / +140.9 /  +6.3 / +142.5 /
+                                +205.3 ps        +205.7 ps
+Shift setup slack at SS         +156.0 ps        +156.0 ps
+Hold slack SS / TT / FF         +24.8 / +19.4 /  +23.7 / +16.6 /
+                                +7.2 ps          +7.2 ps
+Latest egress output at SS      318.4 ps         333.8 ps
+                                (172.9 left)     (157.2 left,
+                                                 ``m_axis_tdata[613]``)
+Clock-pin slew at TT            48.5 ps          48.5 ps
+Port skew                       22.3 ps          22.3 ps
+Signal slew, capacitance        no pin over      no pin over
+Placed cells                    59,012           59,020
+Cell area                       9,929.1 um2      9,930.1 um2
+Registers                       11,999           12,000
+Wire length                     656,287 um       656,497 um
+Power at TT (estimate)          75.964 mW        75.964 mW
+IR drop (estimate)              1.12%            1.12%
+DRC, LVS                        0, pass          0, pass
+``nets_rerouted``               n/a              49 (goal 585)
+``cells_added``, removed        n/a              9 (goal 20), 1
+=============================== ================ ================
+
+Setup at SS lost 1.1 ps on the same path as in release 1.0, ``s_axis_tvalid``
+into the split ingress clock gates, which the ECO did not touch: its input
+delay counts from the register nearest the mean clock arrival, and the mean
+moved when the new register joined, so the reference arrival is 1.1 ps later.
+Hold at TT fell to the new scan link (+16.6 ps). A comparison of the two
+DEFs (``eco/def_changes.py``) gives the same count as sign-off: 8 new nets and
+41 with new wiring, 14 of them with new pins and 27 of the nets that cross
+the new cells (the 28th came out the same).
+
+What went wrong or was not checked
+----------------------------------
+
+- The per-corner timing before the route was meant to estimate the touched
+  nets from the placement, but reading the release's SPEF after the estimate
+  left them without parasitics (1,258 drivers unannotated, the touched nets
+  among them). The new output path read 270.6 ps of setup slack there and
+  157.2 ps at sign-off, and the new scan link's hold (6.8 ps at FF) was taken
+  without its wire, which only adds delay to a hold path. The margins held,
+  but the pre-route timing of the new nets is not the estimate that the
+  specification describes; the script should estimate after reading the SPEF.
+- The restored fillers lose the DEF source attribute ``DIST`` that the
+  release's fill gave them; their cell, place and orientation are the same.
+- The incremental global route of the plan was not used (try 1), and the
+  route on the block was not run to its end with the nets that cross the new
+  cells (try 4), since each of its first three passes walks the whole die.
+- The scratch route was seen clean only by the router's own checker inside
+  the scratch session and by sign-off's ``routing`` and ``drc``; the DRC deck
+  ran on 80 of the die's 396 windows, as for release 1.0.

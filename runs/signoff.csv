@@ -13,3 +13,17 @@ mts,setup_slack_ns,0.00737
 mts,synth_cells,48935
 mts,timed_endpoints,52062
 mts,wire_length_um,656287
+mts_eco1,bench_chunk_cycles,2388
+mts_eco1,cell_area_um2,9930.07
+mts_eco1,core_area_um2,36397.3
+mts_eco1,die_area_um2,38075
+mts_eco1,excepted_endpoints,8
+mts_eco1,exceptions,6
+mts_eco1,hold_slack_ns,0.007235
+mts_eco1,max_delays_ns,0.5
+mts_eco1,period_ns,1
+mts_eco1,power_mw,75.9642
+mts_eco1,setup_slack_ns,0.006296
+mts_eco1,synth_cells,49030
+mts_eco1,timed_endpoints,52068
+mts_eco1,wire_length_um,656497

@@ -16,6 +16,39 @@ is hardened in ASAP7 as one flat macro at 1.0 GHz.
 The picture is the routed block of release 1.0, without the supply nets. The
 placed block is in `runs/place.png`.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1, which drives `chunk_fault` on
+`m_axis_tdata[613]`: 1 in row 3 of a chunk's last beat when any row of the
+chunk has a read-after-write or ordering fault (`doc/interface.rst`, Egress
+row). It is made on the routed database of release 1.0 by the scripts in
+`eco/`, without moving any cell of the release: the RTL, model and testbench
+changes are the patch `eco/eco1.patch`, applied to a copy, and the layout
+change adds one scan flip-flop and eight gates in the east column, removes the
+tie cell of that pin and routes 50 nets again, 49 of which come out with new
+wiring (`runs/eco1.rst`). Its sign-off
+configuration is `signoff/mts_eco1.toml`, with the same locked limits, a
+frozen table against release 1.0 and the ECO's own size goals.
+
+Release 1.1 is signed off by one `make signoff NUM_CORES=8 RECORD=1` in a
+clean clone (2 h 56 min on 8 threads), with the ECO's stages at commit
+`e2940b9`, which first rebuilt release 1.0 from the RTL with no stage reused. Release 1.0 gave
+SIGNOFF PASS `mts` with 28 checks passed and its own checks and views check
+passing, with the same figures as before. The ECO gave SIGNOFF PASS
+`mts_eco1` with 29 checks passed, among them `frozen` (ports, pins, pin order,
+outline, placement and clock tree of release 1.0 kept), equivalence with the
+patched RTL's synthesis, gate simulation, bench, coverage and mutants on the
+patched RTL, and the goals `nets_rerouted` (49 of at most 585) and
+`cells_added` (9 of at most 20). On the ECO'd block the own checks, the views
+check and the floorplan check pass. The clone was at commit `622dff7` when the
+run began and was brought to `e2940b9`, which changed only ECO scripts, the
+ECO's configuration and documents, before the ECO's stages ran. The records
+are `runs/eco1.rst` and the integration notes of release 1.1,
+`doc/integration_eco1.rst`. Nothing is listed in `signoff/pending`.
+
+The picture is release 1.0; release 1.1 differs from it by nine cells in the
+east column and the wires of 49 nets.
+
 ## Release 1.0
 
 Release 1.0 is the block as built by `make signoff RECORD=1` in a clean clone
@@ -28,30 +61,36 @@ Nothing is listed in `signoff/pending`. The records are
 
 ## Targets and results
 
-Figures are from the fourth whole sign-off run (commit `e9a5594`), which built
-the block from the RTL to GDS and its views with no stage reused, ran
-`signoff run signoff/mts.toml` in both modes at every corner, the own checks
-and the views check.
+Release 1.0's figures are from the fourth whole sign-off run (commit
+`e9a5594`), which built the block from the RTL to GDS and its views with no
+stage reused, ran `signoff run signoff/mts.toml` in both modes at every
+corner, the own checks and the views check; the rebuild of release 1.0 in the
+ECO's whole run gave the same figures. Release 1.1's are from the ECO's whole
+run (ECO stages at commit `e2940b9`, `runs/eco1.rst`), which ran `signoff run
+signoff/mts_eco1.toml` in the same way. The ECO's own targets are at the end.
 
-| Target | Specification | Measured (commit `e9a5594`) | Status |
-|---|---|---|---|
-| core_clk | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +7.4 ps at SS, +140.9 ps at TT, +205.3 ps at FF; `shift` +156.0 ps at SS | met |
-| cfg_clk | 500 MHz, related to core_clk | within the same run | met |
-| Hold | met at every corner, 8 ps uncertainty | +24.8 ps at SS, +19.4 ps at TT, +7.2 ps at FF, in both modes | met |
-| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns | sign-off `sdc` and `constrained` pass; port skew 22.3 ps at SS (at most 50) | met |
-| Clock-pin slew | 60 ps at TT | 48.5 ps | met |
-| Signal slew | Liberty's 320 ps | no pin over at any corner; worst 304.6 ps at SS, 310.8 ps at FF | met |
-| Clock skew | none set | 48.9 ps | recorded |
-| Clock insertion delay | 350 ps or less at SS on both clocks | core_clk 196.2 to 316.9 ps, cfg_clk 239.9 to 304.9 ps at SS | met |
-| SLVT share | at most 28% of cells | 7.70% (4,544 of 59,012) | met |
-| Starting utilization | 54% | 53.7% | met |
-| Outline | height 1.25 times width, frozen; die at most 38,076 um2 | die 174.528 x 218.160 um, 38,075 um2 | met |
-| Static IR drop | 3% per rail, 3.5 mW per SRAM | VDD 0.94%, VSS 1.12% (estimate) | met |
-| DRC, LVS | clean | DRC 0 on the 80 of 396 windows that the deck ran (35,589 markers in 15 rules that sign-off does not judge); LVS passes, SRAMs as black boxes, metal traced to the cells' pins | met |
-| Chunk time | at most 3,300 cycles, uniform random addresses | 2,388 cycles (testbench workload run) | met |
-| Size | about 50,000 placed cells planned, 100,000 ceiling | 48,935 cells after synthesis, 59,012 placed with tree, repair and taps | planned size corrected to about 48,000 at trial synthesis |
-| Routing layers | signals on M1 to M7 | nothing above M7 | met |
-| Power | none set | 76.0 mW at TT on the workload (estimate): SRAMs 51.2 mW, clock 10.7 mW, leakage 1.34 mW | recorded |
+| Target | Specification | Release 1.0 (`e9a5594`) | Release 1.1 (`e2940b9`) | Status |
+|---|---|---|---|---|
+| core_clk | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +7.4 ps at SS, +140.9 ps at TT, +205.3 ps at FF; `shift` +156.0 ps at SS | +6.3 ps at SS, +142.5 ps at TT, +205.7 ps at FF; `shift` +156.0 ps at SS | met |
+| cfg_clk | 500 MHz, related to core_clk | within the same run | within the same run | met |
+| Hold | met at every corner, 8 ps uncertainty | +24.8 ps at SS, +19.4 ps at TT, +7.2 ps at FF, in both modes | +23.7 ps at SS, +16.6 ps at TT, +7.2 ps at FF, in both modes | met |
+| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns | sign-off `sdc` and `constrained` pass; port skew 22.3 ps at SS (at most 50); latest egress output 172.9 ps inside its budget at SS | the same; port skew 22.3 ps; `m_axis_tdata[613]` now the latest egress output, 157.2 ps inside its budget | met |
+| Clock-pin slew | 60 ps at TT | 48.5 ps | 48.5 ps | met |
+| Signal slew | Liberty's 320 ps | no pin over at any corner; worst 304.6 ps at SS, 310.8 ps at FF | no pin over at any corner | met |
+| Clock skew | none set | 48.9 ps | 48.9 ps | recorded |
+| Clock insertion delay | 350 ps or less at SS on both clocks | core_clk 196.2 to 316.9 ps, cfg_clk 239.9 to 304.9 ps at SS | the same | met |
+| SLVT share | at most 28% of cells | 7.70% (4,544 of 59,012) | 7.70% (4,544 of 59,020) | met |
+| Starting utilization | 54% | 53.7% | 53.7% | met |
+| Outline | height 1.25 times width, frozen; die at most 38,076 um2 | die 174.528 x 218.160 um, 38,075 um2 | the same (frozen) | met |
+| Static IR drop | 3% per rail, 3.5 mW per SRAM | VDD 0.94%, VSS 1.12% (estimate) | worst rail 1.12% (estimate) | met |
+| DRC, LVS | clean | DRC 0 on the 80 of 396 windows that the deck ran (35,589 markers in 15 rules that sign-off does not judge); LVS passes, SRAMs as black boxes, metal traced to the cells' pins | DRC 0 (35,590 unjudged markers); LVS passes | met |
+| Chunk time | at most 3,300 cycles, uniform random addresses | 2,388 cycles (testbench workload run) | 2,388 cycles | met |
+| Size | about 50,000 placed cells planned, 100,000 ceiling | 48,935 cells after synthesis, 59,012 placed with tree, repair and taps | 49,030 after synthesis of the patched RTL, 59,020 placed | planned size corrected to about 48,000 at trial synthesis |
+| Routing layers | signals on M1 to M7 | nothing above M7 | nothing above M7 | met |
+| Power | none set | 76.0 mW at TT on the workload (estimate): SRAMs 51.2 mW, clock 10.7 mW, leakage 1.34 mW | 76.0 mW (estimate), the same parts | recorded |
+| ECO: nets re-routed | `nets_rerouted` at most 585 (1% of the nets) | n/a | 49 | met |
+| ECO: cells added | `cells_added` at most 20, twice the estimate of 10 | n/a | 9 added (fillers not counted), 1 removed (the tie cell) | met |
+| ECO: frozen | ports, pins, pin order, outline, placement and clock tree of release 1.0 | n/a | kept; only the tie cell and the new register's clock sink excepted | met |
 
 Figures marked as estimates rest on the SRAMs' abstract and typical-only
 timing and power model: the timing of paths through an SRAM, SRAM power and
@@ -108,24 +147,44 @@ Closed:
   every pin's edge and layer; `make views-check-bad` shows it failing on a
   changed arc, a moved pin and a missing model.
 
+- ECO 1 (release 1.1): the change in the specification and the interface
+  document beside release 1.0, its design review rows (E1-1 to E1-5, R1-1 to
+  R1-6), the patch with the RTL, model and testbench changes (the twelve runs
+  check `chunk_fault` on every row and reach each of the ECO's cases), the
+  layout scripts in `eco/` and the whole run described above. The CI runs the
+  ECO's bench, mutants and coverage on the patched copy as well.
+
 Open:
 - No item of the specification's limits is open: `signoff/pending` lists
-  nothing.
+  nothing, for release 1.0 or for release 1.1.
 - The release has no listed miss. What it leaves weak is below.
 
 Known weaknesses:
-- The ECO stage routes every net again when a repair needs a larger cell or a
-  buffer, because routing only the touched nets failed (`runs/eco.rst`). In
-  the third and fourth runs it needed only SLVT swaps, which keep every wire,
-  so that path has not run to its end on this block: its one try was stopped
-  in the router's first pass.
+- The release's ECO stage (`flow/eco.tcl`) still routes every net again when
+  a repair needs a larger cell or a buffer, and that path has never run to its
+  end (`runs/eco.rst`). ECO 1 does not use it: it routes its touched nets in a
+  scratch session of its own (`eco/eco1_route_scratch.tcl`), which could
+  serve the stage too but has not been tried there.
+- ECO 1's timing before the route left the touched nets without parasitics,
+  where the plan meant a placement estimate, so it read the new output path
+  112 ps too early (270.6 ps of slack there, 157.2 ps at sign-off). The
+  margins held; the script should estimate those nets after reading the
+  release's SPEF.
+- ECO 1's restored fillers lose the DEF source attribute `DIST`; their cells,
+  places and orientations are the release's.
+- The plan's incremental global route (`global_route -start_incremental`)
+  gave no guides on a database read from disk once the old guides were
+  cleared, so ECO 1 routes its touched nets globally in a global route of the
+  block instead, which passes over every net that has wires.
 - Splitting the clock gates doubled the clock tree (2,194 buffers and 827
   dummy loads against 1,016 and 407) and its power (10.7 mW against 5.8 mW at
   TT), and left the hold buffers nearly as many as before (5,165 after the
   tree, against 5,297).
 - Setup at SS has 7.4 ps to spare, on the ingress valid into the enables of
   the split ingress gates, and hold at FF 7.2 ps, between the ingress spare
-  and head registers.
+  and head registers. In release 1.1 the
+  same setup path has 6.3 ps, since the port budget's reference arrival moved
+  by 1.1 ps, and hold at FF is still 7.2 ps.
 - Each of the three random-start runs draws one start state (Verilator seeds
   7, 8 and 3); the gate-level runs of the sign-off command repeat them from
   three more seeds and from all ones.
@@ -143,20 +202,28 @@ Known weaknesses:
 The landing checks are `bash .ci/run`. It runs
 
     signoff run signoff/mts.toml --only lock,design,bench,mutants,coverage
+    make eco1-source           # the release's sources, copied and patched for ECO 1
+    signoff run signoff/mts_eco1.toml --only lock,design,bench,mutants,coverage
     make detail_place          # synthesis to detailed placement
     make early                 # signoff run --early on the placed database
     make check-placement       # floorplan, macro, pin, scan and density targets
     make check-placement-bad   # the same check on planted faults, which must fail
 
-in about 14 minutes on 8 threads. `make synth`, `make floorplan` and `make
+in about 15 minutes on 8 threads. `make synth`, `make floorplan` and `make
 place` stop at the earlier stages. Results go to `build/flow/`.
 
 `make signoff` builds the block from the RTL to GDS and its hand-off views,
 runs `signoff run signoff/mts.toml`, the project's own checks (`make
-own-checks`) and the views check (`make views-check`). It took 2 h 04 min on
+own-checks`) and the views check (`make views-check`), and then builds ECO 1
+on that database and runs `signoff run signoff/mts_eco1.toml`, the own checks,
+the views check and the floorplan check on the ECO'd block (`make
+eco1-signoff`; its results go to `build/eco1/`). The steps of the ECO are also
+`make eco1-synth`, `eco1-edit`, `eco1-timing`, `eco1-route`, `eco1-fill` and
+`eco1-final`, and `make eco1-floorplan-check-bad` shows the ECO's floorplan
+check failing on a planted fault. It took 2 h 04 min on
 8 threads in a clean clone in the fourth run, 56 min of it in detailed route,
 22 min in global route with its repair and 8 min in the ECO stage, which
-needed no new route there. `make signoff RECORD=1` also writes the run's figures to
+needed no new route there, and 2 h 56 min with ECO 1 in its whole run. `make signoff RECORD=1` also writes the run's figures to
 `runs/signoff.csv`, which later runs are compared with. `make views` writes
 the hand-off views alone, and `make prove-counters` runs the counter proof.
 
@@ -166,7 +233,7 @@ The project needs the installed `signoff` command (version 1.6d), which is the
 project's sign-off: only its SIGNOFF PASS signs the block off. It also needs
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys,
 Verilator, Icarus Verilog, SymbiYosys with z3 (for the counter proof),
-KLayout, ImageMagick (`convert`, for the layout picture) and Python 3
+KLayout, ImageMagick (`convert`, for the layout picture), `patch` and `jq`, and Python 3
 (standard library only).
 
 ## Repository
@@ -179,7 +246,8 @@ KLayout, ImageMagick (`convert`, for the layout picture) and Python 3
 | `formal/` | the proof of the counters (SymbiYosys) |
 | `constraints/` | SDC of the `func` and `shift` modes and the flow's repair SDC |
 | `flow/` | synthesis settings and the OpenROAD stages, scan insertion, clock gate split, ECO, views, placement check |
-| `signoff/` | sign-off configuration, the locked limits and the pending items |
+| `eco/` | ECO 1: the patch of the RTL, model and testbench, its design file and the layout scripts |
+| `signoff/` | sign-off configurations of release 1.0 and of ECO 1, the locked limits and the pending items |
 | `checks/` | the project's own sign-off scripts, the views check and the frozen outline |
 | `doc/` | specification, interface, design review, integration notes and the generator of their tables |
 | `runs/` | run records, the recorded sign-off figures and the layout pictures |
