@@ -973,8 +973,9 @@ Release 1.0 stays as it is. Its RTL, testbench and scripts are unchanged and
 ``make`` still builds it. The ECO's RTL, model and testbench changes are one
 patch, ``eco/eco1.patch``, which make applies to a copy under
 ``build/eco1/source``. Synthesis of the patched RTL gives the netlist that the
-equivalence check compares the ECO'd block with. The layout change is a
-script, ``eco/eco1.tcl``, on the routed and filled database of release 1.0.
+equivalence check compares the ECO'd block with. The layout change is a set of
+scripts in ``eco/`` (edits, timing, route, fill), run by make one after the
+other on the routed and filled database of release 1.0.
 
 The script finds every object by query: the tie cell by the port
 ``m_axis_tdata[613]``, the ten flip-flops by their register names, the clock
@@ -991,9 +992,11 @@ function. It then works in this order:
    the ECO with that chain one longer.
 4. Lock every other cell, legalize the new cells, and unlock.
 5. Time the edited block at each corner in a session of its own, with the
-   release's extracted parasitics on the nets that did not change and the
-   global-route estimate on the rest, against the ECO stage's margins (5 ps of
+   release's extracted parasitics on the nets that did not change and a
+   placement estimate on the rest, against the ECO stage's margins (5 ps of
    hold). A hold buffer that this calls for is made here, before the route.
+   (In the ECO's run the touched nets were in fact timed without parasitics;
+   see its run record.)
 6. Route the touched nets alone. Untouched nets whose wires cross a new cell
    on M1 or M2 are routed too, since a new cell has pins and obstructions
    there and the router may not move another net's wire. Every guide is
@@ -1002,12 +1005,12 @@ function. It then works in this order:
    every net that has wires. The detailed router runs in a scratch session
    read from the DEF, with the nets further than 10 um and their cells left
    out, and the new wiring is copied back into the block net by net. The
-   nets within 10 um stay ordinary nets
-   with their wires and all their cells, so that the router judges the new
-   wires against them by every rule, and a net whose wire the router moves,
-   or that it leaves a marker on, goes into the next pass.
-7. Put back every filler that no new cell overlaps, with its name, cell and
-   place, and fill only the gaps that are left.
+   nets within 10 um stay ordinary nets with their wires and all their
+   cells, so that the router judges the new wires against them by every
+   rule, and a net whose wire the router moves, or that it leaves a marker
+   on, goes into the next pass.
+7. Put back every filler that no new cell overlaps, with its name, cell,
+   place and orientation, and fill only the gaps that are left.
 
 The new flip-flop counts as one sink of the clock tree, and no other clock
 cell changes. Only SLVT swaps of a cell may follow the route without routing
@@ -1018,8 +1021,10 @@ the whole block.
 The ECO has its own sign-off configuration, ``signoff/mts_eco1.toml``. It
 includes the same locked limits as release 1.0, and adds a ``[frozen]`` table
 against the release's routed database that keeps the ports, pins, pin order,
-outline and placement. The tie cell and the fillers that new cells displace
-are the only cells removed, each listed under ``except`` with its reason.
+outline, placement and clock tree. The tie cell is the only cell removed and
+the new register the only clock sink added, and both are listed under
+``except`` with the reason. The check does not compare fillers, so the 38 that
+the new cells displace need no entry.
 
 Targets of the ECO
 ~~~~~~~~~~~~~~~~~~
