@@ -174,7 +174,10 @@ sub-make after the release's sign-off, ran at ``e2940b9``. The run took
 
      SIGNOFF PASS mts_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-  and wrote the ECO's figures to ``runs/signoff.csv``. On the ECO'd block the
+  and wrote the ECO's figures to ``runs/signoff.csv``. ``signoff run
+  signoff/mts_eco1.toml --release`` on the same build then gave SIGNOFF PASS
+  mts_eco1 with 30 passed, the record (16 of 16) among them, and ``signoff run
+  signoff/mts.toml --release`` SIGNOFF PASS mts with 29 passed. On the ECO'd block the
   own checks passed (scan shift through all 16 chains with chain 8 at 798,
   four-state reset on the patched RTL, its synthesis and the final netlist,
   clock insertion, SLVT share, outline), the views check passed at SS and FF,

@@ -40,7 +40,9 @@ outline, placement and clock tree of release 1.0 kept), equivalence with the
 patched RTL's synthesis, gate simulation, bench, coverage and mutants on the
 patched RTL, and the goals `nets_rerouted` (49 of at most 585) and
 `cells_added` (9 of at most 20). On the ECO'd block the own checks, the views
-check and the floorplan check pass. The clone was at commit `622dff7` when the
+check and the floorplan check pass. `signoff run --release` on that build then
+gave SIGNOFF PASS for both, `mts_eco1` with 30 checks passed and `mts` with
+29, the record compared in each. The clone was at commit `622dff7` when the
 run began and was brought to `e2940b9`, which changed only ECO scripts, the
 ECO's configuration and documents, before the ECO's stages ran. The records
 are `runs/eco1.rst` and the integration notes of release 1.1,
