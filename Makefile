@@ -3,7 +3,6 @@
 include flow/Makefile
 include tests/cases/check_placement.mk
 include formal/formal.mk tests/cases/bench_faults.mk
-include eco/eco1.mk
 
 .PHONY: check-placement early image signoff
 
@@ -25,7 +24,7 @@ $(BUILD_DIR)/route.png: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/image.tcl
 	convert $@ -colors 32 -strip PNG8:$@
 
 # Sign-off: the whole flow to GDS, the whole run of the command, then the project's own checks and the check of the
-# hand-off views against the block, for release 1.0 and then for ECO 1 on its routed database
+# hand-off views against the block
 # RECORD=1 writes the run's figures to runs/signoff.csv, which the check 'record' compares later runs with.
 # The own checks come from their own makefile, which stands beside this one once it exists.
 -include checks/checks.mk
@@ -35,6 +34,5 @@ signoff: $(RESULTS_DIR)/6_final.gds $(REPORTS_DIR)/6_final_timing.rpt $(BUILD_DI
 	  > $(LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(LOG_DIR)/signoff.log; \
 	  $(MAKE) -C . own-checks || status=1; \
-	  $(MAKE) -C . views-check || status=1; \
-	  $(MAKE) -C . eco1-signoff || status=1; exit $$status
+	  $(MAKE) -C . views-check || status=1; exit $$status
 

@@ -90,8 +90,8 @@ Bits     Field             Description
 130      raw_fault         Read-after-write fault
 131      order_fault       Ordering fault
 132      first             First row of a chunk
-133      chunk_fault       Release 1.1 only: the chunk has a fault (below).
-                           Release 1.0 drives 0
+133      chunk_fault       The chunk has a fault, in row 3 of its last beat
+                           (below)
 159:134  (zero)            Always 0
 ======== ================= =================================================
 
@@ -110,17 +110,18 @@ sorted chunk the address difference is at least one. Row 0 of a chunk has no
 previous row. Its ``same_address``, limbs and fault bits are 0, and ``first`` is
 1. Row 0 of beat 0 is the only row with ``first`` set.
 
-Release 1.1 adds ``chunk_fault`` so that the receiver can drop a faulty chunk
-at its end without counting rows. It is 1 in row 3 of the beat with
-``m_axis_tlast`` (``m_axis_tdata[613]``) when ``raw_fault`` or
-``order_fault`` is 1 in any row of that chunk, that last row included. In
-every other row and beat it is 0. It depends only on the rows of the chunk:
-the counters, CLEAR and RUN do not change it. A chunk that a core reset cuts
-short sends no last beat and so carries no flag, and the chunk after it starts
-clean. For example, a chunk whose only fault is ``order_fault`` in row 1 (beat
-0) carries ``chunk_fault`` = 1 in beat 255, and a clean chunk after it carries
-0. Like every data bit, ``chunk_fault`` holds while ``m_axis_tvalid`` is high
-and ``m_axis_tready`` is low. Release 1.0 drives bits 159:133 of every row to 0.
+``chunk_fault`` lets the receiver drop a faulty chunk at its end without
+counting rows. It is 1 in row 3 of the beat with ``m_axis_tlast``
+(``m_axis_tdata[613]``) when ``raw_fault`` or ``order_fault`` is 1 in any row
+of that chunk, that last row included. In every other row and beat it is 0. It
+depends only on the rows of the chunk, so the counters, CLEAR and RUN do not
+change it. A chunk that a core reset cuts short sends no last beat and so
+carries no flag, and the chunk after it starts clean. For example, a chunk
+whose only fault is ``order_fault`` in row 1 (beat 0) carries ``chunk_fault`` =
+1 in beat 255, and a clean chunk after it carries 0. Like every data bit,
+``chunk_fault`` holds while ``m_axis_tvalid`` is high and ``m_axis_tready`` is
+low. Release 1.1 added the flag by ECO 1, and release 1.0 drives bit 133 of
+every row to 0.
 
 Framing
 -------

@@ -35,7 +35,8 @@ Module                Job                                                       
 ``mts_scatter_fifo``  One per destination bank, ``SCATTER_DEPTH`` entries of    105 bits an entry
 (x4)                  105 bits, four writes and one read a cycle
 ``mts_compare``       Four continuity lanes in two stages
-``mts_egress``        Output register and two-beat skid, never stalled          3 x 641 bits
+``mts_egress``        Output register and two-beat skid, never stalled, and     3 x 641 + 1 bits
+                      the chunk fault flag
 ``mts_counters``      Chunk, fault and stall counters, CLEAR receiver
 ``mts_csr``           AXI4-Lite slave and register file (``cfg_clk``)
 ``mts_reset_sync``    Two-flip-flop reset synchronizer, one per domain
@@ -337,7 +338,9 @@ Bits         Field             Formed by
                                previous
 132          first             Row 0 of beat 0 of a chunk, which also forces bits
                                131:97 to zero
-159:133      (zero)            Constant 0
+133          chunk_fault       0 from the lanes. The egress sets it in row 3 of
+                               a chunk's last beat (see Chunk fault flag).
+159:134      (zero)            Constant 0
 ============ ================= ==================================================
 
 The lanes run in two stages, and every register of both loads only while the
@@ -358,8 +361,113 @@ one edge later. The 641-bit data selects of the egress take only occupancy
 flip-flops, so ``m_axis_tready`` reaches only their load enables. A beat pushed
 into an empty egress is on the port right after its edge. ``m_axis_tvalid`` is
 gated by the core's synchronized reset, a register of the same domain. Bits
-159:133 of every row are constant, so synthesis removes their flip-flops.
-(Release 1.1 drives bit 133 of row 3 from the output register, see ECO 1.)
+159:133 of every row enter the egress as constant 0, so synthesis removes
+their flip-flops, and bit 133 of row 3 leaves it as the chunk fault flag.
+
+Chunk fault flag
+----------------
+
+The permutation-argument block that takes the egress stream drops a faulty
+chunk at its end. So that it need not count fault rows itself, the egress
+marks the chunk's last beat with ``chunk_fault``, bit 133 of row 3 of the beat
+with ``m_axis_tlast`` (``m_axis_tdata[613]``). The flag is 1 when any row of
+the chunk, that last row included, has ``raw_fault`` or ``order_fault`` set,
+and it is 0 in every other row and beat. The interface document gives the rule
+as the receiver sees it (Egress row). ECO 1 added the flag in release 1.1 (see
+ECO 1 below).
+
+The flag is formed at the egress output register, so the compare lanes and
+everything ahead of them know nothing of it. The register ``fault_seen`` in
+``mts_egress`` holds the OR of the fault bits of the chunk's beats ahead of
+the one in the output register. It loads with the output register, from the
+beat that is leaving it.
+
+.. code-block:: text
+
+   beat_faults  = OR of bits 130 and 131 of rows 0 to 3 of the output register
+   chunk_faults = beat_faults | (fault_seen & ~first of row 0)
+   fault_seen   <= chunk_faults            at each load of the output register
+   chunk_fault  = tlast of the output register & chunk_faults
+
+============== ==== ===================== ===== ===================================
+Register       Bits Clock and enable      Reset Holds
+============== ==== ===================== ===== ===================================
+``fault_seen`` 1    ``core_clk``, loads   none  A fault in an earlier beat of the
+                    with the output             chunk in the output register
+                    register
+============== ==== ===================== ===== ===================================
+
+The first row of a chunk masks whatever ``fault_seen`` holds, so the register
+needs neither a beat count nor a reset. A chunk that a core reset abandons
+leaves its faults in ``fault_seen``, and the next chunk's first beat discards
+them. For example, a chunk whose only fault is ``order_fault`` in row 1 sets
+``fault_seen`` when beat 0 leaves the output register, and the register stays
+set until beat 255, which carries the flag. The first beat of the next chunk
+then ignores it. Because the register loads only with the output register,
+and that register loads only when it is empty or its beat is taken, the flag
+holds while the receiver holds ``m_axis_tready`` low, as every data bit must.
+The counters, CLEAR and RUN do not reach it.
+
+The flag is the only data output with logic between the output register and
+the pin. Its path starts at the ten output-register flip-flops that it reads
+(bits 130, 131, 290, 291, 450, 451, 610, 611, 132 and 640) and at
+``fault_seen``, and it takes the port budget of ``m_axis_*`` like every other
+egress output (Clocks and modes). In release 1.1 the path was four gates and
+the port buffer deep, and it made ``m_axis_tdata[613]`` the latest egress
+output, 333.8 ps after the mean clock arrival at SS against 318.4 ps for the
+latest other one, which left 157.2 ps of the budget.
+
+Verification of the flag
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model forms the flag, and so does the testbench's own model of
+the interface, against which every row of every beat is compared, so each run
+checks the flag. The cases below are spread over the existing runs. Each run
+names the cases that it must reach, the testbench prints a case once when a
+chunk's last beat first reaches it, and a run fails if one of its cases is not
+reached.
+
+=================================== ================================= ======================
+Case                                Chunk at its last beat            Runs
+=================================== ================================= ======================
+``chunk_fault_clean``               No fault row                      workload,
+                                                                      backpressure,
+                                                                      cfg_reset,
+                                                                      reset_length
+``chunk_fault_row1``                One fault, on row 1               backpressure, gaps
+``chunk_fault_row1023``             One fault, on row 1,023           backpressure, framing
+``chunk_fault_beat255``             One fault, on row 1,020, 1,021    backpressure, framing
+                                    or 1,022
+``chunk_fault_consecutive``         Faulty, after a faulty chunk      dense, backpressure,
+                                                                      gaps, registers,
+                                                                      clear_race
+``chunk_fault_clean_after_faulty``  Clean, after a faulty chunk       backpressure, gaps,
+                                                                      framing, registers,
+                                                                      toggles, coherent
+``chunk_fault_held_last``           Faulty, with the last beat held   backpressure,
+                                    by ``m_axis_tready`` low          clear_race
+``chunk_fault_reset_clean``         Clean, after a core reset cut a   core_reset
+                                    faulty chunk short
+``chunk_fault_clear``               Faulty, with CLEAR written while  clear_race
+                                    it was received
+=================================== ================================= ======================
+
+ECO 1
+~~~~~
+
+Release 1.1 made this change as an ECO on the routed and filled database of
+release 1.0, whose RTL and scripts stayed as they were. A script replaced the
+tie cell that held ``m_axis_tdata[613]`` low with one scan flip-flop and eight
+gates beside the output register, stitched the flip-flop into one scan chain,
+routed only the touched nets and the nets whose wires crossed the new cells,
+and put the fillers back. The pin kept its place, edge and layer. The ECO had
+a sign-off configuration of its own with the limits of release 1.0, a
+comparison with release 1.0's routed database, and goals of at most 585
+re-routed nets and 20 added cells, which it met with 49 nets and 9 cells. The
+run record "ECO 1: the chunk fault flag on the routed block" gives the method,
+the route trials and the figures before and after. From release 1.2 on, the
+flag is part of the RTL and is synthesized, placed and routed with the rest of
+the block.
 
 Framing and the ingress
 -----------------------
@@ -907,157 +1015,3 @@ default rule. The rule does not double the width, because wide wires meet the
 vias in shapes that break the kit's rectangle-only rule on M4 and M5. The tree is estimated with the M5 wire resistance,
 which M4 matches within 5%. The SRAM clock arrival is an estimate, because the
 macro has only a typical view.
-
-ECO 1: chunk fault flag
------------------------
-
-Release 1.1 is release 1.0 with one ECO. The permutation-argument block that
-takes the egress stream drops a faulty chunk at its end, and it asks for one
-bit that says so, rather than counting fault rows itself. The rule is in the
-interface document (Egress row): ``chunk_fault``, bit 133 of row 3 of the beat
-with ``m_axis_tlast`` (``m_axis_tdata[613]``), is 1 when any row of the chunk
-has ``raw_fault`` or ``order_fault`` set. Release 1.0 ties that pin low, and it
-keeps its pin, edge and layer in release 1.1.
-
-Logic
-~~~~~
-
-The flag is formed at the egress output register, so nothing behind it
-changes. A new register ``fault_seen`` in ``mts_egress`` holds the OR of the
-fault bits of the chunk's beats ahead of the one in the output register. It
-loads with the output register, from the beat that is leaving it:
-
-.. code-block:: text
-
-   beat_faults  = OR of bits 130 and 131 of rows 0 to 3 of the output register
-   chunk_faults = beat_faults | (fault_seen & ~first of row 0)
-   fault_seen   <= chunk_faults            at each load of the output register
-   chunk_fault  = tlast of the output register & chunk_faults
-
-The first row of a chunk masks whatever ``fault_seen`` holds, so the register
-needs neither a beat count nor a reset. A chunk that a core reset abandons
-leaves its faults in ``fault_seen``, and the next chunk's first beat discards
-them. Because the register loads only with the output register, and that
-register loads only when it is empty or its beat is taken, the flag holds
-while the receiver holds ``m_axis_tready`` low, as every data bit must. The
-counters, CLEAR and RUN do not reach it.
-
-On the routed block this is one scan flip-flop and eight gates. ``SDFHx1``
-has only QN, so the cone takes the QN outputs of the ten output-register
-flip-flops that it reads (bits 130, 131, 290, 291, 450, 451, 610, 611, 132 and
-640):
-
-======== ============ ===================================================
-Cell     Count        Job
-======== ============ ===================================================
-SDFHx1   1            ``fault_seen``, on the output register's gated clock
-AND4x1   2            No fault in rows 0 and 1, and none in rows 2 and 3
-INVx1    2            ``first`` from QN, and ``chunk_faults`` into D
-OR2x2    1            ``fault_seen`` is clear or the beat is a first beat
-AND3x1   1            Inverse of ``chunk_faults``
-NOR2x1   1            ``chunk_fault``, from QN of tlast and the inverse
-BUFx2    1            Output buffer of ``m_axis_tdata[613]``, as on every
-                      output that switches
-======== ============ ===================================================
-
-The longest new path, from the flip-flop of bit 132, passes four gates and
-the output buffer, and the ten flip-flops lie within 13 x 83 um of the east
-column. After the route it makes ``m_axis_tdata[613]`` the latest egress
-output, 333.8 ps after the mean clock arrival at SS against 318.4 ps for the
-latest output of release 1.0, which leaves 157.2 ps of the budget.
-
-How the ECO is made
-~~~~~~~~~~~~~~~~~~~
-
-Release 1.0 stays as it is. Its RTL, testbench and scripts are unchanged and
-``make`` still builds it. The ECO's RTL, model and testbench changes are one
-patch, ``eco/eco1.patch``, which make applies to a copy under
-``build/eco1/source``. Synthesis of the patched RTL gives the netlist that the
-equivalence check compares the ECO'd block with. The layout change is a set of
-scripts in ``eco/`` (edits, timing, route, fill), run by make one after the
-other on the routed and filled database of release 1.0.
-
-The script finds every object by query: the tie cell by the port
-``m_axis_tdata[613]``, the ten flip-flops by their register names, the clock
-net by the flip-flop that it clocks, the scan enable and the chain by pin
-function. It then works in this order:
-
-1. Remove the fillers, keeping a list of each one's name, cell, place,
-   orientation and status.
-2. Remove the tie cell, create the new cells, connect them, and put each one
-   at the mean of the pins that it connects. The flip-flop joins the clock net
-   of the nearest output-register flip-flop.
-3. Stitch the flip-flop into the chain of 797 flip-flops that passes nearest
-   to it, between two neighbours of that chain, and write the chains file of
-   the ECO with that chain one longer.
-4. Lock every other cell, legalize the new cells, and unlock.
-5. Time the edited block at each corner in a session of its own, with the
-   release's extracted parasitics on the nets that did not change and a
-   placement estimate on the rest, against the ECO stage's margins (5 ps of
-   hold). A hold buffer that this calls for is made here, before the route.
-   (In the ECO's run the touched nets were in fact timed without parasitics;
-   see its run record.)
-6. Route the touched nets alone. Untouched nets whose wires cross a new cell
-   on M1 or M2 are routed too, since a new cell has pins and obstructions
-   there and the router may not move another net's wire. Every guide is
-   cleared, the wires of the nets to route are destroyed, and a global route
-   of the block then gives guides to those nets alone, because it passes over
-   every net that has wires. The detailed router runs in a scratch session
-   read from the DEF, with the nets further than 10 um and their cells left
-   out, and the new wiring is copied back into the block net by net. The
-   nets within 10 um stay ordinary nets with their wires and all their
-   cells, so that the router judges the new wires against them by every
-   rule, and a net whose wire the router moves, or that it leaves a marker
-   on, goes into the next pass.
-7. Put back every filler that no new cell overlaps, with its name, cell,
-   place and orientation, and fill only the gaps that are left.
-
-The new flip-flop counts as one sink of the clock tree, and no other clock
-cell changes. Only SLVT swaps of a cell may follow the route without routing
-again. Any larger change goes back through the ECO's own route as a new pass,
-never through the release's ECO stage, which routes every net again and fills
-the whole block.
-
-The ECO has its own sign-off configuration, ``signoff/mts_eco1.toml``. It
-includes the same locked limits as release 1.0, and adds a ``[frozen]`` table
-against the release's routed database that keeps the ports, pins, pin order,
-outline, placement and clock tree. The tie cell is the only cell removed and
-the new register the only clock sink added, and both are listed under
-``except`` with the reason. The check does not compare fillers, so the 38 that
-the new cells displace need no entry.
-
-Targets of the ECO
-~~~~~~~~~~~~~~~~~~
-
-Two goals of the ECO's configuration bound its size:
-
-* ``nets_rerouted`` at most 585, 1% of the block's 58,560 nets;
-* ``cells_added`` at most twice our estimate, 20.
-
-The estimate is 10: the nine cells above and one hold buffer on a new scan
-link, since release 1.0 has only 7.2 ps of hold slack at FF against the ECO's
-margin of 5 ps. Sign-off does not count fillers in ``cells_added``. A new cell
-of width w sites replaces the fillers under it, and each of its two ends can
-cut a two-site filler, whose other half then needs a new one-site filler, so
-ten new cells would leave at most 20 new fillers, and the removed tie cell's
-three sites two more. The plan first counted those too (an estimate of 22 and
-a goal of 44), until the first sign-off of the ECO showed that the figure
-leaves them out. We estimate the
-touched nets at about 25: the ten QN nets that gain a load, the scan enable,
-the clock net, the chain link that is cut, the net of the port, and eight new
-nets. The nets that cross the new cells come on top (28 in the ECO's run).
-
-Verification
-~~~~~~~~~~~~
-
-The patched testbench checks ``chunk_fault`` on every row of every beat of
-every run against its patched model, in the same twelve runs as release 1.0.
-The new cases are folded into existing runs: a clean chunk, single faults on
-row 1, on row 1,023 and on a row of beat 255 other than row 3, faults in two
-consecutive chunks, a clean chunk after a faulty one, backpressure held on the
-last beat, a core reset inside a faulty chunk followed by a clean chunk, and
-CLEAR written during a faulty chunk. The ECO's sign-off runs the bench,
-coverage and mutants on the patched RTL, gate simulation on the ECO'd netlist,
-and the equivalence of that netlist with the patched RTL's synthesis. The
-scan shift check and the floorplan check run on the ECO'd database with the
-ECO's chains file.

@@ -182,7 +182,14 @@ def continuity_rows(sorted_records):
     return rows
 
 
+def chunk_fault_row(rows):
+    """Row 1,023 with chunk_fault set when any row of the chunk has a fault."""
+    faulty = any(row_field(row, "raw_fault") or row_field(row, "order_fault") for row in rows)
+    return rows[:-1] + [rows[-1] | (int(faulty) << 133)]
+
+
 def egress_beats(rows):
+    rows = chunk_fault_row(rows)
     beats = []
     for beat_index in range(BEATS_PER_CHUNK):
         data = 0
@@ -200,6 +207,7 @@ def row_field(row, name):
         "raw_fault": (130, 1),
         "order_fault": (131, 1),
         "first": (132, 1),
+        "chunk_fault": (133, 1),
     }
     low, width = fields[name]
     return (row >> low) & ((1 << width) - 1)

@@ -16,6 +16,18 @@ is hardened in ASAP7 as one flat macro at 1.0 GHz.
 The picture is the routed block of release 1.0, without the supply nets. The
 placed block is in `runs/place.png`.
 
+## Release 1.2, in work
+
+Release 1.2 re-implements the block with release 1.1's function on the same
+outline, pins, macros and power grid, to take back the clock power and hold
+buffers that release 1.1's clock gate split costs. ECO 1's RTL, model and
+testbench changes are now part of `rtl/`, `model/` and `tb/`, so the CI and
+`make signoff` run the bench, mutants, coverage, equivalence and gate
+simulation on them directly. ECO 1's scripts and its sign-off configuration
+left the tree with that change, and release 1.1 is rebuilt from its own commit
+(below). Release 1.2 is not signed off yet, and release 1.1 is the signed-off
+release.
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with ECO 1, which drives `chunk_fault` on
@@ -30,9 +42,10 @@ wiring (`runs/eco1.rst`). Its sign-off
 configuration is `signoff/mts_eco1.toml`, with the same locked limits, a
 frozen table against release 1.0 and the ECO's own size goals.
 
-Release 1.1 is signed off by one `make signoff NUM_CORES=8 RECORD=1` in a
-clean clone (2 h 56 min on 8 threads), with the ECO's stages at commit
-`e2940b9`, which first rebuilt release 1.0 from the RTL with no stage reused. Release 1.0 gave
+Release 1.1 is rebuilt by `make signoff` in a clean clone at commit
+`adfd821`, the last commit whose tree holds the ECO's scripts in `eco/`. It
+was signed off by one `make signoff NUM_CORES=8 RECORD=1` in a clean clone
+(2 h 56 min on 8 threads), with the ECO's stages at commit `e2940b9`, which first rebuilt release 1.0 from the RTL with no stage reused. Release 1.0 gave
 SIGNOFF PASS `mts` with 28 checks passed and its own checks and views check
 passing, with the same figures as before. The ECO gave SIGNOFF PASS
 `mts_eco1` with 29 checks passed, among them `frozen` (ports, pins, pin order,
@@ -204,30 +217,21 @@ Known weaknesses:
 The landing checks are `bash .ci/run`. It runs
 
     signoff run signoff/mts.toml --only lock,design,bench,mutants,coverage
-    make eco1-source           # the release's sources, copied and patched for ECO 1
-    signoff run signoff/mts_eco1.toml --only lock,design,bench,mutants,coverage
     make detail_place          # synthesis to detailed placement
     make early                 # signoff run --early on the placed database
     make check-placement       # floorplan, macro, pin, scan and density targets
     make check-placement-bad   # the same check on planted faults, which must fail
 
-in about 15 minutes on 8 threads. `make synth`, `make floorplan` and `make
-place` stop at the earlier stages. Results go to `build/flow/`.
+on 8 threads. `make synth`, `make floorplan` and `make place` stop at the
+earlier stages. Results go to `build/flow/`.
 
 `make signoff` builds the block from the RTL to GDS and its hand-off views,
 runs `signoff run signoff/mts.toml`, the project's own checks (`make
-own-checks`) and the views check (`make views-check`), and then builds ECO 1
-on that database and runs `signoff run signoff/mts_eco1.toml`, the own checks,
-the views check and the floorplan check on the ECO'd block (`make
-eco1-signoff`; its results go to `build/eco1/`). The steps of the ECO are also
-`make eco1-synth`, `eco1-edit`, `eco1-timing`, `eco1-route`, `eco1-fill` and
-`eco1-final`, and `make eco1-floorplan-check-bad` shows the ECO's floorplan
-check failing on a planted fault. It took 2 h 04 min on
-8 threads in a clean clone in the fourth run, 56 min of it in detailed route,
-22 min in global route with its repair and 8 min in the ECO stage, which
-needed no new route there, and 2 h 56 min with ECO 1 in its whole run. `make signoff RECORD=1` also writes the run's figures to
-`runs/signoff.csv`, which later runs are compared with. `make views` writes
-the hand-off views alone, and `make prove-counters` runs the counter proof.
+own-checks`) and the views check (`make views-check`). `make signoff
+RECORD=1` also writes the run's figures to `runs/signoff.csv`, which later
+runs are compared with. `make views` writes the hand-off views alone, and
+`make prove-counters` runs the counter proof. Releases 1.0 and 1.1 are rebuilt
+by `make signoff` in a clean clone at their own commits (below).
 
 ## Tools
 
@@ -235,7 +239,7 @@ The project needs the installed `signoff` command (version 1.6d), which is the
 project's sign-off: only its SIGNOFF PASS signs the block off. It also needs
 OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys,
 Verilator, Icarus Verilog, SymbiYosys with z3 (for the counter proof),
-KLayout, ImageMagick (`convert`, for the layout picture), `patch` and `jq`, and Python 3
+KLayout, ImageMagick (`convert`, for the layout picture) and `jq`, and Python 3
 (standard library only).
 
 ## Repository
@@ -248,8 +252,7 @@ KLayout, ImageMagick (`convert`, for the layout picture), `patch` and `jq`, and 
 | `formal/` | the proof of the counters (SymbiYosys) |
 | `constraints/` | SDC of the `func` and `shift` modes and the flow's repair SDC |
 | `flow/` | synthesis settings and the OpenROAD stages, scan insertion, clock gate split, ECO, views, placement check |
-| `eco/` | ECO 1: the patch of the RTL, model and testbench, its design file and the layout scripts |
-| `signoff/` | sign-off configurations of release 1.0 and of ECO 1, the locked limits and the pending items |
+| `signoff/` | sign-off configuration, the locked limits and the pending items |
 | `checks/` | the project's own sign-off scripts, the views check and the frozen outline |
 | `doc/` | specification, interface, design review, integration notes and the generator of their tables |
 | `runs/` | run records, the recorded sign-off figures and the layout pictures |
