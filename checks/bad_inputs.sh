@@ -118,6 +118,22 @@ if plant $name "$cases/outline_core_short.tcl"; then
   expect $name $? "FAIL: starting utilization .* outside" "$BAD_DIR/$name/check.log"
 fi
 
+# Floorplan: one pin a track off its recorded place
+name=floorplan_pin_track
+if plant $name "$cases/floorplan_pin_track.tcl"; then
+  CHECK_ODB=$BAD_DIR/$name/fault.odb CHECK_CHAINS=$CHAINS CHECK_ROOT=$CHECKS_ROOT CHECK_FLOORPLAN=$FLOORPLAN \
+    CHECK_WORK=$BAD_DIR/$name/work openroad_run "$CHECKS_DIR/floorplan.tcl" > "$BAD_DIR/$name/check.log" 2>&1
+  expect $name $? "FAIL ports: 1 port pins changed .*s_axis_tvalid" "$BAD_DIR/$name/check.log"
+fi
+
+# Floorplan: no database to read
+name=floorplan_no_database
+rm -rf "$BAD_DIR/$name"
+mkdir -p "$BAD_DIR/$name"
+CHECK_ODB=$BAD_DIR/$name/missing.odb CHECK_CHAINS=$CHAINS CHECK_ROOT=$CHECKS_ROOT CHECK_FLOORPLAN=$FLOORPLAN \
+  openroad_run "$CHECKS_DIR/floorplan.tcl" > "$BAD_DIR/$name/check.log" 2>&1
+expect $name $? "cannot run: no database" "$BAD_DIR/$name/check.log"
+
 seconds=$((SECONDS - start))
 if [ $missed -gt 0 ]; then
   echo "own-checks-bad: FAIL: $missed cases did not fail as they should ($seconds s)"

@@ -11,6 +11,7 @@ OWN_SYNTH ?= $(CHECKS_RESULTS)/1_synth.v
 OWN_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 OWN_SDC ?= $(CHECKS_ROOT)/constraints/func.sdc
 OWN_OUTLINE ?= $(CHECKS_DIR)/outline.txt
+OWN_FLOORPLAN ?= $(CHECKS_DIR)/floorplan.txt
 OWN_DESIGN ?= $(CHECKS_ROOT)/design.json
 
 # Bad inputs are planted in a copy of the final database, or of the placed one before it exists
@@ -18,7 +19,7 @@ OWN_PLACED_ODB ?= $(CHECKS_RESULTS)/3_place.odb
 OWN_BAD_BASE ?= $(if $(wildcard $(OWN_ODB)),$(OWN_ODB),$(OWN_PLACED_ODB))
 
 CHECKS_OPENROAD := openroad -exit -no_init -threads 1
-OWN_CHECKS := scan-shift reset-state clock-latency slvt-share outline
+OWN_CHECKS := scan-shift reset-state clock-latency slvt-share outline floorplan
 
 
 .PHONY: own-checks own-checks-bad own-netlist $(addprefix own-,$(OWN_CHECKS))
@@ -71,10 +72,30 @@ own-outline:
 	  $(CHECKS_OPENROAD) $(CHECKS_DIR)/outline.tcl > $(CHECKS_BUILD)/outline.log 2>&1; \
 	  status=$$?; grep "^outline:" $(CHECKS_BUILD)/outline.log || tail -5 $(CHECKS_BUILD)/outline.log; exit $$status
 
+own-floorplan:
+	@mkdir -p $(CHECKS_BUILD)
+	@CHECK_ODB=$(OWN_ODB) CHECK_CHAINS=$(OWN_CHAINS) CHECK_ROOT=$(CHECKS_ROOT) CHECK_FLOORPLAN=$(OWN_FLOORPLAN) \
+	  CHECK_WORK=$(CHECKS_BUILD)/floorplan $(CHECKS_OPENROAD) $(CHECKS_DIR)/floorplan.tcl > $(CHECKS_BUILD)/floorplan.log 2>&1; \
+	  status=$$?; grep "^floorplan:" $(CHECKS_BUILD)/floorplan.log; \
+	  grep -Eq "^floorplan: (PASS|FAIL):" $(CHECKS_BUILD)/floorplan.log || { tail -5 $(CHECKS_BUILD)/floorplan.log; status=1; }; \
+	  exit $$status
+
+# The floorplan record is written from release 1.1's final database, which must be named
+FLOORPLAN_CHAINS ?= $(dir $(FLOORPLAN_ODB))scan_chains.txt
+FLOORPLAN_SOURCE ?= release 1.1's final database
+
+.PHONY: floorplan-record
+floorplan-record:
+	@if [ -z "$(FLOORPLAN_ODB)" ]; then echo "floorplan-record: FLOORPLAN_ODB (release 1.1's final database) is not set"; exit 1; fi
+	@mkdir -p $(CHECKS_BUILD)
+	@CHECK_ODB=$(FLOORPLAN_ODB) CHECK_CHAINS=$(FLOORPLAN_CHAINS) CHECK_ROOT=$(CHECKS_ROOT) FLOORPLAN_WRITE=$(OWN_FLOORPLAN) \
+	  FLOORPLAN_SOURCE="$(FLOORPLAN_SOURCE)" $(CHECKS_OPENROAD) $(CHECKS_DIR)/floorplan.tcl > $(CHECKS_BUILD)/floorplan_record.log 2>&1; \
+	  status=$$?; grep "^floorplan:" $(CHECKS_BUILD)/floorplan_record.log || tail -5 $(CHECKS_BUILD)/floorplan_record.log; exit $$status
+
 # Each check on its planted fault
 own-checks-bad:
 	@CHECKS_DIR=$(CHECKS_DIR) CHECKS_ROOT=$(CHECKS_ROOT) BAD_DIR=$(CHECKS_BUILD)/bad BAD_BASE=$(OWN_BAD_BASE) \
-	  PLACED_ODB=$(OWN_PLACED_ODB) CHAINS=$(OWN_CHAINS) SYNTH=$(OWN_SYNTH) SDC=$(OWN_SDC) \
+	  PLACED_ODB=$(OWN_PLACED_ODB) CHAINS=$(OWN_CHAINS) SYNTH=$(OWN_SYNTH) SDC=$(OWN_SDC) FLOORPLAN=$(OWN_FLOORPLAN) \
 	  $(CHECKS_DIR)/bad_inputs.sh
 
 # Hand-off views read as the top reads them, against the final block; make signoff runs it after the views
