@@ -26,7 +26,7 @@ for corner in SS FF; do
         openroad -exit -no_init -threads 1 "$checks/views_check.tcl" > "$figures_dir/block_$corner.log" 2>&1
     fi
     CHECK_SIDE=top CHECK_CORNER=$corner CHECK_FIGURES=$figures CHECK_VIEWS=$views CHECK_WORK=$work \
-      CHECK_OUTLINE=$checks/outline.txt CHECK_PINS=$root/flow/pins.tcl CHECK_PLACE=$root/flow/global_place.tcl \
+      CHECK_OUTLINE=$checks/outline.txt CHECK_PINS=$root/flow/pin_places.txt \
       openroad -exit -no_init -threads 1 "$checks/views_check.tcl" > "$work/top_$corner.log" 2>&1
   ) &
 done

@@ -290,7 +290,7 @@ foreach clock {core_clk cfg_clk} {
 }
 
 # The views, as the top reads them
-foreach name {CHECK_VIEWS CHECK_OUTLINE CHECK_PINS CHECK_PLACE CHECK_WORK} {
+foreach name {CHECK_VIEWS CHECK_OUTLINE CHECK_PINS CHECK_WORK} {
   if {![info exists ::env($name)]} {
     fail "cannot run: $name is not set"
   }
@@ -298,7 +298,7 @@ foreach name {CHECK_VIEWS CHECK_OUTLINE CHECK_PINS CHECK_PLACE CHECK_WORK} {
 set views $::env(CHECK_VIEWS)
 set tech_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 foreach path [list $tech_lef $views/mts.lef $views/mts_$corner.lib $views/mts_${corner}_min.lib $driver_lib \
-                $::env(CHECK_OUTLINE) $::env(CHECK_PINS) $::env(CHECK_PLACE)] {
+                $::env(CHECK_OUTLINE) $::env(CHECK_PINS)] {
   require_file $path
 }
 read_lef $tech_lef
@@ -464,19 +464,18 @@ if {abs($width - [dict get $frozen width]) > $outline_tolerance_um
   lappend problems $line
 }
 
-# Pin edges from the flow's pin constraints, and the layer of each edge from its pin placement
+# Pin places against the released record
 set file [open $::env(CHECK_PINS)]
-set text [read $file]
-close $file
-set edges {}
-foreach {match names edge} [regexp -all -inline {set_io_pin_constraint -pin_names \{([^\}]*)\} -region (left|right|bottom|top):} $text] {
-  lappend edges $names $edge
+set recorded [dict create]
+while {[gets $file line] >= 0} {
+  if {![string match "#*" $line]} {
+    lassign $line name layer x1 y1 x2 y2
+    dict lappend recorded $name [list $layer $x1 $y1 $x2 $y2]
+  }
 }
-set file [open $::env(CHECK_PLACE)]
-set text [read $file]
 close $file
-if {[llength $edges] == 0 || ![regexp {place_pins -hor_layers (\S+) -ver_layers (\S+)} $text -> horizontal vertical]} {
-  fail "cannot run: no pin constraints in $::env(CHECK_PINS) or no pin layers in $::env(CHECK_PLACE)"
+if {[dict size $recorded] == 0} {
+  fail "cannot run: no pin places in $::env(CHECK_PINS)"
 }
 set misplaced 0
 set checked 0
@@ -485,45 +484,43 @@ foreach mterm [$master getMTerms] {
     continue
   }
   set name [$mterm getName]
-  set edge ""
-  foreach {patterns candidate} $edges {
-    foreach pattern $patterns {
-      if {$edge eq "" && [port_match $pattern $name]} {
-        set edge $candidate
-      }
-    }
-  }
-  if {$edge eq ""} {
-    lappend problems "pin $name has no edge in $::env(CHECK_PINS)"
+  if {![dict exists $recorded $name]} {
+    lappend problems "pin $name is not in $::env(CHECK_PINS)"
     continue
   }
-  set layer [expr {$edge in {left right} ? $horizontal : $vertical}]
-  set boxes 0
+  set shapes {}
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
-      incr boxes
-      set box_layer [[$box getTechLayer] getName]
-      set on_edge [switch $edge {
-        left {expr {[$box xMin] == 0}}
-        right {expr {[$box xMax] == [$master getWidth]}}
-        bottom {expr {[$box yMin] == 0}}
-        top {expr {[$box yMax] == [$master getHeight]}}
-      }]
-      if {$box_layer ne $layer || !$on_edge} {
-        incr misplaced
-        if {$misplaced <= 5} {
-          lappend problems [format "pin %s at (%.3f, %.3f) on %s, not on the %s edge on %s" $name \
-            [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] $box_layer $edge $layer]
-        }
-      }
+      lappend shapes [list [[$box getTechLayer] getName] [expr {double([$box xMin]) / $dbu}] \
+        [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     }
   }
-  if {$boxes == 0} {
+  if {[llength $shapes] == 0} {
     lappend problems "pin $name has no shape"
+    continue
+  }
+  foreach shape $shapes {
+    set found 0
+    foreach place [dict get $recorded $name] {
+      if {[lindex $place 0] eq [lindex $shape 0] && [tcl::mathfunc::max {*}[lmap a [lrange $place 1 4] b [lrange $shape 1 4] \
+          {expr {abs($a - $b)}}]] < 0.0005} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      incr misplaced
+      if {$misplaced <= 5} {
+        lappend problems [format "pin %s at (%.4f, %.4f) on %s, not at its released place %s" $name [lindex $shape 1] \
+          [lindex $shape 2] [lindex $shape 0] [dict get $recorded $name]]
+      }
+    }
   }
   incr checked
 }
-puts "views_check: $corner: $checked pins checked against their edges in $::env(CHECK_PINS) ($horizontal west and east, $vertical south and north), $misplaced misplaced"
+if {$checked != [dict size $recorded]} {
+  lappend problems "$checked pins in the LEF, [dict size $recorded] in $::env(CHECK_PINS)"
+}
+puts "views_check: $corner: $checked pins checked against their released places in $::env(CHECK_PINS), $misplaced misplaced"
 
 if {[llength $problems] > 0} {
   foreach problem $problems {

@@ -71,10 +71,11 @@ $(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(2) $(FLOW_DIR)/$(3) $(STAGE_DEPENDS) $
 	$(TIME) $(OPENROAD) $(FLOW_DIR)/$(3) > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
 endef
 
-$(eval $(call stage,2_1_floorplan,1_synth.v,floorplan.tcl,$(FLOW_DIR)/pins.tcl))
+$(eval $(call stage,2_1_floorplan,1_synth.v,floorplan.tcl,$(FLOW_DIR)/pin_places.tcl $(FLOW_DIR)/pin_places.txt))
 $(eval $(call stage,2_2_floorplan_pdn,2_1_floorplan.odb,pdn.tcl))
 $(eval $(call stage,2_floorplan,2_2_floorplan_pdn.odb,scan.tcl,$(FLOW_DIR)/scan_swap.tcl))
-$(eval $(call stage,3_3_place_gp,2_floorplan.odb,global_place.tcl,$(FLOW_DIR)/pins.tcl $(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/scan_stitch.tcl))
+$(eval $(call stage,3_2_place_td,2_floorplan.odb,global_place.tcl))
+$(eval $(call stage,3_3_place_gp,3_2_place_td.odb,clock_stitch.tcl,$(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/scan_stitch.tcl))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp.odb,resize.tcl))
 $(eval $(call stage,3_place,3_4_place_resized.odb,detail_place.tcl))
 $(eval $(call stage,4_1_cts,3_place.odb,cts.tcl))
@@ -88,6 +89,20 @@ $(eval $(call stage,6_final,6_1_fill.odb,eco.tcl,$(FLOW_DIR)/eco_corner.tcl))
 $(REPORTS_DIR)/6_final_timing.rpt: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/report.tcl $(STAGE_DEPENDS)
 	echo "6_report" >> $(LOG_DIR)/times.txt
 	$(TIME) $(OPENROAD) $(FLOW_DIR)/report.tcl > $(LOG_DIR)/6_report.log 2>&1 || (tail -20 $(LOG_DIR)/6_report.log; exit 1)
+
+# Figures of a stage: clock network, hold buffers, cells, clock power at TT, timing at SS and FF, each corner in a
+# session of its own. The final block is timed on the SPEF of its timing report.
+FIGURES_STAGE ?= 6_final
+.PHONY: figures
+figures: $(REPORTS_DIR)/$(FIGURES_STAGE)_figures.rpt
+$(REPORTS_DIR)/4_cts_figures.rpt: FIGURES_PARASITICS = placement
+$(REPORTS_DIR)/5_1_grt_figures.rpt: FIGURES_PARASITICS = global_route
+$(REPORTS_DIR)/6_final_figures.rpt: FIGURES_PARASITICS = spef
+$(REPORTS_DIR)/6_final_figures.rpt: $(REPORTS_DIR)/6_final_timing.rpt
+$(REPORTS_DIR)/%_figures.rpt: $(RESULTS_DIR)/%.odb $(FLOW_DIR)/figures.tcl $(STAGE_DEPENDS)
+	FIGURES_ODB=$< FIGURES_PARASITICS=$(FIGURES_PARASITICS) FIGURES_SPEF=$(RESULTS_DIR)/6_final.spef FIGURES_REPORT=$@ \
+	  openroad -exit -no_init -threads 4 $(FLOW_DIR)/figures.tcl > $(LOG_DIR)/$*_figures.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/$*_figures.log; exit 1)
 
 # GDS from the final DEF, with the platform's layer map and the cells kept as instances
 # KLayout reads the LEF paths of the technology file from the DEF's folder, so the file is written for that folder.
@@ -143,6 +158,12 @@ $(VIEW_DIR)/mts_%.sdc: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(PROJEC
 	VIEW_KIND=constraints VIEW_MODE=$* VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIB_FILES)" VIEW_DIR=$(VIEW_DIR) \
 	  VIEW_SDC=$(PROJECT_DIR)/constraints/$*.sdc $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOG_DIR)/views_$*_sdc.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/views_$*_sdc.log; exit 1)
+
+# Pin places of release 1.1, from its final database (PIN_PLACES_ODB)
+.PHONY: pin-record
+pin-record:
+	test -f "$(PIN_PLACES_ODB)"
+	PIN_PLACES_ODB=$(PIN_PLACES_ODB) $(OPENROAD) $(FLOW_DIR)/pin_places.tcl > $(LOG_DIR)/pin_record.log 2>&1
 
 # Feed points of the IR analysis, for the [power] table of the sign-off configuration
 .PHONY: power-sources

@@ -1,12 +1,16 @@
-# Clock gates split by location
+# Clock gates by spread, each driving its flip-flops directly or through one level of leaf buffers
 # Synthesis gives each enable one gate, and the scatter FIFO entries, holding registers and lane registers spread
-# their flip-flops over 100 to 160 um. The tree builder then makes three levels below such a gate and pads the other
-# branches to match, which put the latest clock pins 40 ps over the insertion target and the gate pins themselves
-# 250 ps earlier than their registers. Each gate whose registers span more than a tile is cloned once a tile, by
-# median cuts of its registers along the longer side, and each copy stands at its registers' centroid.
+# their flip-flops over 100 to 160 um. The tree builder puts two buffer levels below every gate it is given, so the
+# gated nets are built here instead and the builder is given only the nets above the gates. A gate's flip-flops are
+# cut into leaves by median cuts, and a gate whose leaves spread too far is cloned once a part.
 
-set gate_tile_um 35.0
-set gate_sinks_max 64
+set leaf_flops_max 32
+set leaf_span_um 30.0
+set direct_flops_max 16
+set direct_span_um 20.0
+set gate_leaves_max 6
+set gate_span_um 70.0
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 
 proc gate_sinks {net} {
   set sinks {}
@@ -23,38 +27,45 @@ proc sink_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Median cuts until each part fits a tile and holds few enough registers
-proc tile_parts {sinks tile sinks_max} {
-  set xs {}
-  set ys {}
-  foreach iterm $sinks {
-    lassign [sink_point $iterm] x y
-    lappend xs $x
-    lappend ys $y
+proc centroid {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
   }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $tile && [llength $sinks] <= $sinks_max} {
-    return [list $sinks]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set keyed {}
-  foreach iterm $sinks {
-    lappend keyed [list [lindex [sink_point $iterm] $axis] $iterm]
-  }
-  set sorted {}
-  foreach pair [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $pair 1]
-  }
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [tile_parts [lrange $sorted 0 [expr {$half - 1}]] $tile $sinks_max] \
-    [tile_parts [lrange $sorted $half end] $tile $sinks_max]]
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-# Gate sized by its registers, since the tree below a tile's gate is a single leaf at most
-proc gate_master {count} {
-  set size [expr {$count <= 16 ? "x1" : ($count <= 40 ? "x2" : "x3")}]
-  return [[ord::get_db] findMaster ICG${size}_ASAP7_75t_L]
+proc span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# Median cuts of items {point payload} along the longer side until each part fits
+proc cut {items limit count_max} {
+  set points [lmap item $items {lindex $item 0}]
+  if {[llength $items] <= 1 || ([span $points] <= $limit && [llength $items] <= $count_max)} {
+    return [list $items]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex $a 0 $axis] - [lindex $b 0 $axis]}
+  }} $axis] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cut [lrange $sorted 0 [expr {$half - 1}]] $limit $count_max] \
+    [cut [lrange $sorted $half end] $limit $count_max]]
+}
+
+# Gate cells from the slow corner's models: an ICGx5 drives 27 fF within 60 ps, about 16 clock pins with their wire
+proc gate_master {direct count} {
+  set size [expr {$direct && $count <= 8 ? "x3" : "x5"}]
+  return [[ord::get_db] findMaster ICG${size}_ASAP7_75t_SL]
 }
 
 set gates {}
@@ -64,50 +75,85 @@ foreach inst [$block getInsts] {
   }
 }
 
-set split_gates 0
-set added_gates 0
+set dbu_leaf_span [expr {round($leaf_span_um * $dbu)}]
+set dbu_gate_span [expr {round($gate_span_um * $dbu)}]
+set counts [dict create gates 0 direct 0 split 0 copies 0 leaves 0 flops 0]
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} {
     continue
   }
-  set parts [tile_parts [gate_sinks $output] [expr {round($gate_tile_um * $dbu)}] $gate_sinks_max]
+  set sinks [gate_sinks $output]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  dict incr counts gates
+  dict incr counts flops [llength $sinks]
+  set items [lmap iterm $sinks {list [sink_point $iterm] $iterm}]
+  set points [lmap item $items {lindex $item 0}]
+
+  # Gate that drives its flip-flops directly
+  if {[llength $sinks] <= $direct_flops_max && [span $points] <= round($direct_span_um * $dbu)} {
+    $gate swapMaster [gate_master 1 [llength $sinks]]
+    lassign [centroid $points] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    dict incr counts direct
+    continue
+  }
+
+  # Leaves, then parts of at most a gate's span
+  set leaves [cut $items $dbu_leaf_span $leaf_flops_max]
+  set leaf_items [lmap leaf $leaves {list [centroid [lmap item $leaf {lindex $item 0}]] $leaf}]
+  set parts [cut $leaf_items $dbu_gate_span $gate_leaves_max]
+  if {[llength $parts] > 1} {
+    dict incr counts split
+  }
   set index 0
   foreach part $parts {
     if {$index == 0} {
       set copy $gate
       set net $output
     } else {
-      set copy [odb::dbInst_create $block [gate_master [llength $part]] "[$gate getName]_tile$index"]
+      set copy [odb::dbInst_create $block [gate_master 0 0] "[$gate getName]_part$index"]
       foreach pin {CLK ENA SE} {
         set source [[$gate findITerm $pin] getNet]
         if {$source ne "NULL"} {
           [$copy findITerm $pin] connect $source
         }
       }
-      set net [odb::dbNet_create $block "[$output getName]_tile$index"]
+      set net [odb::dbNet_create $block "[$output getName]_part$index"]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      incr added_gates
+      dict incr counts copies
     }
-    $copy swapMaster [gate_master [llength $part]]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $part {
-      lassign [sink_point $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $copy swapMaster [gate_master 0 0]
+    lassign [centroid [lmap leaf_item $part {lindex $leaf_item 0}]] x y
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+
+    set leaf_index 0
+    foreach leaf_item $part {
+      lassign $leaf_item point leaf
+      set name "[$copy getName]_leaf$leaf_index"
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      set leaf_net [odb::dbNet_create $block "${name}_clk"]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf_net
+      foreach item $leaf {
+        set iterm [lindex $item 1]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      $buffer setLocation {*}$point
+      $buffer setPlacementStatus PLACED
+      incr leaf_index
+      dict incr counts leaves
+    }
     incr index
   }
-  if {$index > 1} {
-    incr split_gates
-  }
 }
-puts "clock_gates: [llength $gates] gates, $split_gates split into $added_gates more, tiles of $gate_tile_um um"
+puts [format "clock_gates: %d gates over %d flip-flops, %d driving them directly, %d split into %d more, %d leaf buffers" \
+  [dict get $counts gates] [dict get $counts flops] [dict get $counts direct] [dict get $counts split] \
+  [dict get $counts copies] [dict get $counts leaves]]

@@ -20,12 +20,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Trees
-# SLVT buffers take about 60 ps off the insertion of LVT ones. The clock gates were split by tile at placement, so each
-# gated net holds at most 64 flip-flops within 35 um and gets one or two levels, and the clusters of up to 40
-# flip-flops within 50 um serve the ungated registers.
+# Trees above the gates
+# The gated nets and their leaves were built at placement, so the builder is given the port nets alone. Its sinks are
+# then the gates' clock pins and the ungated registers, which it clusters into leaves of up to 40 within 50 um.
+set root_nets [lmap port {core_clk cfg_clk} {[[$block findBTerm $port] getNet] getName}]
 clock_tree_synthesis -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
-  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 50 -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 50 -repair_clock_nets -apply_ndr none \
+  -dont_use_dummy_load -clk_nets $root_nets
 
 # Clock gates of core_clk
 set core_nets [tree_nets core_clk 0]
@@ -37,33 +38,259 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $gates] clock gates on core_clk"
 
-# SRAM clock pins on leaf buffers of their own
-# The ungated registers are few and far from tile A, and their leaves 90 to 100 um from its clock pins put the macros
-# 160 ps after their registers. Each macro gets a buffer beside its clock pin instead, fed from the clock net of the
-# nearest clock gate. That buffer stands in for the gate, so the macro is clocked with the gated registers that feed
-# it, a gate's delay and one buffer level ahead of them, which adds hold margin at the 50 ps SRAM inputs.
-foreach iterm $ram_clock_pins {
-  set pin [$iterm getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set nearest ""
-  set best 0
-  foreach gate $gates {
-    lassign [$gate getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $gate
-      set best $distance
+# Leaf drivers sized
+# A leaf driver whose clock pins are slower than 45 ps at the slow corner is swapped for the next larger buffer or
+# gate. The 15 ps below the limit covers the difference between this estimate and the routed block.
+set_propagated_clock [all_clocks]
+set clock_slew_max_ss 45.0
+set larger {
+  BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+  ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+}
+proc slow_clock_drivers {limit} {
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set iterm [$inst findITerm clk]
+    } elseif {[regexp {^(SDFH|DFF|ICG)} [$master getName]]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > $limit} {
+      dict incr drivers [[[$iterm getNet] getFirstOutput] getInst]
     }
   }
+  return $drivers
+}
+set resized 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set drivers [slow_clock_drivers $clock_slew_max_ss]
+  set swapped 0
+  dict for {driver pins} $drivers {
+    set name [[$driver getMaster] getName]
+    if {[dict exists $larger $name]} {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $larger $name]]
+      incr swapped
+    }
+  }
+  incr resized $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+set left 0
+dict for {driver pins} [slow_clock_drivers $clock_slew_max_ss] {
+  incr left $pins
+}
+puts [format "cts: %d leaf drivers made larger for clock pins over %.0f ps at slow, %d such pins left" $resized \
+  $clock_slew_max_ss $left]
+
+# Branches balanced
+# The builder balances the gates' clock pins and its own leaves, but not what lies below the gates, so a branch is
+# the gate with its leaves, or one of the builder's leaf buffers, and early branches get delay buffers at their input.
+# Arrivals are the mean over each branch's registers at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc register_clock_pin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDFH|DFF)} $master]} {
+    return [get_pins [$inst getName]/CLK]
+  }
+  return ""
+}
+proc branch_heads {port} {
+  set heads [dict create]
+  foreach net [tree_nets $port 1] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set pin [register_clock_pin [$iterm getInst]]
+      if {$pin eq ""} {
+        continue
+      }
+      # Head: the gate above a leaf, the leaf buffer of the builder, or the gate that drives the register
+      set driver [[$net getFirstOutput] getInst]
+      set head $driver
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        set above [[[$driver findITerm A] getNet] getFirstOutput]
+        if {$above ne "NULL" && [string match ICG* [[[$above getInst] getMaster] getName]]} {
+          set head [$above getInst]
+        }
+      }
+      dict lappend heads $head $pin
+    }
+  }
+  return $heads
+}
+proc branch_arrivals {heads} {
+  set arrivals [dict create]
+  dict for {head pins} $heads {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    dict set arrivals $head [expr {$sum / [llength $pins]}]
+  }
+  return $arrivals
+}
+proc head_input {head} {
+  set master [[$head getMaster] getName]
+  return [$head findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+}
+
+set balance_cell BUFx2_ASAP7_75t_SL
+set balance_buffers 0
+foreach port {core_clk cfg_clk} {
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set heads [branch_heads $port]
+    set arrivals [branch_arrivals $heads]
+    set sorted [lsort -real [dict values $arrivals]]
+    if {$round == 0} {
+      set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+    }
+    puts [format "cts: %s round %d: %d branches, arrival at slow %.1f to %.1f ps, target %.1f ps" $port $round \
+      [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
+    set step [expr {$round == 0 ? 18.0 : 12.0}]
+    set added 0
+    dict for {head arrival} $arrivals {
+      set count [expr {int(($target - $arrival) / $step + 0.5)}]
+      if {$round > 0} {
+        set count [expr {$target - $arrival > 8.0 ? 1 : 0}]
+      }
+      set input [head_input $head]
+      lassign [$head getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name balance_$balance_buffers
+        insert_buffer -buffer_cell $balance_cell -load_pins [get_pins [$head getName]/[[$input getMTerm] getName]] \
+          -buffer_name $name -net_name ${name}_clk -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr balance_buffers
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+}
+puts "cts: $balance_buffers buffers balance the branches"
+
+# SRAM clock pins ahead of their input registers
+# Each SRAM needs 50 ps of hold at its inputs at every corner, so its clock pin is fed from a tree net whose arrival
+# puts the pin at least 80 ps ahead of its input registers at the slow corner, about 50 ps at the fast one. The pin
+# gets a buffer of its own, hung on the tree net that has a load within 40 um of it at the right arrival. The buffer's
+# delay is taken as 30 ps first and then as measured, and delay buffers at the pin take up most of what is left.
+set ram_lead 80.0
+set tree_loads {}
+foreach net [tree_nets core_clk 1] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach load [$net getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      lappend tree_loads [list $net [get_property $pin arrival_max_rise] {*}[[$load getInst] getLocation]]
+    }
+  }
+}
+proc ram_feed {loads pin_x pin_y target delay} {
+  set best ""
+  set earliest ""
+  foreach load $loads {
+    lassign $load net arrival x y
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$distance > 40.0} {
+      continue
+    }
+    if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+      set earliest [list $net $arrival $distance]
+    }
+    if {$arrival + $delay <= $target && ($best eq "" || $arrival > [lindex $best 1])} {
+      set best [list $net $arrival $distance]
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  if {$earliest eq ""} {
+    error "cts: no tree net within 40 um of an SRAM clock pin"
+  }
+  return $earliest
+}
+proc ram_registers {ram} {
+  set block [ord::get_db_block]
+  set sum 0.0
+  set count 0
+  foreach pin [get_fanin -to [get_pins $ram/* -filter "direction == input"] -startpoints_only -flat] {
+    set inst [$block findInst [regsub {/[^/]+$} [get_full_name $pin] {}]]
+    if {$inst ne "NULL" && [register_clock_pin $inst] ne ""} {
+      set sum [expr {$sum + [get_property [register_clock_pin $inst] arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no input register found for $ram"
+  }
+  return [expr {$sum / $count}]
+}
+set ram_feeds {}
+foreach iterm $ram_clock_pins {
   set ram [[$iterm getInst] getName]
-  set feed [[$nearest findITerm CLK] getNet]
-  $iterm connect $feed
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $ram/clk] \
-    -location [list [expr {double($pin_x) / $dbu - 4.0}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name ${ram}_clock_buffer -net_name ${ram}_clock
-  puts [format "cts: %s/clk on a buffer of its own, fed from %s of %s, %.1f um away" $ram [$feed getName] \
-    [$nearest getName] [expr {double($best) / $dbu}]]
+  set registers [ram_registers $ram]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [ram_feed $tree_loads $pin_x $pin_y [expr {$registers - $ram_lead}] 30.0] feed arrival
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] ${ram}_clock_buffer]
+  set ram_net [odb::dbNet_create $block ${ram}_clock]
+  $ram_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $ram_net
+  $iterm connect $ram_net
+  $buffer setLocation [expr {$pin_x - 4 * $dbu}] $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend ram_feeds [list $ram $buffer $pin_x $pin_y $registers $arrival]
+}
+estimate_parasitics -placement
+foreach entry $ram_feeds {
+  lassign $entry ram buffer pin_x pin_y registers arrival
+  set delay [expr {[get_property [get_pins $ram/clk] arrival_max_rise] - $arrival}]
+  lassign [ram_feed $tree_loads $pin_x $pin_y [expr {$registers - $ram_lead}] $delay] feed arrival distance
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $feed
+  puts [format "cts: %s/clk fed from %s at %.1f ps, %.1f um away, %.1f ps to the pin" $ram [$feed getName] $arrival \
+    $distance $delay]
+}
+estimate_parasitics -placement
+set ram_delays 0
+foreach entry $ram_feeds {
+  lassign $entry ram buffer pin_x pin_y registers
+  set spare [expr {$registers - $ram_lead - [get_property [get_pins $ram/clk] arrival_max_rise]}]
+  for {set index 0} {$index < int($spare / 18.0)} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$buffer getName]/A] \
+      -buffer_name ${ram}_clock_delay$index -net_name ${ram}_clock_delay$index \
+      -location [list [expr {double($pin_x) / $dbu - 6.0}] [expr {double($pin_y) / $dbu}]]
+    incr ram_delays
+  }
+}
+estimate_parasitics -placement
+puts "cts: $ram_delays delay buffers ahead of the SRAM clock buffers"
+foreach entry $ram_feeds {
+  lassign $entry ram buffer pin_x pin_y registers
+  set pin_arrival [get_property [get_pins $ram/clk] arrival_max_rise]
+  puts [format "cts: %s/clk at %.1f ps, %.1f ps ahead of its input registers at slow" $ram $pin_arrival \
+    [expr {$registers - $pin_arrival}]]
 }
 
 # Propagated clocks and the port budgets against them
@@ -103,66 +330,6 @@ while {$core_mean - $cfg_mean > $step / 2 && $delay_buffers < 40} {
 }
 puts [format "cts: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps before and %.1f ps after %d delay buffers" \
   $core_mean $cfg_before $cfg_mean $delay_buffers]
-
-# Long leaves
-# Before the clock gates were split by tile, leaves of gates whose flip-flops spread over 100 um or more reached pins
-# up to 165 ps of slew at SS in this estimate, and 64 ps at typical on the routed block against the 60 ps limit. With
-# the split, no pin is over 45 ps here. A leaf with a slower pin would get a buffer at the centroid of its slow pins,
-# and the 15 ps below the limit covers the difference between this estimate and the routed block.
-set clock_slew_max_ss 45.0
-proc slow_clock_pins {limit} {
-  set found [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set iterm [$inst findITerm clk]
-    } elseif {[regexp {^(SDFH|DFF|ICG)} [$master getName]]} {
-      set iterm [$inst findITerm CLK]
-    } else {
-      continue
-    }
-    if {[$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin slew_max] > $limit} {
-      dict lappend found [[$iterm getNet] getName] $iterm
-    }
-  }
-  return $found
-}
-set leaf_buffers 0
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set slow_pins [slow_clock_pins $clock_slew_max_ss]
-  if {[dict size $slow_pins] == 0} {
-    break
-  }
-  dict for {net_name iterms} $slow_pins {
-    set sum_x 0
-    set sum_y 0
-    set pins {}
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-    set count [llength $iterms]
-    set name leaf_buffer_$leaf_buffers
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -buffer_name $name -net_name ${name}_clk \
-      -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
-    incr leaf_buffers
-  }
-}
-estimate_parasitics -placement
-set left [slow_clock_pins $clock_slew_max_ss]
-set left_count 0
-dict for {net_name iterms} $left {
-  incr left_count [llength $iterms]
-}
-puts [format "cts: %d leaf buffers for clock pins over %.0f ps at slow, %d such pins left" $leaf_buffers \
-  $clock_slew_max_ss $left_count]
 
 # Legal and supplied
 detailed_placement

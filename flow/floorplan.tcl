@@ -106,8 +106,9 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Pins by edge, placed here and again next to their logic after a first placement
-source $::env(FLOW_DIR)/pins.tcl
-place_pins -hor_layers M4 -ver_layers M5 {*}$pin_keepouts
+# Pins as released
+# Release 1.2 keeps release 1.1's pin places and order, so the pins are placed from its record.
+source $::env(FLOW_DIR)/pin_places.tcl
+place_recorded_pins $block $::env(FLOW_DIR)/pin_places.txt
 
 write_db $::env(RESULTS_DIR)/2_1_floorplan.odb

@@ -130,6 +130,15 @@ namespace eval scan_stitch {
     return $fallback
   }
 
+  # Net of the clock gate above a leaf, or the leaf net itself where a gate or the tree drives it directly
+  proc gate_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+  }
+
   # Scan flip-flops by clock
   array unset flops
   array set flops {}
@@ -149,17 +158,15 @@ namespace eval scan_stitch {
       error "scan_stitch: clock of $name traces to '$root', which has no chains"
     }
     lassign [$inst getLocation] x y
-    lappend flops($root) [list $inst $x $y [[$inst findITerm CLK] getNet]]
+    set leaf_net [[$inst findITerm CLK] getNet]
+    lappend flops($root) [list $inst $x $y [gate_net $leaf_net] $leaf_net]
   }
 
-  # Order of a run north (1) or south (-1) through one half of a slab
-  # Flip-flops under one clock gate stay together, since the tree gives each gate's registers about one arrival, while
-  # arrivals under different gates differ by up to 170 ps, which a link between them pays for in hold buffers. Groups
-  # are visited by their mean height, each group by height.
-  proc run_order {members direction} {
+  # Members grouped by the element at key, groups in order of their mean height
+  proc groups_by_height {members key direction} {
     array set group {}
     foreach member $members {
-      lappend group([lindex $member 3]) $member
+      lappend group([lindex $member $key]) $member
     }
     set keys {}
     foreach net [array names group] {
@@ -169,12 +176,21 @@ namespace eval scan_stitch {
       }
       lappend keys [list $net [expr {$direction * double($sum) / [llength $group($net)]}]]
     }
+    return [lmap key [lsort -real -index 1 $keys] {set group([lindex $key 0])}]
+  }
+
+  # Order of a run north (1) or south (-1) through one half of a slab
+  # Flip-flops under one clock gate stay together, and under one leaf within it, so that a link joins two
+  # flip-flops of one gate's tree wherever it can. Gates and leaves are visited by their mean height.
+  proc run_order {members direction} {
     set order {}
-    foreach key [lsort -real -index 1 $keys] {
-      if {$direction > 0} {
-        lappend order {*}[lsort -integer -index 2 $group([lindex $key 0])]
-      } else {
-        lappend order {*}[lsort -integer -decreasing -index 2 $group([lindex $key 0])]
+    foreach gate [groups_by_height $members 3 $direction] {
+      foreach leaf [groups_by_height $gate 4 $direction] {
+        if {$direction > 0} {
+          lappend order {*}[lsort -integer -index 2 $leaf]
+        } else {
+          lappend order {*}[lsort -integer -decreasing -index 2 $leaf]
+        }
       }
     }
     return $order
