@@ -83,7 +83,8 @@ $(eval $(call stage,4_cts,4_1_cts.odb,cts_repair.tcl))
 $(eval $(call stage,5_1_grt,4_cts.odb,global_route.tcl))
 $(eval $(call stage,5_route,5_1_grt.odb,detail_route.tcl))
 $(eval $(call stage,6_1_fill,5_route.odb,fill.tcl))
-$(eval $(call stage,6_final,6_1_fill.odb,eco.tcl,$(FLOW_DIR)/eco_corner.tcl))
+$(eval $(call stage,6_final,6_1_fill.odb,eco.tcl,$(FLOW_DIR)/eco_corner.tcl $(FLOW_DIR)/eco_route.tcl \
+  $(FLOW_DIR)/eco_route_scratch.tcl $(FLOW_DIR)/nets_over.py))
 
 # Parasitics and timing of the final layout
 $(REPORTS_DIR)/6_final_timing.rpt: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/report.tcl $(STAGE_DEPENDS)

@@ -42,16 +42,22 @@ set swapped [llength $swaps]
 
 if {[dict size $touched] == 0 && $swapped == 0} {
   puts "eco: nothing to repair at any corner, so the routed database is written unchanged"
+  set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
+  puts $report "nothing to repair at any corner"
+  puts $report "nets routed again: 0"
+  close $report
   read_db $results/6_1_fill.odb
   write_db $results/6_final.odb
   write_def $results/6_final.def
   exit
 }
 
-# The corner sessions' databases hold the wires as extraction reordered them, and KLayout's DEF reader drops the
-# short end segments of such paths (16 M2 shapes went missing from the GDS). Swaps alone are therefore made again
-# on the routed block as it was written by the router; a new route writes wires of its own.
+# Swaps alone are made again on the routed block as the router wrote it, since the corner sessions' databases hold
+# the wires as extraction reordered them, and KLayout's DEF reader drops the short end segments of such paths (16 M2
+# shapes went missing from the GDS). Cells swapped to their SLVT twins keep their pins and wires, so a repair of
+# swaps alone is routed no further.
 if {[dict size $touched] == 0} {
+  puts "eco: $swapped cells swapped to their SLVT twins and no net touched, so no net is routed again"
   read_db $results/6_1_fill.odb
   set block [ord::get_db_block]
   foreach name $swaps {
@@ -62,53 +68,23 @@ if {[dict size $touched] == 0} {
     regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin
     $inst swapMaster [[ord::get_db] findMaster $twin]
   }
+  set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
+  puts $report "nets routed again: 0"
+  close $report
 } else {
-  read_db $results/6_eco_FF.odb
-  set block [ord::get_db_block]
-}
-
-# Route again
-# The router routes every net that has guides, over whatever wires the net already has, and it rips up the nets
-# around a changed one, which then need guides of their own. On the second run's block, routing only the touched
-# nets left 3,850 nets open and crashed, and routing on the old guides laid new wires over the old ones (2.5 million
-# markers in the first pass). So every signal wire goes, and the block is routed again, globally and in detail,
-# as at the route stage, on cells that the corner sessions have repaired. Cells swapped to their SLVT twins keep
-# their pins and wires, so a repair of swaps alone is routed no further.
-set rerouted 0
-if {[dict size $touched] == 0} {
-  puts "eco: $swapped cells swapped to their SLVT twins and no net touched, so no net is routed again"
-} else {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-    $net clearGuides
-  }
-  puts "eco: [dict size $touched] nets touched, $rerouted nets to route again"
-  pin_access
-  global_route -congestion_iterations 50 -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-
-  # Unrouted nets and markers
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-  }
-  if {[llength $unrouted] > 0} {
-    error "eco: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
-  }
-  set file [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  set markers [regexp -all {violation type} [read $file]]
+  # Route of the touched nets and of the nets whose wires cross new or changed cells, on the routed block with
+  # every other wire kept (flow/eco_route.tcl). It writes its counts to the report and stops on a marker.
+  set file [open $results/6_eco_nets.txt w]
+  puts $file [join [dict keys $touched] \n]
   close $file
-  if {$markers > 0} {
-    error "eco: $markers markers of the router's checker left"
-  }
-  puts "eco: $rerouted nets routed again, no markers"
+  set ::env(ECO_NETS) $results/6_eco_nets.txt
+  set ::env(ECO_CELLS) $results/6_eco_FF.cells
+  set ::env(ECO_ROUTE_WORK) $results/6_eco_route
+  set ::env(ECO_ROUTE_OUTPUT) $results/6_eco_route.odb
+  puts "eco: [dict size $touched] nets touched, routed with their neighbours alone"
+  exec openroad -exit -no_init -threads [ord::thread_count] $::env(FLOW_DIR)/eco_route.tcl >@ stdout 2>@ stderr
+  read_db $results/6_eco_route.odb
+  set block [ord::get_db_block]
 }
 
 # Fillers, each flavour its own, where the corner sessions took them out, and supplies
@@ -141,5 +117,6 @@ foreach corner {TT SS FF} {
   corner_session $corner 6_final.odb "" "after the ECO"
 }
 set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
-puts $report "cells swapped to their SLVT twins: $swapped; nets routed again: $rerouted; stage time: [expr {[clock seconds] - $start}] s"
+puts $report "cells swapped to their SLVT twins: $swapped"
+puts $report "stage time: [expr {[clock seconds] - $start}] s"
 close $report

@@ -207,8 +207,14 @@ switch $corner {
     repair_design -slew_margin 3 -cap_margin 3
   }
   FF {
-    # Hold with a 5 ps margin, for the nets routed again and the 0.6 ps between this timing and sign-off's
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose
+    # Hold with a 5 ps margin, for the nets routed again and the 0.6 ps between this timing and sign-off's.
+    # ECO_TEST_HOLD_MARGIN is set only by the test of the stage's route (tests/cases/eco_route.mk), which raises
+    # the margin so that a block with nothing to repair gets hold buffers.
+    set hold_margin 5
+    if {[info exists ::env(ECO_TEST_HOLD_MARGIN)]} {
+      set hold_margin $::env(ECO_TEST_HOLD_MARGIN)
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
   }
 }
 
@@ -265,3 +271,28 @@ puts "eco: $corner touched [dict size $touched] nets, [llength $swapped] cells s
 
 figures "after its repair, before routing"
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
+# Cells, ports and nets as repaired, from which the route makes the repairs again on the routed block
+set file [open $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].cells w]
+foreach inst [$block getInsts] {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  set location [$inst getLocation]
+  puts $file [list cell [$inst getName] [[$inst getMaster] getName] {*}$location [$inst getOrient] \
+    [$inst getPlacementStatus] $pins]
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  puts $file [list port [$bterm getName] [expr {$net eq "NULL" ? "" : [$net getName]}]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    puts $file [list net [$net getName] [$net getSigType]]
+  }
+}
+close $file
