@@ -60,6 +60,7 @@ def main():
 
     found = {}
     section = False
+    ended = False
     statement = []
     with open(arguments.def_file) as file:
         for line in file:
@@ -67,6 +68,7 @@ def main():
                 section = True
                 continue
             if line.startswith("END NETS"):
+                ended = True
                 break
             if not section:
                 continue
@@ -85,6 +87,9 @@ def main():
                 for name, bx1, by1, bx2, by2 in boxes:
                     if x1 <= bx2 and x2 >= bx1 and y1 <= by2 and y2 >= by1:
                         found.setdefault(net, set()).add(name)
+    if not ended:
+        print(f"nets_over: no whole NETS section in {arguments.def_file}", file=sys.stderr)
+        return 1
     for net in sorted(found):
         print(net)
     print(f"nets_over: {len(found)} nets cross the {len(boxes)} cells on M1 or M2", file=sys.stderr)
