@@ -73,8 +73,14 @@ module mts_ingress (
 
   wire move = head_valid & ~stall;
   wire head_free = move | ~head_valid;
-  wire head_load = head_free & (spare_valid | take);
   wire spare_load = take & (head_free ? spare_valid : 1'b1);
+
+  // The skid registers load whenever the port is ready, offered a beat or
+  // not, so their clock gate enables come from registers alone and not from
+  // s_axis_tvalid, which arrives late at the gates. A register loaded
+  // without a beat is never read, since its valid flag stays low.
+  wire head_enable = head_free & (spare_valid | s_axis_tready);
+  wire spare_enable = s_axis_tready & (head_free ? spare_valid : 1'b1);
   wire [1:0] skid_count = {1'b0, head_valid} + {1'b0, spare_valid};
   wire [1:0] skid_count_next = skid_count + {1'b0, take} - {1'b0, move};
 
@@ -95,14 +101,14 @@ module mts_ingress (
 
   mts_clock_gate head_gate (
     .clk(clk),
-    .enable(head_load),
+    .enable(head_enable),
     .test_enable(test_enable),
     .gated_clk(head_clk)
   );
 
   mts_clock_gate spare_gate (
     .clk(clk),
-    .enable(spare_load),
+    .enable(spare_enable),
     .test_enable(test_enable),
     .gated_clk(spare_clk)
   );
