@@ -24,7 +24,7 @@ $(BUILD_DIR)/route.png: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/image.tcl
 	convert $@ -colors 32 -strip PNG8:$@
 
 # Sign-off: the whole flow to GDS, the whole run of the command, then the project's own checks and the check of the
-# hand-off views against the block
+# hand-off views against the block, and the figures of the clock tree, the global route and the final block
 # RECORD=1 writes the run's figures to runs/signoff.csv, which the check 'record' compares later runs with.
 # The own checks come from their own makefile, which stands beside this one once it exists.
 -include checks/checks.mk
@@ -34,5 +34,6 @@ signoff: $(RESULTS_DIR)/6_final.gds $(REPORTS_DIR)/6_final_timing.rpt $(BUILD_DI
 	  > $(LOG_DIR)/signoff.log 2>&1; \
 	  status=$$?; tail -40 $(LOG_DIR)/signoff.log; \
 	  $(MAKE) -C . own-checks || status=1; \
-	  $(MAKE) -C . views-check || status=1; exit $$status
+	  $(MAKE) -C . views-check || status=1; \
+	  for stage in 4_cts 5_1_grt 6_final; do $(MAKE) -C . figures FIGURES_STAGE=$$stage || status=1; done; exit $$status
 

@@ -62,26 +62,71 @@ proc slow_clock_drivers {limit} {
       continue
     }
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "cts: [$inst getName] is clocked from a port without a buffer"
+    }
     if {[get_property $pin slew_max] > $limit} {
-      dict incr drivers [[[$iterm getNet] getFirstOutput] getInst]
+      dict incr drivers [$driver getInst]
     }
   }
   return $drivers
 }
+# A buffer that is already the largest is split instead: the far half of its clock pins, cut at the median of its
+# longer side, moves to a copy placed at their centroid.
+proc split_leaf {driver} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set name "[$driver getName]_split[incr ::leaf_splits]"
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_clk]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink x y iterm
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+}
 set resized 0
-for {set round 0} {$round < 4} {incr round} {
+set split 0
+set leaf_splits 0
+for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   set drivers [slow_clock_drivers $clock_slew_max_ss]
-  set swapped 0
+  set changed 0
   dict for {driver pins} $drivers {
     set name [[$driver getMaster] getName]
     if {[dict exists $larger $name]} {
       $driver swapMaster [[ord::get_db] findMaster [dict get $larger $name]]
-      incr swapped
+      incr resized
+      incr changed
+    } elseif {[string match BUF* $name]} {
+      split_leaf $driver
+      incr split
+      incr changed
     }
   }
-  incr resized $swapped
-  if {$swapped == 0} {
+  if {$changed == 0} {
     break
   }
 }
@@ -90,8 +135,8 @@ set left 0
 dict for {driver pins} [slow_clock_drivers $clock_slew_max_ss] {
   incr left $pins
 }
-puts [format "cts: %d leaf drivers made larger for clock pins over %.0f ps at slow, %d such pins left" $resized \
-  $clock_slew_max_ss $left]
+puts [format "cts: %d leaf drivers made larger and %d split for clock pins over %.0f ps at slow, %d such pins left" \
+  $resized $split $clock_slew_max_ss $left]
 
 # Branches balanced
 # The builder balances the gates' clock pins and its own leaves, but not what lies below the gates, so a branch is

@@ -9,8 +9,10 @@ set_wire_rc -clock -layer M5
 # The SRAM inputs need 50 ps of hold, and scan_en stays free in these constraints, so the shift links are repaired too.
 estimate_parasitics -placement
 repair_design
+# Clock gates are clocked a gate and a leaf ahead of their flip-flops, so the paths into their enables end early.
+# Setup is repaired to 15 ps over what sign-off needs, to leave room for the global route.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
 detailed_placement

@@ -32,6 +32,7 @@ set_input_delay {*}$core -min 0 [concat $ingress_inputs $egress_inputs $scan_inp
 set_input_delay {*}$cfg -min 0 $control_inputs
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
 read_spef $spef
 
 # Figures of the corner, one line each in the stage's report

@@ -23,7 +23,7 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DI
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
 global_route -end_incremental
 detailed_placement
