@@ -234,11 +234,12 @@ puts "cts: $balance_buffers buffers balance the branches"
 # puts the pin at least 80 ps ahead of its input registers at the slow corner, about 50 ps at the fast one. The pin
 # gets a buffer of its own, hung on the tree net that has a load within 40 um of it at the right arrival. The buffer's
 # delay is taken as 30 ps first and then as measured, and delay buffers at the pin take up most of what is left.
+# Only nets ahead of the clock gates are candidates, so that no enable stops an SRAM's clock.
 set ram_lead 80.0
 set tree_loads {}
-foreach net [tree_nets core_clk 1] {
+foreach net [tree_nets core_clk 0] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL"} {
     continue
   }
   foreach load [$net getITerms] {
