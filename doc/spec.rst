@@ -668,15 +668,17 @@ flip-flop, 797 or 798 each at depth 12, so a full shift takes about 4.0 us at
 
 Synthesis maps the flip-flops to cells with a scan twin, and our own OpenROAD
 script swaps in ``SDFHx1`` and stitches the chains by location after global
-placement, since the stock replacement fails on ASAP7. Each chain runs north
-through one half of a slab of equal count and back south through the other,
-and within each half it takes the flip-flops of one clock gate together, since
-a link between two gates' trees is a hold path with the skew between them. ``SDFHx1`` has only a
-QN output, so each link inverts, and the shift simulation counts the
+placement, once the clock gates are built, since the stock replacement fails on
+ASAP7. Each chain runs north through one half of a slab of equal count and back
+south through the other, and within each half it takes the flip-flops of one
+clock gate together, and within a gate those of one leaf, since a link between
+two gates' trees is a hold path with the skew between them. ``SDFHx1`` has only
+a QN output, so each link inverts, and the shift simulation counts the
 inversions. The synchronizer flip-flops stay out of the chains, and no chain
 ends on a first synchronizer stage. Every ICG (``ICGx1_ASAP7_75t_L`` behind
-``mts_clock_gate``, and its copies of one to three times the drive) has its
-test enable tied to ``scan_en``, so the gated registers shift.
+``mts_clock_gate``, which the flow swaps for a larger SLVT gate, and the copies
+of split gates) has its test enable tied to ``scan_en``, so the gated registers
+shift.
 
 The scan ports stand in the RTL with the outputs tied low and the inputs
 unread, so the RTL and the layout have the same ports. They are listed as
@@ -810,7 +812,9 @@ lanes about 470, the table and histogram about 840, the FIFOs about 3,440, the
 compare about 1,290, the egress about 1,600 once its constant bits are gone,
 and the counters, register file and sequencer about 300). About 4,300 more are
 hold buffers at the 107 used inputs of each macro, which need 50 ps of hold at
-every corner (an estimate, from the typical-only view). Each entry of
+every corner (an estimate, from the typical-only view). Since release 1.2 that
+hold comes mainly from clocking each SRAM ahead of its input registers (see
+Clock trees). Each entry of
 ``SCATTER_DEPTH`` adds 420 flip-flops and their write multiplexers.
 
 ``SCATTER_DEPTH`` is chosen at the trial synthesis. Among the depths that the
@@ -979,39 +983,93 @@ rail.
 Clock trees
 -----------
 
-Both clock pins enter on the south edge near the middle. Each drives a
-balanced tree that reaches every flip-flop, ICG and SRAM clock pin within 350
-ps at SS, to match the neighbours on the shared tree. The SRAM clock pins are
-taken off the net before the tree is built and hung on leaf buffers of the
-register tree next to each macro afterwards, so the macros are clocked with the
-registers around them and not on a tree of their own. The ungated registers
-are few and lie mostly away from tile A, so a macro hung on their nearest leaf
-would be clocked about 160 ps after the registers that feed it. Each macro
-gets a buffer of its own beside its clock pin instead, fed from the clock net
-of the nearest clock gate. The buffer stands in for the gate, so the macro is
-clocked with the gated bank registers that feed it, slightly ahead of them,
-which adds hold margin at the SRAM inputs.
+Both clock pins enter on the south edge near the middle. Each drives a tree
+that reaches every flip-flop, ICG and SRAM clock pin within 350 ps at SS, to
+match the neighbours on the shared tree, with at most 60 ps of slew at every
+clock pin at TT. The flow builds the nets below the clock gates itself at
+placement, the tree builder adds the tree above them, and the SRAM clock pins
+are hung on the finished tree.
 
 Synthesis gives each enable one clock gate, and some groups spread far: a
 scatter FIFO entry's 105 flip-flops lie in a strip up to 160 um tall, next to
-the logic that reads each bit. Below such a gate the tree builder made three
-levels and then delayed the other branches to match, which put the latest
-flip-flops over 350 ps. So after placement each gate whose flip-flops span
-more than 35 um is cloned once a 35 um tile, with at most 64 flip-flops a
-copy, and each copy is placed at the centroid of its own flip-flops. The 98
-gates of synthesis become 596, and each gets two levels below it. A leaf whose
-clock pins still see more than 45 ps of slew at SS in the placement estimate
-would get one more buffer at the centroid of those pins. The ``cfg_clk`` tree
-is small and is given the insertion delay of the ``core_clk`` tree by a chain
-of buffers at its root, so that the timed paths between the domains see little
-skew.
+the logic that reads each bit. After timing-driven placement, each gate's
+flip-flops are cut into leaves by median cuts along the longer side until a
+leaf spans at most 30 um and holds at most 32 flip-flops. A gate with at most
+16 flip-flops within 20 um drives them directly. Any other gate drives a
+``BUFx8`` leaf buffer at the centroid of each leaf, and where its leaves spread
+over more than 70 um or number more than six, they are cut the same way into
+parts and the gate is cloned once a part, with the same clock, enable and test
+enable. Each gate and copy is placed at the centroid of what it drives. Every
+flip-flop is thus reached from its gate directly or through exactly one
+buffer.
+
+The cells are chosen from the Liberty models at SS. A gate is an ``ICGx5``, or
+an ``ICGx3`` where it drives at most eight flip-flops directly. An ``ICGx5``
+reaches 60 ps of output slew near 27 fF at SS (41 fF at TT), about 16 clock
+pins with their wire, which sets the limit for a gate that drives its
+flip-flops directly. A ``BUFx8`` reaches it near 40 fF at SS. Every gate and
+buffer of the clock trees is SLVT.
+
+At the clock-tree stage the tree builder (``clock_tree_synthesis``) is given
+only the nets of the two clock ports. Its sinks are then the clock pins of the
+gates and the ungated registers. It builds the tree above the gates from
+``BUFx8``, ``BUFx12`` and ``BUFx16f`` with a ``BUFx16f`` at the root, clusters
+the ungated registers into leaves of up to 40 within 50 um, and leaves the
+gated nets as they were built. It adds no dummy loads.
+
+Two steps follow. First, every buffer or gate whose clock pins see more than
+45 ps of slew at SS in the placement estimate is swapped for the next larger
+cell (``BUFx8``, ``BUFx12``, ``BUFx16f``, ``BUFx24``, and ``ICGx3``,
+``ICGx5``, ``ICGx8DC``). A ``BUFx24`` that is still too slow is split in two
+by a median cut of its clock pins. The 15 ps below the 60 ps limit covers the
+error of the estimate. Second, the branches are balanced, since the builder
+balances the clock pins of the gates but not what lies below them. A branch is
+a gate with its leaves, or one of the builder's leaf buffers, and its arrival
+is the mean clock arrival at its registers at SS. Every branch earlier than
+the 90th percentile gets ``BUFx2`` delay buffers at its input (about 18 ps
+each at SS), in up to three rounds.
+
+Each SRAM needs 50 ps of hold at its inputs at every corner. Its clock pin is
+taken off the net before the tree is built, because the builder would put the
+macros on a tree of their own, and afterwards the pin gets a ``BUFx12`` of its
+own beside it. The buffer hangs on the latest net ahead of the clock gates that
+has a load within
+40 um of the pin and still puts the pin at least 80 ps ahead of the mean
+arrival at the SRAM's input registers at SS, which is about 50 ps at FF. The
+buffer's delay is taken as 30 ps at first and then as measured, and ``BUFx2``
+delay buffers ahead of it take up what is left over 80 ps. Where no net within
+40 um is early enough, the buffer hangs on the earliest one, the pin ends less
+than 80 ps ahead, and hold repair covers the rest. The SRAM clock arrival is an
+estimate, because the macro has only a typical view.
+
+The ``cfg_clk`` tree is small and is given the insertion delay of the
+``core_clk`` tree by a chain of buffers at its root, so that the timed paths
+between the domains see little skew.
+
+Hold is repaired at both corners with a margin of 10 ps after the tree and 15
+ps at global route. The repair may use the kit's delay cell ``HB4xp67``
+(LVT), which the don't-use list bars with the other ``*xp*`` cells and the
+flow frees, since at FF one delays as much as two or three ``BUFx2``. Setup is
+repaired with a margin of 15 ps after the tree and 10 ps at global route,
+because a gate is clocked ahead of its flip-flops by its own delay and that of
+its leaf buffer, so the paths into the gate enables end early. For the same
+reason the two gates of the ingress skid take no enable from
+``s_axis_tvalid``, which arrived too late at their copies spread over the skid
+registers. Their enables are the skid's load conditions with
+``s_axis_tready`` in place of a beat taken. A skid register then also loads
+when no beat is offered, and it is never read, since its valid flag stays low.
+
+Release 1.1 cloned every gate whose flip-flops spanned more than 35 um once a
+35 um tile, which gave 596 gates with two buffer levels below each and 827
+dummy loads, and its clock network drew 10.7 mW at TT on the workload (see the
+run records).
 
 Clock nets route on M4 to M7. We keep M4 in the range because the SRAM clock
 pins are on M4 and the leaf nets reach about 12,000 flip-flop pins, which
 from M5 would each need a via stack through M2 to M4 in the crowded channels.
-The nets above the leaves (the trunk and branches, and the nets into the clock
-gates) take a non-default rule of double spacing, and the leaf nets keep the
-default rule. The rule does not double the width, because wide wires meet the
-vias in shapes that break the kit's rectangle-only rule on M4 and M5. The tree is estimated with the M5 wire resistance,
-which M4 matches within 5%. The SRAM clock arrival is an estimate, because the
-macro has only a typical view.
+The nets above the leaves (the trunk and branches, the nets into the clock
+gates and those from the gates to their leaf buffers) take a non-default rule
+of double spacing, and the leaf nets keep the default rule. The rule does not
+double the width, because wide wires meet the vias in shapes that break the
+kit's rectangle-only rule on M4 and M5. The tree is estimated with the M5 wire
+resistance, which M4 matches within 5%.
