@@ -4,7 +4,7 @@ include flow/Makefile
 include tests/cases/check_placement.mk
 include formal/formal.mk tests/cases/bench_faults.mk
 
-.PHONY: check-placement early image signoff
+.PHONY: check-placement early image clock-image signoff
 
 check-placement: $(RESULTS_DIR)/3_3_place_gp.odb
 	CHECK_ODB=$< openroad -exit -no_init flow/check_placement.tcl > $(LOG_DIR)/check_placement.log 2>&1; \
@@ -22,6 +22,13 @@ $(BUILD_DIR)/route.png: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/image.tcl
 	IMAGE=$@ IMAGE_INPUT=6_final.odb IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/image.tcl \
 	  > $(LOG_DIR)/route_image.log 2>&1
 	convert $@ -colors 32 -strip PNG8:$@
+
+clock-image: $(BUILD_DIR)/clock_tree.png
+$(BUILD_DIR)/clock_tree.png: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/clock_picture.tcl
+	CLOCK_PICTURE_ODB=$< CLOCK_PICTURE_SVG=$(@:.png=.svg) openroad -exit -no_init -threads 1 \
+	  $(FLOW_DIR)/clock_picture.tcl > $(LOG_DIR)/clock_picture.log 2>&1; \
+	  status=$$?; grep "^clock_picture:" $(LOG_DIR)/clock_picture.log; exit $$status
+	convert -limit thread 1 -density 96 $(@:.png=.svg) -colors 32 -strip PNG8:$@
 
 # Sign-off: the whole flow to GDS, the whole run of the command, then the project's own checks and the check of the
 # hand-off views against the block, and the figures of the clock tree, the global route and the final block

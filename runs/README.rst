@@ -38,6 +38,11 @@ Release 1.0 again   8490572  sign-off     +7.4     0        +7.2   0        0   
 ECO 1, scratch      9e4ac9b  ECO 1        +6.3     0        +7.2   n/a      1     9,930     ECO 1 on the routed block
   route
 ECO 1, whole run    e2940b9  ECO 1        +6.3     0        +7.2   n/a      0     9,930     ECO 1 on the routed block
+Gates by spread     2767b91  clock tree   -0.1     -0.1     +9.3   n/a      n/a   n/a       Release 1.2
+Registered ingress  3c8d91b  clock tree   +23.0    0        -2.2   n/a      n/a   n/a       Release 1.2
+  enables
+HB4xp67 hold repair 6995657  clock tree   +16.7    0        +0.2   n/a      n/a   n/a       Release 1.2
+HB4xp67 hold repair 6995657  global route +13.8    0        +2.1   0        n/a   9,041     Release 1.2
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
