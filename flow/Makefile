@@ -105,6 +105,17 @@ $(REPORTS_DIR)/%_figures.rpt: $(RESULTS_DIR)/%.odb $(FLOW_DIR)/figures.tcl $(STA
 	  openroad -exit -no_init -threads 4 $(FLOW_DIR)/figures.tcl > $(LOG_DIR)/$*_figures.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/$*_figures.log; exit 1)
 
+# Hold estimate error at FF, endpoint by endpoint: the global route's estimate against the final block's SPEF
+.PHONY: hold-error
+hold-error: $(RESULTS_DIR)/5_1_grt.odb $(REPORTS_DIR)/6_final_timing.rpt $(FLOW_DIR)/hold_error.tcl $(FLOW_DIR)/hold_error.py \
+  $(STAGE_DEPENDS)
+	mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	rm -f $(REPORTS_DIR)/hold_error.rpt
+	openroad -exit -no_init -threads 4 $(FLOW_DIR)/hold_error.tcl > $(LOG_DIR)/hold_error.log 2>&1 \
+	  || (tail -20 $(LOG_DIR)/hold_error.log; exit 1)
+	python3 $(FLOW_DIR)/hold_error.py $(REPORTS_DIR)/hold_error_estimate.txt $(REPORTS_DIR)/hold_error_extracted.txt \
+	  $(REPORTS_DIR)/hold_error.rpt
+
 # GDS from the final DEF, with the platform's layer map and the cells kept as instances
 # KLayout reads the LEF paths of the technology file from the DEF's folder, so the file is written for that folder.
 # Streamed from elsewhere, the signal vias are lost with only a warning.
