@@ -300,7 +300,7 @@ if {$corner eq "TT"} {
   set holds [dict create]
   foreach inst [$block getInsts] {
     if {[regexp $hold_pattern [$inst getName]]} {
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         fail "[$inst getName] is named as a hold buffer but is a [[$inst getMaster] getName]"
       }
       dict set holds $inst ""
@@ -349,8 +349,10 @@ if {$corner eq "TT"} {
   }
   set classes [dict create sram 0 scan 0 data 0 logic 0]
   set hold_area 0.0
+  set hold_cells [dict create]
   foreach inst [dict keys $holds] {
     dict incr classes [hold_class $inst]
+    dict incr hold_cells [[$inst getMaster] getName]
     set hold_area [expr {$hold_area + [area_um2 [$inst getMaster]]}]
   }
   puts $part "hold buffer names: $hold_pattern (instances that repair_timing -hold inserted)"
@@ -360,6 +362,7 @@ if {$corner eq "TT"} {
   puts $part "hold buffers at logic inputs (logic): [dict get $classes logic]"
   puts $part "hold buffers: [dict size $holds]"
   puts $part [format "hold buffer area: %.1f um2" $hold_area]
+  puts $part "hold buffers by cell: [join [lmap {cell count} [lsort -stride 2 $hold_cells] {string cat $cell " " $count}] {, }]"
 
   # Cells
   foreach kind {standard tap filler macro} {
