@@ -475,23 +475,49 @@ if {$corner eq "SS"} {
   if {[llength $enables] == 0} {
     fail "no clock gate on either clock, so no enable path to time"
   }
+  # Ingress gate enables from any start, since release 1.2 takes them from registers
+  set ingress_enables [lsearch -all -inline -glob [lmap pin $enables {get_full_name $pin}] {ingress.*gate*}]
+  if {[llength $ingress_enables] == 0} {
+    fail "no ingress clock gate found"
+  }
+  set ingress_pins [get_pins $ingress_enables]
+  set ingress_ends [find_timing_paths -to $ingress_pins -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -sort_by_slack]
+  if {[llength $ingress_ends] == 0} {
+    fail "no timed path into the ingress gate enables"
+  }
+  set worst [lindex $ingress_ends 0]
+  puts $part [format "ingress gate enables at SS: slack %.1f ps (%s, from %s), %d gates" [sta::time_sta_ui [$worst slack]] \
+    [get_full_name [[$worst vertex] pin]] [get_full_name [$worst startpoint]] [llength $ingress_enables]]
+  set path [open $::env(FIGURES_PART).path w]
+  puts $path "\nworst path into an ingress gate enable at SS"
+  puts $path [captured {report_checks -to $ingress_pins -path_delay max -fields {slew cap fanout} -digits 1}]
+
+  # The ingress valid's own reach into the enables: none is a figure too, once its fanout shows no enable
   set ends [find_timing_paths -from [get_ports s_axis_tvalid] -to $enables -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
-    fail "no path from s_axis_tvalid to a clock gate enable"
+    set enable_names [lmap pin $enables {get_full_name $pin}]
+    foreach pin [get_fanout -from [get_ports s_axis_tvalid] -flat] {
+      if {[get_full_name $pin] in $enable_names} {
+        fail "s_axis_tvalid reaches [get_full_name $pin] but no path to it is timed"
+      }
+    }
+    puts $part "s_axis_tvalid to clock gate enables at SS: none, no enable lies in its fanout"
+    puts $part "clock gates with s_axis_tvalid in their enable cone: 0"
+  } else {
+    set worst [lindex $ends 0]
+    set reached {}
+    foreach end $ends {
+      dict set reached [get_full_name [[$end vertex] pin]] 1
+    }
+    puts $part [format "s_axis_tvalid to clock gate enables at SS: slack %.1f ps (%s)" \
+      [sta::time_sta_ui [$worst slack]] [get_full_name [[$worst vertex] pin]]]
+    puts $part "clock gates with s_axis_tvalid in their enable cone: [dict size $reached]"
+    puts $path "\nworst path from s_axis_tvalid to a clock gate enable at SS"
+    puts $path [captured {report_checks -from [get_ports s_axis_tvalid] -to $enables -path_delay max \
+      -fields {slew cap fanout} -digits 1}]
   }
-  set worst [lindex $ends 0]
-  set reached {}
-  foreach end $ends {
-    dict set reached [get_full_name [[$end vertex] pin]] 1
-  }
-  puts $part [format "s_axis_tvalid to clock gate enables at SS: slack %.1f ps (%s)" \
-    [sta::time_sta_ui [$worst slack]] [get_full_name [[$worst vertex] pin]]]
-  puts $part "clock gates with s_axis_tvalid in their enable cone: [dict size $reached]"
-  set path [open $::env(FIGURES_PART).path w]
-  puts $path "\nworst path from s_axis_tvalid to a clock gate enable at SS"
-  puts $path [captured {report_checks -from [get_ports s_axis_tvalid] -to $enables -path_delay max \
-    -fields {slew cap fanout} -digits 1}]
   close $path
 }
 
