@@ -488,7 +488,7 @@ if {$corner eq "SS"} {
   }
   set worst [lindex $ingress_ends 0]
   puts $part [format "ingress gate enables at SS: slack %.1f ps (%s, from %s), %d gates" [sta::time_sta_ui [$worst slack]] \
-    [get_full_name [[$worst vertex] pin]] [get_full_name [$worst startpoint]] [llength $ingress_enables]]
+    [get_full_name [[$worst vertex] pin]] [get_full_name [get_property $worst startpoint]] [llength $ingress_enables]]
   set path [open $::env(FIGURES_PART).path w]
   puts $path "\nworst path into an ingress gate enable at SS"
   puts $path [captured {report_checks -to $ingress_pins -path_delay max -fields {slew cap fanout} -digits 1}]
