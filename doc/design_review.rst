@@ -319,3 +319,80 @@ of passes means that the check named passes in the ECO's whole run there
        the reason for bits 159:134.
      - ``structure`` in the ECO's sign-off
      - fixed in the configuration
+
+Release 1.2
+-----------
+
+The plan of release 1.2, the power and area recovery on release 1.1's
+outline with ECO 1 folded into the RTL, was read once for faults against the
+budgets and release 1.1's records before any work, and the five findings
+below were fixed in the plan. Runs are named as in the release's run record
+(``runs/release-1.2.rst``). A status of passes means that the check or figure
+named passes in the release's whole run there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - PA-1
+     - Gates that drive their tiles directly multiply the gates. An
+       ``ICGx3`` reaches the clock-pin slew limit near 7 fF at SS, so 700
+       to 2,000 gates would add about 3 pF of clock pins, 320 to 410 um2
+       and a taller tree, and the goals counted only what is removed.
+     - high
+     - A gate is split only where its flip-flops spread too far, and drives
+       them directly or through one leaf buffer. The cells come from the
+       Liberty models first (``ICGx5`` and ``BUFx8`` in SLVT), and the goals
+       count what the gates add: power at most 73.0 mW, clock network at
+       most 7.5 mW, cell area at most 9,500 um2, no dummy loads.
+     - The clock-tree trials (Gate cells and leaves), the figures of the
+       whole run, ``goals`` in the sign-off
+     - passes
+   * - PA-2
+     - The +20 ps goal for the ingress enables does not follow from the
+       clock-side fix. A gate at its load takes 25 to 48 ps at SS, so
+       clocking it nearer its flip-flops gains 0 to 10 ps.
+     - high
+     - The path was budgeted at SS at the clock tree first (-0.1 ps), and
+       the enables now come from registers in the RTL, with the path report
+       as the reason. The locked testbench passes on it.
+     - Ingress gate enables, in the record; the whole run's figures
+     - passes
+   * - PA-3
+     - The stitch keeps each gate's flip-flops together, so scan links
+       between gates grow with the gates, and the hold buffer goal left
+       them out.
+     - medium
+     - Each chain is ordered by gate and, within a gate, by leaf, and the
+       hold buffers are counted by class (logic, SRAM, scan, data) at the
+       tree, at global route and on the final block.
+     - The hold buffer table of the record
+     - passes
+   * - PA-4
+     - The repair margin was to be derived from the tree that release 1.2
+       replaces. A 5% error on a 100 ps unshared clock path at FF is 5 ps,
+       all of the spare beyond the uncertainty.
+     - medium
+     - The first run keeps the 10 ps and 15 ps margins, is routed and
+       extracted, and the margin is cut only by the worst error of the
+       estimate at a single endpoint at FF that this run shows.
+     - The margin's derivation in the record (worst error +24.0 ps, so
+       no cut), hold at FF in the sign-off
+     - measured, margins kept
+   * - PA-5
+     - Folding ECO 1 into the RTL breaks the CI and ``make signoff``: the
+       patch fails on changes already present, and the frozen check would
+       compare release 1.2's tree with release 1.0's.
+     - medium
+     - The ECO 1 steps, ``eco/`` and the ECO's sign-off configuration left
+       the CI and the Makefile in the commit that folds the patch, and the
+       release's goals stand in its own configuration with the locked
+       limits.
+     - The CI on the landing that folds the patch
+     - passes

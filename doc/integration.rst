@@ -6,7 +6,8 @@ ports of the interface document (Interface of mts) on three edges and its
 supply pins on M7. The top places eight copies, one per proving cluster. This
 note says what the top must provide and what it can rely on. It is written for
 release 1.0; what release 1.1 changes is in the Integration notes for mts
-release 1.1.
+release 1.1, and what release 1.2 changes (its timing models only) is in the
+Integration notes for mts release 1.2.
 
 Placement and pins
 ------------------

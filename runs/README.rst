@@ -43,6 +43,8 @@ Registered ingress  3c8d91b  clock tree   +23.0    0        -2.2   n/a      n/a 
   enables
 HB4xp67 hold repair 6995657  clock tree   +16.7    0        +0.2   n/a      n/a   n/a       Release 1.2
 HB4xp67 hold repair 6995657  global route +13.8    0        +2.1   0        n/a   9,041     Release 1.2
+Release 1.2 whole   40cf06f  sign-off     +36.5    0        +7.4   0        0     8,851     Release 1.2
+  run
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
@@ -51,6 +53,7 @@ were kept. The clock-tree and global-route rows were made with the stage
 scripts of the commit named, before it was made.
 
 ``signoff.csv`` holds the main figures of the last whole run made with
-``make signoff RECORD=1`` (the fourth, whose figures equal the third's after
-its ECO), as written by the sign-off command's ``--record``; the command's
-check ``record`` compares later runs with it.
+``make signoff RECORD=1``, release 1.2's whole run at ``40cf06f`` for ``mts``
+(the rows of ``mts_eco1`` are release 1.1's), as written by the sign-off
+command's ``--record``; the command's check ``record`` compares later runs
+with it.

@@ -157,8 +157,147 @@ The repair here works to a margin of 15 ps against 10 ps after the tree. We
 did not trace which share of the new buffers the larger margin causes and
 which the change of parasitics.
 
-.. whole run begins
+Whole run
+---------
 
-The whole run is not finished yet.
+``make signoff NUM_CORES=8 RECORD=1`` ran in a clean clone at commit
+``40cf06f`` with an empty home folder and no stage reused, in 2 h 05 min on 8
+threads (detailed route 51 min, global route with its repair 16 min, ECO stage
+17 min). It ended in SIGNOFF PASS on ``mts`` with 28 checks passed, the goals
+among them, and the own checks (now with the floorplan check) and the views
+check passed. The figures were written to ``runs/signoff.csv``. The command's
+exit status was still 2, because the stage figures report, run last, stopped
+on the first ``HB4xp67`` hold buffer and then on finding no path from
+``s_axis_tvalid`` to a gate enable. The report was fixed (``ffb6c60`` and the
+two commits after it) and run again on the same build, which gives the
+tables below.
 
-.. whole run ends
+::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS mts: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own-checks: PASS: scan-shift reset-state clock-latency slvt-share outline floorplan
+   views_check: PASS: the views of .../build/flow/views match the block's port timing at SS and FF, its outline and pins
+
+The detailed route ended with no marker (30,458 after the first pass, 5,319
+and 4,541 after the next two), with 2,556 ``HB4xp67`` hold buffers placed, so
+the router reaches their pins. Sign-off's ``drc`` and ``routing`` pass.
+
+The ECO stage found 9 clock pins over 60 ps at TT on the routed block (73.1 ps
+at worst), all below one leaf buffer of ``fifo_1.entries[2]``, which the
+placement estimate had read under 45 ps at SS. Its TT session moved 10 pins of
+that leaf to a new buffer, so this one leaf is the only place with two buffer
+levels below a gate. The stage then routed the 2 touched nets with their
+neighbours, 10 nets in all, in 541 s with no marker, and the three corners
+read the same setup and hold as before it:
+
+::
+
+   eco: 10 pins of fifo_1.entries[2].entry_gate.icg_part1_leaf0_clk moved to a buffer at (55.3, 122.8)
+   nets routed again: 10
+   router markers after the route: 0
+   route time: 541 s
+
+Before and after
+----------------
+
+Release 1.1's column is from its whole run (release 1.0's flow stages and its
+ECO), release 1.2's from this run, both by ``make figures`` (placement
+parasitics at the tree, the global route's at global route, the extracted
+SPEF on the final block). The flow's power report uses its default activity,
+which clocks every gated net as if its gate were always on, so it reads about
+1.7 times sign-off's figure on the workload. Sign-off's figures are marked.
+
+=========================================== =========== =========== =========== =========== =========== ===========
+Figure                                      1.1 tree    1.2 tree    1.1 global  1.2 global  1.1 final   1.2 final
+=========================================== =========== =========== =========== =========== =========== ===========
+Clock power at TT, flow report (mW)         17.60       7.79        18.10       8.05        17.60       7.63
+Clock power at TT on the workload, sign-off                                                 10.69       4.63
+Total power at TT on the workload, sign-off                                                 75.96       69.29
+Clock gates                                 596         222         596         222         596         222
+Tree buffers (not dummy loads)              2,323       1,190       2,323       1,190       2,323       1,191
+Dummy loads                                 827         0           827         0           827         0
+Hold buffers, all                           5,165       1,546       7,276       2,557       7,276       2,557
+Hold buffers at logic inputs                2,579       995         3,471       1,430       3,471       1,430
+Hold buffers at SRAM inputs                 833         0           862         0           862         0
+Hold buffers at scan inputs                 776         315         1,946       850         1,946       850
+Hold buffers at data inputs                 977         236         997         277         997         277
+Standard cells                              56,740      50,649      59,012      51,787      59,020      51,788
+Standard-cell area (um2)                    9,751       8,736       9,929       8,851       9,930       8,851
+Setup at SS (ps)                            +9.5        +8.2        +1.2        +23.8       +6.3        +36.5
+Hold at FF (ps)                             +8.3        +1.5        +4.5        +9.4        +7.2        +7.4
+Ingress gate enables at SS (ps)             +9.5        +395.0      +1.2        +391.3      +6.3        +419.4
+core_clk insertion at SS, min (ps)          261.6       206.6       271.1       213.4       245.6       193.1
+core_clk insertion at SS, max (ps)          338.1       328.9       351.7       354.0       316.9       313.0
+Clock-pin slew at TT, worst (ps)            35.5        39.2        48.8        78.3        48.5        52.7
+=========================================== =========== =========== =========== =========== =========== ===========
+
+Release 1.1's ingress figure is the path from ``s_axis_tvalid``; in release
+1.2 no gate enable lies in that port's fanout, and the figure is the worst
+path into the 18 ingress gates from any start (``ingress.spare_valid``). The
+insertion maxima include the clock pins of the gates; the own check
+``clock-latency`` gives 313.0 ps at SS on the final block. The global route's
+estimate reads both releases just over 350 ps and the clock-pin slew of the
+one slow leaf at 78.3 ps; neither shows on the extracted block.
+
+Against the goals of the release, on the final block:
+
+============================================== ============ ============ =======
+Goal                                           Release 1.1  Release 1.2  Status
+============================================== ============ ============ =======
+``power_mw`` at most 73.0 mW (sign-off)        75.96        69.29        met
+``clock_power_mw`` at most 7.5 mW (sign-off)   10.69        4.63         met
+``cell_area_um2`` at most 9,500 um2 (sign-off) 9,930.1      8,850.8      met
+``setup_slack_ns`` at least 0.0063 (sign-off)  0.0063       0.0365       met
+Dummy loads: none                              827          0            met
+Hold buffers: at most 3,000                    7,276        2,557        met
+Ingress gate enables at SS: at least +20 ps    +6.3         +419.4       met
+============================================== ============ ============ =======
+
+Every limit of the specification holds in the same run: insertion at most 350
+ps at SS from the port to every clock pin on both clocks (own check, 313.0 ps
+on ``core_clk`` and 293.4 ps on ``cfg_clk``), clock-pin slew 52.7 ps at TT,
+hold at every corner in both modes (+14.6 ps at SS, +11.1 ps at TT, +7.4 ps
+at FF), SLVT 6.34% of the cells, IR drop 0.70% on the worse rail (estimate)
+and the chunk time 2,388 cycles.
+
+Repair margin
+-------------
+
+``make hold-error`` compares the hold slack at FF that the global route's
+estimate gave each endpoint with the extracted block's. Over the 12,620
+endpoints with less than 30 ps of slack on the extracted block, the estimate
+was optimistic by +0.7 ps on average and by +24.0 ps at worst:
+
+::
+
+   endpoints with extracted slack below 30 ps
+     count: 12620
+     worst error: +24.01 ps at egress.output_full$_SDFFE_PN0P_/SI (estimate 53.01 ps, extracted 29.01 ps)
+     99th percentile: +9.62 ps
+     99.9th percentile: +13.87 ps
+     error over 15 ps: 4
+
+The same comparison on release 1.1's whole run gives +18.6 ps at worst. The
+worst single error is over the 15 ps margin of the global route, so the
+margins stay at 10 ps and 15 ps. The four endpoints with errors over 15 ps,
+a scan link and three of the counters' paths into ``csr.read_data``, kept
+14.4 to 29.0 ps of slack at sign-off. The hold buffer goal is met without a
+cut.
+
+What failed or was not checked
+------------------------------
+
+- The stage figures report failed at the end of the whole run, as above, so
+  the run's own exit status was 2. The fixed report ran on the same build.
+  A second whole run at ``ffb6c60``, whose flow stages equal those of
+  ``40cf06f``, was started to show the exit status of the fixed commit; see
+  the README for its outcome.
+- One leaf needed the ECO stage to meet the clock-pin slew limit, since the
+  placement estimate read it 30 ps low. The leaf sizing does not model the
+  route of a sparse leaf.
+- Tile A's SRAM clock pins end 34 to 44 ps ahead of their input registers at
+  SS, short of the 80 ps aimed at, because no net within 40 um is early
+  enough there. Hold repair covers them without a buffer at an SRAM input.
+- The balancing buffers (322) and the leaf sizing work from placement
+  estimates at SS only. Skew at FF was not balanced on its own.

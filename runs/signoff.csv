@@ -1,18 +1,18 @@
 name,figure,value
 mts,bench_chunk_cycles,2388
-mts,cell_area_um2,9929.13
+mts,cell_area_um2,8850.77
 mts,core_area_um2,36397.3
 mts,die_area_um2,38075
 mts,excepted_endpoints,8
 mts,exceptions,6
-mts,hold_slack_ns,0.007235
+mts,hold_slack_ns,0.007375
 mts,max_delays_ns,0.5
 mts,period_ns,1
-mts,power_mw,75.964
-mts,setup_slack_ns,0.00737
-mts,synth_cells,48935
-mts,timed_endpoints,52062
-mts,wire_length_um,656287
+mts,power_mw,69.2923
+mts,setup_slack_ns,0.036521
+mts,synth_cells,49028
+mts,timed_endpoints,51320
+mts,wire_length_um,635397
 mts_eco1,bench_chunk_cycles,2388
 mts_eco1,cell_area_um2,9930.07
 mts_eco1,core_area_um2,36397.3

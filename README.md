@@ -6,27 +6,48 @@ sorts each chunk with a stable radix sort in eight 4-bit passes, four records a
 cycle, between two tiles of four `fakeram_256x128` SRAMs, and then compares
 every record with its predecessor. The sorted records leave on a 640-bit
 stream as 160-bit rows that carry the same-address flag, the two 16-bit range
-limbs and the read-after-write and ordering faults; release 1.1 also flags a
-faulty chunk in its last row (`chunk_fault`). An AXI4-Lite port on
+limbs and the read-after-write and ordering faults, and a faulty chunk is
+flagged in its last row (`chunk_fault`, since release 1.1). An AXI4-Lite port on
 `cfg_clk` starts the block and reads its chunk and fault counters. The block
 is hardened in ASAP7 as one flat macro at 1.0 GHz.
 
 ![Routed block: tile A along the north edge, tile B along the south edge, the band between them](runs/route.png)
 
-The picture is the routed block of release 1.0, without the supply nets. The
-placed block is in `runs/place.png`.
+The picture is the routed block of release 1.2, without the supply nets. The
+placed block is in `runs/place.png`, and the clock networks of releases 1.1
+and 1.2 are in `runs/clock-tree-1.1.png` and `runs/clock-tree-1.2.png`.
 
-## Release 1.2, in work
+## Release 1.2
 
-Release 1.2 re-implements the block with release 1.1's function on the same
-outline, pins, macros and power grid, to take back the clock power and hold
-buffers that release 1.1's clock gate split costs. ECO 1's RTL, model and
-testbench changes are now part of `rtl/`, `model/` and `tb/`, so the CI and
-`make signoff` run the bench, mutants, coverage, equivalence and gate
-simulation on them directly. ECO 1's scripts and its sign-off configuration
-left the tree with that change, and release 1.1 is rebuilt from its own commit
-(below). Release 1.2 is not signed off yet, and release 1.1 is the signed-off
-release.
+Release 1.2 has release 1.1's function and is built again from the RTL on
+release 1.1's outline, pins, macros, power grid and constraints, with a leaner
+clock network. Each clock gate now drives its flip-flops directly or through
+one leaf buffer, and is split only where its flip-flops spread too far; the
+tree builder builds only the tree above the gates, with no dummy loads; the
+branches are balanced afterwards; each SRAM clock pin is fed ahead of its
+input registers; and hold repair may use the kit's delay cell `HB4xp67`
+(specification, Clock trees; `runs/release-1.2.rst`). ECO 1's RTL, model and
+testbench changes are part of `rtl/`, `model/` and `tb/`, and the testbench
+equals the locked copy. One RTL change was made for the layout: the ingress
+skid's clock gate enables come from registers (`3c8d91b`), with the path
+report as its reason.
+
+Release 1.2 is signed off by one `make signoff NUM_CORES=8 RECORD=1` in a
+clean clone at commit `40cf06f`, with no stage reused (2 h 05 min on 8
+threads). It gave SIGNOFF PASS on `mts` with 28 checks passed, the release's
+four goals among them, and the own checks, now with the floorplan check
+against release 1.1, and the views check passed. Against release 1.1, power at
+TT on the workload fell from 76.0 to 69.3 mW, the clock network's part from
+10.7 to 4.6 mW, the standard-cell area from 9,930 to 8,851 um2 and the hold
+buffers from 7,276 to 2,557, and setup at SS rose from +6.3 to +36.5 ps. The
+command's exit status was 2 in that run, because the stage figures report
+that it runs last stopped on the new hold buffer cell; the report was fixed
+and run again on the same build. A second whole run at `ffb6c60`, whose
+flow stages equal those of `40cf06f`, was started to show the exit status of
+the fixed commit and had not ended when these figures were written.
+Nothing is listed in `signoff/pending`. The records are
+`runs/release-1.2.rst` and the integration notes of release 1.2
+(`doc/integration_1.2.rst`); a top changes only its timing models.
 
 ## Release 1.1
 
@@ -67,7 +88,8 @@ east column and the wires of 49 nets.
 ## Release 1.0
 
 Release 1.0 is the block as built by `make signoff RECORD=1` in a clean clone
-at commit `e9a5594`, the fourth whole sign-off run. The sign-off command ends
+at commit `e9a5594`, the fourth whole sign-off run, and `make signoff` in a
+clean clone at that commit rebuilds it. The sign-off command ends
 in SIGNOFF PASS on `mts` with 28 checks passed, and the project's own checks
 and the views check pass. `signoff run signoff/mts.toml --release` on that
 build ends in SIGNOFF PASS with 29 checks passed, the record among them.
@@ -76,41 +98,42 @@ Nothing is listed in `signoff/pending`. The records are
 
 ## Targets and results
 
-Release 1.0's figures are from the fourth whole sign-off run (commit
-`e9a5594`), which built the block from the RTL to GDS and its views with no
-stage reused, ran `signoff run signoff/mts.toml` in both modes at every
-corner, the own checks and the views check; the rebuild of release 1.0 in the
-ECO's whole run gave the same figures. Release 1.1's are from the ECO's whole
-run (ECO stages at commit `e2940b9`, `runs/eco1.rst`), which ran `signoff run
-signoff/mts_eco1.toml` in the same way. The ECO's own targets are at the end.
+Release 1.1's figures are from its whole run (ECO stages at commit `e2940b9`,
+`runs/eco1.rst`), whose release 1.0 part gave release 1.0's figures again;
+release 1.2's are from its whole run at `40cf06f` (`runs/release-1.2.rst`).
+Each ran `signoff run` in both modes at every corner, the own checks and the
+views check. Release 1.0's figures are in the sections of the earlier commits
+and in `runs/fourth-signoff.rst`.
 
-| Target | Specification | Release 1.0 (`e9a5594`) | Release 1.1 (`e2940b9`) | Status |
+| Target | Specification or goal | Release 1.1 (`e2940b9`) | Release 1.2 (`40cf06f`) | Status |
 |---|---|---|---|---|
-| core_clk | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +7.4 ps at SS, +140.9 ps at TT, +205.3 ps at FF; `shift` +156.0 ps at SS | +6.3 ps at SS, +142.5 ps at TT, +205.7 ps at FF; `shift` +156.0 ps at SS | met |
+| core_clk | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV; release 1.2 at least +6.3 ps (`setup_slack_ns`) | setup slack +6.3 ps at SS, +142.5 ps at TT, +205.7 ps at FF; `shift` +156.0 ps at SS | +36.5 ps at SS, +160.3 ps at TT, +224.0 ps at FF; `shift` +118.5 ps at SS | met |
 | cfg_clk | 500 MHz, related to core_clk | within the same run | within the same run | met |
-| Hold | met at every corner, 8 ps uncertainty | +24.8 ps at SS, +19.4 ps at TT, +7.2 ps at FF, in both modes | +23.7 ps at SS, +16.6 ps at TT, +7.2 ps at FF, in both modes | met |
-| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns | sign-off `sdc` and `constrained` pass; port skew 22.3 ps at SS (at most 50); latest egress output 172.9 ps inside its budget at SS | the same; port skew 22.3 ps; `m_axis_tdata[613]` now the latest egress output, 157.2 ps inside its budget | met |
-| Clock-pin slew | 60 ps at TT | 48.5 ps | 48.5 ps | met |
-| Signal slew | Liberty's 320 ps | no pin over at any corner; worst 304.6 ps at SS, 310.8 ps at FF | no pin over at any corner | met |
-| Clock skew | none set | 48.9 ps | 48.9 ps | recorded |
-| Clock insertion delay | 350 ps or less at SS on both clocks | core_clk 196.2 to 316.9 ps, cfg_clk 239.9 to 304.9 ps at SS | the same | met |
-| SLVT share | at most 28% of cells | 7.70% (4,544 of 59,012) | 7.70% (4,544 of 59,020) | met |
-| Starting utilization | 54% | 53.7% | 53.7% | met |
-| Outline | height 1.25 times width, frozen; die at most 38,076 um2 | die 174.528 x 218.160 um, 38,075 um2 | the same (frozen) | met |
-| Static IR drop | 3% per rail, 3.5 mW per SRAM | VDD 0.94%, VSS 1.12% (estimate) | worst rail 1.12% (estimate) | met |
-| DRC, LVS | clean | DRC 0 on the 80 of 396 windows that the deck ran (35,589 markers in 15 rules that sign-off does not judge); LVS passes, SRAMs as black boxes, metal traced to the cells' pins | DRC 0 (35,590 unjudged markers); LVS passes | met |
-| Chunk time | at most 3,300 cycles, uniform random addresses | 2,388 cycles (testbench workload run) | 2,388 cycles | met |
-| Size | about 50,000 placed cells planned, 100,000 ceiling | 48,935 cells after synthesis, 59,012 placed with tree, repair and taps | 49,030 after synthesis of the patched RTL, 59,020 placed | planned size corrected to about 48,000 at trial synthesis |
+| Hold | met at every corner, 8 ps uncertainty | +23.7 ps at SS, +16.6 ps at TT, +7.2 ps at FF, in both modes | +14.6 ps at SS, +11.1 ps at TT, +7.4 ps at FF, in both modes | met |
+| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns | sign-off `sdc` and `constrained` pass; port skew 22.3 ps at SS (at most 50); `m_axis_tdata[613]` the latest egress output, 157.2 ps inside its budget | the same checks pass; port skew 22.5 ps; latest egress output 102.1 ps inside its budget at SS | met |
+| Clock-pin slew | 60 ps at TT | 48.5 ps | 52.7 ps | met |
+| Clock skew | none set | 48.9 ps | 44.1 ps | recorded |
+| Clock insertion delay | 350 ps or less at SS on both clocks | core_clk 196.2 to 316.9 ps, cfg_clk 239.9 to 304.9 ps at SS | core_clk 193.1 to 313.0 ps, cfg_clk 240.0 to 293.4 ps at SS | met |
+| SLVT share | at most 28% of cells | 7.70% (4,544 of 59,020) | 6.34% (3,284 of 51,788) | met |
+| Outline | height 1.25 times width, frozen; die at most 38,076 um2 | die 174.528 x 218.160 um, 38,075 um2 | the same; pins, macros, power grid and constraints as release 1.1 (own floorplan check) | met |
+| Static IR drop | 3% per rail, 3.5 mW per SRAM | worst rail 1.12% (estimate) | worst rail 0.70% (estimate) | met |
+| DRC, LVS | clean | DRC 0 (35,590 markers in rules that sign-off does not judge); LVS passes | DRC 0 (34,765 unjudged markers); LVS passes | met |
+| Chunk time | at most 3,300 cycles, uniform random addresses | 2,388 cycles | 2,388 cycles | met |
+| Size | about 50,000 placed cells planned, 100,000 ceiling | 49,030 after synthesis, 59,020 placed | 49,028 after synthesis, 51,788 placed | met |
 | Routing layers | signals on M1 to M7 | nothing above M7 | nothing above M7 | met |
-| Power | none set | 76.0 mW at TT on the workload (estimate): SRAMs 51.2 mW, clock 10.7 mW, leakage 1.34 mW | 76.0 mW (estimate), the same parts | recorded |
-| ECO: nets re-routed | `nets_rerouted` at most 585 (1% of the nets) | n/a | 49 | met |
-| ECO: cells added | `cells_added` at most 20, twice the estimate of 10 | n/a | 9 added (fillers not counted), 1 removed (the tie cell) | met |
-| ECO: frozen | ports, pins, pin order, outline, placement and clock tree of release 1.0 | n/a | kept; only the tie cell and the new register's clock sink excepted | met |
+| Power | release 1.2: at most 73.0 mW (`power_mw`) | 76.0 mW at TT on the workload (estimate): SRAMs 51.2 mW, clock 10.7 mW, leakage 1.34 mW | 69.3 mW (estimate): SRAMs 51.2 mW, clock 4.6 mW, leakage 1.18 mW | met |
+| Clock network power | release 1.2: at most 7.5 mW at TT on the workload (`clock_power_mw`) | 10.7 mW | 4.6 mW | met |
+| Standard-cell area | release 1.2: at most 9,500 um2 (`cell_area_um2`) | 9,930 um2 | 8,851 um2 | met |
+| Dummy loads | release 1.2: none | 827 | 0 | met |
+| Hold buffers | release 1.2: at most 3,000, by class (logic, SRAM, scan, data) | 7,276 (3,471, 862, 1,946, 997) | 2,557 (1,430, 0, 850, 277), all but one `HB4xp67` | met |
+| Ingress gate enables | release 1.2: at least +20 ps at SS | +6.3 ps from `s_axis_tvalid` | +419.4 ps, from registers (no enable depends on `s_axis_tvalid`) | met |
 
 Figures marked as estimates rest on the SRAMs' abstract and typical-only
 timing and power model: the timing of paths through an SRAM, SRAM power and
 the IR drop. None of the worst paths in the table passes an SRAM. The block
-is flat, so there is no timing across a hierarchy to run.
+is flat, so there is no timing across a hierarchy to run. The hold buffers,
+dummy loads and ingress figures are from the flow's own report (`make
+figures`), the rest from sign-off and the own checks.
 
 ## What is closed and what is open
 
@@ -119,13 +142,20 @@ Closed:
   48,943 cells after synthesis, and the outline is fixed at a die of
   174.528 x 218.160 um (starting utilization 0.54, height 1.25 times the
   width), which is never grown (`checks/outline.txt`). After freeze an RTL
-  change names its reason in its commit message. The only one since is the
+  change names its reason in its commit message. Three were made since: the
   qualification of the simulation-only assertions from the first synchronized
-  reset (`e8611db`), which leaves the synthesized netlist byte-identical.
+  reset (`e8611db`), which leaves the synthesized netlist byte-identical,
+  ECO 1's chunk fault flag folded in from its patch (`6cf7652`, reason ECO 1's
+  specification), and the ingress skid gate enables taken from registers
+  (`3c8d91b`, reason the path report at the clock tree).
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
   reference model (`model/`), the design review table
-  (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
-- The testbench (`tb/mts_tb.sv`), twelve runs written from the specification.
+  (`doc/design_review.rst`, with rows PA-1 to PA-5 of release 1.2) and the
+  integration notes (`doc/integration.rst`, with `doc/integration_eco1.rst`
+  for release 1.1 and `doc/integration_1.2.rst` for release 1.2).
+- The testbench (`tb/mts_tb.sv`, equal to the locked copy of release 1.1),
+  twelve runs written from the specification, which check `chunk_fault` on
+  every row.
   Three of them (`test=core_reset`, `test=cfg_reset`, `test=reset_length`)
   start from random register contents with their own Verilator seeds and apply
   the resets at their minimum length, alone and together, before their
@@ -139,67 +169,71 @@ Closed:
   (`make prove-counters-bad`).
 - Constraints for the `func` and `shift` modes, and the flow from synthesis
   to GDS: floorplan, pins, macro placement, power grid, taps, scan swap,
-  global placement, clock gates split by 35 um tile, scan stitching (16
-  chains, each clock gate's flip-flops kept together), repair, clock trees
-  with the SRAM clock pins on the register tree, repair at both corners,
-  global route with slew and hold repair, detailed route, fill, the ECO stage
-  (each corner repaired in a session of its own on the extracted routed
-  block), final timing and GDS.
-- Four whole sign-off runs. The third gave SIGNOFF PASS after its ECO
-  (`runs/third-signoff.rst`); the fourth, from a clean clone at `e9a5594`
-  with no stage reused, gives SIGNOFF PASS (`runs/fourth-signoff.rst`), and
-  its figures are recorded in `runs/signoff.csv`.
+  pins from release 1.1's record, global placement, clock gates split by
+  spread with one level of leaf buffers, scan stitching (16 chains, each
+  gate's and each leaf's flip-flops kept together), repair, the tree above
+  the gates, leaf sizing, branch balancing, SRAM clock pins fed ahead of their
+  input registers, repair at both corners, global route with slew and hold
+  repair, detailed route, fill, the ECO stage (each corner repaired in a
+  session of its own on the extracted routed block, and the touched nets and
+  their neighbours routed again in a scratch session), final timing and GDS.
+- Whole sign-off runs. The fourth, from a clean clone at `e9a5594` with no
+  stage reused, gave release 1.0 (`runs/fourth-signoff.rst`); ECO 1's whole
+  run gave release 1.1 (`runs/eco1.rst`); release 1.2's whole run at
+  `40cf06f` gave SIGNOFF PASS, and its figures are recorded in
+  `runs/signoff.csv`.
 - The project's own scripts in `checks/`, run by `make signoff` after the
   command (`make own-checks`; `make own-checks-bad` shows each one failing on
   a planted fault): the scan shift through all 16 chains on the final
   netlist, the four-state reset check, the clock insertion at SS, TT and FF,
-  the SLVT share and the outline, all passing in the fourth run.
+  the SLVT share, the outline and the floorplan against release 1.1's record
+  (pins, macros, power grid, constraints, chains), all passing in release
+  1.2's whole run.
 - The hand-off views (`make views`): GDS, abstract LEF, Liberty at SS, TT and
   FF with a companion for the earliest delays, each corner in a session of its
   own, the netlist, SDC of both modes and SPEF. `make views-check`, run by
   `make signoff`, reads them as a top would and compares the port timing of
   the models with the block's at SS and FF (within 8 ps), the LEF outline and
-  every pin's edge and layer; `make views-check-bad` shows it failing on a
-  changed arc, a moved pin and a missing model.
+  every pin against its released place; `make views-check-bad` shows it
+  failing on a changed arc, a moved pin and a missing model.
 
-- ECO 1 (release 1.1): the change in the specification and the interface
-  document beside release 1.0, its design review rows (E1-1 to E1-5, R1-1 to
-  R1-6), the patch with the RTL, model and testbench changes (the twelve runs
-  check `chunk_fault` on every row and reach each of the ECO's cases), the
-  layout scripts in `eco/` and the whole run described above. The CI runs the
-  ECO's bench, mutants and coverage on the patched copy as well.
+- ECO 1 (release 1.1): its design review rows (E1-1 to E1-5, R1-1 to R1-6),
+  its layout scripts (in the tree up to `adfd821`) and its whole run. Its
+  function is now part of the RTL, and the CI runs the bench, mutants and
+  coverage on it.
+- Release 1.2: the goals in `signoff/mts.toml`, the flow, its whole run and
+  record, the stage figures (`make figures`), the hold estimate error
+  (`make hold-error`) and the clock tree pictures (`make clock-image`).
 
 Open:
-- No item of the specification's limits is open: `signoff/pending` lists
-  nothing, for release 1.0 or for release 1.1.
+- No item of the specification's limits or of release 1.2's goals is open:
+  `signoff/pending` lists nothing.
 - The release has no listed miss. What it leaves weak is below.
 
 Known weaknesses:
-- The release's ECO stage (`flow/eco.tcl`) still routes every net again when
-  a repair needs a larger cell or a buffer, and that path has never run to its
-  end (`runs/eco.rst`). ECO 1 does not use it: it routes its touched nets in a
-  scratch session of its own (`eco/eco1_route_scratch.tcl`), which could
-  serve the stage too but has not been tried there.
-- ECO 1's timing before the route left the touched nets without parasitics,
-  where the plan meant a placement estimate, so it read the new output path
-  112 ps too early (270.6 ps of slack there, 157.2 ps at sign-off). The
-  margins held; the script should estimate those nets after reading the
-  release's SPEF.
-- ECO 1's restored fillers lose the DEF source attribute `DIST`; their cells,
-  places and orientations are the release's.
-- The plan's incremental global route (`global_route -start_incremental`)
-  gave no guides on a database read from disk once the old guides were
-  cleared, so ECO 1 routes its touched nets globally in a global route of the
-  block instead, which passes over every net that has wires.
-- Splitting the clock gates doubled the clock tree (2,194 buffers and 827
-  dummy loads against 1,016 and 407) and its power (10.7 mW against 5.8 mW at
-  TT), and left the hold buffers nearly as many as before (5,165 after the
-  tree, against 5,297).
-- Setup at SS has 7.4 ps to spare, on the ingress valid into the enables of
-  the split ingress gates, and hold at FF 7.2 ps, between the ingress spare
-  and head registers. In release 1.1 the
-  same setup path has 6.3 ps, since the port budget's reference arrival moved
-  by 1.1 ps, and hold at FF is still 7.2 ps.
+- One leaf buffer of `fifo_1.entries[2]` left 9 clock pins at up to 73.1 ps
+  at TT on the routed block, which the placement estimate had read under 45
+  ps at SS. The ECO stage moved 10 of its pins to a new buffer, so that leaf
+  has two buffer levels below its gate, the only one in the block.
+- The SRAMs of tile A are clocked only 34 to 44 ps ahead of their input
+  registers at SS, against 80 ps aimed at, since no tree net within 40 um of
+  their pins is early enough. Hold repair covers their inputs without a
+  buffer at any SRAM input.
+- The branches are balanced on placement estimates at SS only; skew at FF is
+  not balanced on its own, and hold at FF is +7.4 ps.
+- The global route's hold estimate was optimistic by up to +24.0 ps at a
+  single endpoint at FF (`make hold-error`), above its 15 ps repair margin,
+  so the margins were not cut. Its estimates also read the insertion delay at
+  354 ps and the slow leaf at 78.3 ps, over the limits that the extracted
+  block meets.
+- `HB4xp67` is freed from the platform's don't-use list on the strength of
+  one whole run, whose detailed route reached all 2,556 of them with no
+  marker left.
+- The flow's power report uses default activity and reads the clock network
+  at about 1.7 times sign-off's figure on the workload; the goals are judged
+  on sign-off's.
+- The whole run's own exit status was 2, from the stage figures report, which
+  was fixed after it (`runs/release-1.2.rst`).
 - Each of the three random-start runs draws one start state (Verilator seeds
   7, 8 and 3); the gate-level runs of the sign-off command repeat them from
   three more seeds and from all ones.
@@ -208,9 +242,6 @@ Known weaknesses:
   into it.
 - No top has read the hand-off views beyond the views check's one-instance
   top, and no flat timing with a top has been run.
-- Channel 0, west of the first column, holds little logic while the band
-  holds 47% against its target of 55%; global route had no overflow anywhere,
-  with M3 the fullest layer at 43% of its tracks.
 
 ## Running it
 
@@ -222,16 +253,21 @@ The landing checks are `bash .ci/run`. It runs
     make check-placement       # floorplan, macro, pin, scan and density targets
     make check-placement-bad   # the same check on planted faults, which must fail
 
-on 8 threads. `make synth`, `make floorplan` and `make place` stop at the
-earlier stages. Results go to `build/flow/`.
+in about 15 minutes on 8 threads. `make synth`, `make floorplan` and `make
+place` stop at the earlier stages. Results go to `build/flow/`.
 
 `make signoff` builds the block from the RTL to GDS and its hand-off views,
 runs `signoff run signoff/mts.toml`, the project's own checks (`make
-own-checks`) and the views check (`make views-check`). `make signoff
-RECORD=1` also writes the run's figures to `runs/signoff.csv`, which later
-runs are compared with. `make views` writes the hand-off views alone, and
-`make prove-counters` runs the counter proof. Releases 1.0 and 1.1 are rebuilt
-by `make signoff` in a clean clone at their own commits (below).
+own-checks`), the views check (`make views-check`) and the stage figures of
+the tree, global route and final block (`make figures FIGURES_STAGE=...`). It
+took 2 h 05 min on 8 threads in release 1.2's whole run, 51 min of it in
+detailed route. `make signoff RECORD=1` also writes the run's figures to
+`runs/signoff.csv`, which later runs are compared with. `make views` writes
+the hand-off views alone, `make hold-error` compares the hold estimate at
+global route with the extracted block, `make clock-image` draws the clock
+network, and `make prove-counters` runs the counter proof. Releases 1.0 and
+1.1 are rebuilt by `make signoff` in a clean clone at their own commits
+(above).
 
 ## Tools
 
@@ -251,9 +287,9 @@ KLayout, ImageMagick (`convert`, for the layout picture) and `jq`, and Python 3
 | `tb/` | the top-level testbench |
 | `formal/` | the proof of the counters (SymbiYosys) |
 | `constraints/` | SDC of the `func` and `shift` modes and the flow's repair SDC |
-| `flow/` | synthesis settings and the OpenROAD stages, scan insertion, clock gate split, ECO, views, placement check |
+| `flow/` | synthesis settings and the OpenROAD stages, pin record, scan insertion, clock gates and leaves, ECO with its partial route, views, figures, placement check |
 | `signoff/` | sign-off configuration, the locked limits and the pending items |
-| `checks/` | the project's own sign-off scripts, the views check and the frozen outline |
+| `checks/` | the project's own sign-off scripts, the views check, the frozen outline and release 1.1's floorplan record |
 | `doc/` | specification, interface, design review, integration notes and the generator of their tables |
 | `runs/` | run records, the recorded sign-off figures and the layout pictures |
 | `tests/cases/` | planted faults for the placement check, the own checks, the views check, the bench and the proof |
