@@ -291,8 +291,9 @@ What failed or was not checked
 - The stage figures report failed at the end of the whole run, as above, so
   the run's own exit status was 2. The fixed report ran on the same build.
   A second whole run at ``ffb6c60``, whose flow stages equal those of
-  ``40cf06f``, was started to show the exit status of the fixed commit; see
-  the README for its outcome.
+  ``40cf06f``, was started to show the exit status of the fixed commit, and
+  was stopped at global route before the session ended, so that exit status
+  has not been seen.
 - One leaf needed the ECO stage to meet the clock-pin slew limit, since the
   placement estimate read it 30 ps low. The leaf sizing does not model the
   route of a sparse leaf.

@@ -44,7 +44,8 @@ command's exit status was 2 in that run, because the stage figures report
 that it runs last stopped on the new hold buffer cell; the report was fixed
 and run again on the same build. A second whole run at `ffb6c60`, whose
 flow stages equal those of `40cf06f`, was started to show the exit status of
-the fixed commit and had not ended when these figures were written.
+the fixed commit, and was stopped at global route so that the session could
+end, so that exit status is not shown.
 Nothing is listed in `signoff/pending`. The records are
 `runs/release-1.2.rst` and the integration notes of release 1.2
 (`doc/integration_1.2.rst`); a top changes only its timing models.
