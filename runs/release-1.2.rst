@@ -179,6 +179,10 @@ tables below.
    own-checks: PASS: scan-shift reset-state clock-latency slvt-share outline floorplan
    views_check: PASS: the views of .../build/flow/views match the block's port timing at SS and FF, its outline and pins
 
+``signoff run signoff/mts.toml --release`` on the same build gave SIGNOFF PASS
+with 29 checks passed, ``record`` among them (16 of 16 figures within 2% of
+``runs/signoff.csv``).
+
 The detailed route ended with no marker (30,458 after the first pass, 5,319
 and 4,541 after the next two), with 2,556 ``HB4xp67`` hold buffers placed, so
 the router reaches their pins. Sign-off's ``drc`` and ``routing`` pass.
@@ -290,10 +294,12 @@ What failed or was not checked
 
 - The stage figures report failed at the end of the whole run, as above, so
   the run's own exit status was 2. The fixed report ran on the same build.
-  A second whole run at ``ffb6c60``, whose flow stages equal those of
-  ``40cf06f``, was started to show the exit status of the fixed commit, and
-  was stopped at global route before the session ended, so that exit status
-  has not been seen.
+  ``make signoff`` at ``c2cfebb`` on the same build, with every flow stage up
+  to date, then ended with exit status 0 (SIGNOFF PASS with 29 checks passed,
+  own checks and views check passing). A second whole run in a clean clone at
+  ``ffb6c60``, whose flow stages equal those of ``40cf06f``, was stopped at
+  global route before the session ended, so a clean-clone exit status of the
+  fixed commit has not been seen.
 - One leaf needed the ECO stage to meet the clock-pin slew limit, since the
   placement estimate read it 30 ps low. The leaf sizing does not model the
   route of a sparse leaf.

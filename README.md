@@ -42,11 +42,13 @@ TT on the workload fell from 76.0 to 69.3 mW, the clock network's part from
 buffers from 7,276 to 2,557, and setup at SS rose from +6.3 to +36.5 ps. The
 command's exit status was 2 in that run, because the stage figures report
 that it runs last stopped on the new hold buffer cell; the report was fixed
-and run again on the same build. A second whole run at `ffb6c60`, whose
-flow stages equal those of `40cf06f`, was started to show the exit status of
-the fixed commit, and was stopped at global route so that the session could
-end, so that exit status is not shown.
-Nothing is listed in `signoff/pending`. The records are
+and run again on the same build. `make signoff` at `c2cfebb` on that build,
+with every stage up to date, then ended with exit status 0 (SIGNOFF PASS, 29
+checks passed with the record, own checks and views check passing). A second
+clean-clone run at `ffb6c60` was stopped at global route to end the session.
+`signoff run signoff/mts.toml --release` on that build then gave SIGNOFF
+PASS with 29 checks passed, the record among them, and `.ci/run` passes 6 of
+6 in a clean clone. Nothing is listed in `signoff/pending`. The records are
 `runs/release-1.2.rst` and the integration notes of release 1.2
 (`doc/integration_1.2.rst`); a top changes only its timing models.
 
