@@ -18,8 +18,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "cfg_clk", "period_ns": 1.818, "target_ns": 1.818}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],

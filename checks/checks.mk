@@ -83,13 +83,14 @@ own-floorplan:
 # The floorplan record is written from release 1.1's final database, which must be named
 FLOORPLAN_CHAINS ?= $(dir $(FLOORPLAN_ODB))scan_chains.txt
 FLOORPLAN_SOURCE ?= release 1.1's final database
+FLOORPLAN_NOTE ?=
 
 .PHONY: floorplan-record
 floorplan-record:
 	@if [ -z "$(FLOORPLAN_ODB)" ]; then echo "floorplan-record: FLOORPLAN_ODB (release 1.1's final database) is not set"; exit 1; fi
 	@mkdir -p $(CHECKS_BUILD)
 	@CHECK_ODB=$(FLOORPLAN_ODB) CHECK_CHAINS=$(FLOORPLAN_CHAINS) CHECK_ROOT=$(CHECKS_ROOT) FLOORPLAN_WRITE=$(OWN_FLOORPLAN) \
-	  FLOORPLAN_SOURCE="$(FLOORPLAN_SOURCE)" $(CHECKS_OPENROAD) $(CHECKS_DIR)/floorplan.tcl > $(CHECKS_BUILD)/floorplan_record.log 2>&1; \
+	  FLOORPLAN_SOURCE="$(FLOORPLAN_SOURCE)" FLOORPLAN_NOTE="$(FLOORPLAN_NOTE)" $(CHECKS_OPENROAD) $(CHECKS_DIR)/floorplan.tcl > $(CHECKS_BUILD)/floorplan_record.log 2>&1; \
 	  status=$$?; grep "^floorplan:" $(CHECKS_BUILD)/floorplan_record.log || tail -5 $(CHECKS_BUILD)/floorplan_record.log; exit $$status
 
 # Each check on its planted fault

@@ -3,6 +3,8 @@
 
 # Largest difference between the model and the block, derived in the integration notes
 set tolerance_ps 8.0
+# The project, for the periods of the speed grade
+set project_root [file dirname [file dirname [file normalize [info script]]]]
 set outline_tolerance_um 0.001
 
 # Port groups and their budgets from the mean clock arrival, as in the functional constraints
@@ -354,8 +356,9 @@ link_design top
 # Clocks, drivers, loads and budgets of the integration notes
 # The budgets count from the mean clock arrival inside the block, which the top's tree is balanced to; the top's
 # port clocks stand for that tree, so the mean arrival is added to every external delay.
-create_clock -name core_clk -period 1000 -waveform {0 500} [get_ports core_clk]
-create_clock -name cfg_clk -period 2000 -waveform {0 1000} [get_ports cfg_clk]
+source [file join $project_root constraints periods.tcl]
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
+create_clock -name cfg_clk -period $cfg_period -waveform [list 0 [expr {$cfg_period / 2.0}]] [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]

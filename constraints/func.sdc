@@ -2,9 +2,10 @@
 
 source /opt/signoff/sdc.tcl
 
-# Clocks
-create_clock -name core_clk -period 1000 -waveform {0 500} [get_ports core_clk]
-create_clock -name cfg_clk -period 2000 -waveform {0 1000} [get_ports cfg_clk]
+# Clocks, with the periods of the speed grade
+source [file join [file dirname [file normalize [info script]]] periods.tcl]
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
+create_clock -name cfg_clk -period $cfg_period -waveform [list 0 [expr {$cfg_period / 2.0}]] [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

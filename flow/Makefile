@@ -42,7 +42,9 @@ TIME = /usr/bin/time -f "%e s, %M kB" -a -o $(LOG_DIR)/times.txt
 
 RTL := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(PROJECT_DIR)/design.json))
 FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
-STAGE_DEPENDS := $(FLOW_DIR)/load.tcl $(FLOW_SDC) $(FUNC_SDC)
+# The clock periods of the speed grade, which both modes' constraints read from design.json
+PERIODS := $(PROJECT_DIR)/constraints/periods.tcl $(PROJECT_DIR)/design.json
+STAGE_DEPENDS := $(FLOW_DIR)/load.tcl $(FLOW_SDC) $(FUNC_SDC) $(PERIODS)
 
 .PHONY: synth floorplan place detail_place cts global_route route fill final gds clean-flow
 synth: $(RESULTS_DIR)/1_synth.v
@@ -57,7 +59,7 @@ final: $(RESULTS_DIR)/6_final.odb $(REPORTS_DIR)/6_final_timing.rpt
 gds: $(RESULTS_DIR)/6_final.gds
 
 # Synthesis
-$(RESULTS_DIR)/1_synth.v: $(RTL) $(PROJECT_DIR)/design.json $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl $(FUNC_SDC)
+$(RESULTS_DIR)/1_synth.v: $(RTL) $(PROJECT_DIR)/design.json $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl $(FUNC_SDC) $(PERIODS)
 	mkdir -p $(LOG_DIR)
 	$(ORFS) clean_synth
 	echo "1_synth" >> $(LOG_DIR)/times.txt
@@ -156,7 +158,7 @@ $(VIEW_DIR)/mts.gds: $(RESULTS_DIR)/6_final.gds
 $(VIEW_DIR)/mts_SS.lib: VIEW_LIBS = $(SLOW_LIB_FILES)
 $(VIEW_DIR)/mts_TT.lib: VIEW_LIBS = $(TYPICAL_LIB_FILES)
 $(VIEW_DIR)/mts_FF.lib: VIEW_LIBS = $(FAST_LIB_FILES)
-$(VIEW_DIR)/mts_%.lib: $(RESULTS_DIR)/6_final.odb $(REPORTS_DIR)/6_final_timing.rpt $(FLOW_DIR)/views.tcl $(FUNC_SDC)
+$(VIEW_DIR)/mts_%.lib: $(RESULTS_DIR)/6_final.odb $(REPORTS_DIR)/6_final_timing.rpt $(FLOW_DIR)/views.tcl $(FUNC_SDC) $(PERIODS)
 	mkdir -p $(VIEW_DIR)
 	VIEW_KIND=model VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS)" VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_$*.log; exit 1)

@@ -6,7 +6,8 @@ export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell jq -r '.files[]' $(PROJECT_DIR)/design.json))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The core clock's period of the speed grade, from design.json
+export ABC_CLOCK_PERIOD_IN_PS = $(shell jq -r '.clocks[] | select(.port == "core_clk") | .period_ns * 1000 | round' $(PROJECT_DIR)/design.json)
 
 # Libraries
 export CORNER = WC
