@@ -3,7 +3,12 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks, with the periods of the speed grade
-source [file join [file dirname [file normalize [info script]]] periods.tcl]
+# The flow's synthesis reads a copy of this file from its results folder, and names the project in PROJECT_DIR.
+set periods_file [file join [file dirname [file normalize [info script]]] periods.tcl]
+if {![file exists $periods_file] && [info exists ::env(PROJECT_DIR)]} {
+  set periods_file [file join $::env(PROJECT_DIR) constraints periods.tcl]
+}
+source $periods_file
 create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
 create_clock -name cfg_clk -period $cfg_period -waveform [list 0 [expr {$cfg_period / 2.0}]] [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
