@@ -24,7 +24,6 @@ module mts_egress (
 
   wire [640:0] push_beat = {push_last, push_rows};
   wire taken = m_axis_tvalid & m_axis_tready;
-  wire output_free = ~output_full | taken;
 
   // Occupancy
   wire shift_down = taken & ~push;
@@ -45,10 +44,24 @@ module mts_egress (
 
   // Beat moves
   // The data selects use only occupancy registers, so m_axis_tready reaches
-  // the load enables alone and not the 641-bit multiplexers.
-  wire output_load = output_free & (skid_full[0] | push);
-  wire skid_load_0 = output_free ? skid_full[0] & (skid_full[1] | push) : push & ~skid_full[0];
-  wire skid_load_1 = push & (output_free ? skid_full[1] : skid_full[0] & ~skid_full[1]);
+  // the load enables alone and not the 641-bit multiplexers. Each enable is
+  // an early term or an early term and m_axis_tready, so that the ready is
+  // the last input of the enable's cell and the layout can copy that cell
+  // beside each of the place's clock gates. Both terms come from registers
+  // and the push. A skid place that is empty after the edge may load the push
+  // beat that the output register takes: it stays empty, so no output
+  // changes.
+  wire output_full_ready = output_full & reset_n;
+  (* keep *) wire output_load_early = ~output_full & (skid_full[0] | push);
+  (* keep *) wire output_load_taken = output_full_ready & (skid_full[0] | push);
+  (* keep *) wire skid_load_0_early = (push & ~skid_full[0]) | (~output_full & skid_full[0] & (skid_full[1] | push));
+  (* keep *) wire skid_load_0_taken = output_full_ready & skid_full[0] & (skid_full[1] | push);
+  (* keep *) wire skid_load_1_early = push & skid_full[0] & ~skid_full[1];
+  (* keep *) wire skid_load_1_taken = push & skid_full[1] & output_full_ready;
+
+  wire output_load = output_load_early | (output_load_taken & m_axis_tready);
+  wire skid_load_0 = skid_load_0_early | (skid_load_0_taken & m_axis_tready);
+  wire skid_load_1 = skid_load_1_early | (skid_load_1_taken & m_axis_tready);
 
   always @(posedge clk) begin
     if (output_load) begin

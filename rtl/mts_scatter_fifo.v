@@ -118,18 +118,23 @@ module mts_scatter_fifo #(
 
   // Occupancy
   // The FIFO drains whenever it holds an entry, because the bank input select
-  // of the destination tile always takes the head.
+  // of the destination tile always takes the head. occupied repeats
+  // count != 0 in a register of its own, loaded from the next count, so that
+  // the read and the sequencer's drain test take no compare behind the count.
   reg [3:0] count;
-  wire read = count != 4'd0;
+  reg occupied;
+  wire read = occupied;
   wire [3:0] count_next = count + {1'b0, writes} - {3'd0, read};
 
   always @(posedge clk) begin
     if (!reset_n) begin
       count <= 4'd0;
+      occupied <= 1'b0;
       write_pointer <= {{(DEPTH - 1){1'b0}}, 1'b1};
       read_pointer <= {{(DEPTH - 1){1'b0}}, 1'b1};
     end else begin
       count <= count_next;
+      occupied <= count_next != 4'd0;
       write_pointer <= rotated[writes];
       if (read) begin
         read_pointer <= {read_pointer[DEPTH - 2:0], read_pointer[DEPTH - 1]};
@@ -148,10 +153,11 @@ module mts_scatter_fifo #(
   // random register contents. Synthesis reads them as they were, so that its
   // netlist stays the same.
 `ifdef SYNTHESIS
-  // No overflow
+  // No overflow, and the occupied flag equal to a nonzero count
   always @(posedge clk) begin
     if (reset_n) begin
       assert (count_next <= DEPTH);
+      assert (occupied == (count != 4'd0));
     end
   end
 `else
@@ -163,10 +169,11 @@ module mts_scatter_fifo #(
     end
   end
 
-  // No overflow
+  // No overflow, and the occupied flag equal to a nonzero count
   always @(posedge clk) begin
     if (checking && reset_n) begin
       assert (count_next <= DEPTH);
+      assert (occupied == (count != 4'd0));
     end
   end
 `endif
