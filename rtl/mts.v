@@ -371,9 +371,10 @@ module mts #(
 
   // Histogram and bucket table
   wire [164:0] prefix;
-  wire [15:0] dest_hits;
-  wire [11:0] dest_writes;
-  wire [7:0] dest_slots;
+  wire [15:0] next_hits;
+  wire [11:0] next_writes;
+  wire [7:0] next_slots;
+  wire dest_load;
   wire [31:0] dest_rows;
   wire [387:0] dest_records;
 
@@ -400,9 +401,10 @@ module mts #(
     .row_valid(sort_valid),
     .lane_onehot(lane_onehot),
     .lane_records(lane_records),
-    .dest_hits(dest_hits),
-    .dest_writes(dest_writes),
-    .dest_slots(dest_slots),
+    .next_hits(next_hits),
+    .next_writes(next_writes),
+    .next_slots(next_slots),
+    .dest_load(dest_load),
     .dest_rows(dest_rows),
     .dest_records(dest_records)
   );
@@ -417,9 +419,10 @@ module mts #(
     .reset_n(core_reset_n),
     .test_enable(scan_en),
     .stall_next(stall_next),
-    .dest_hits(dest_hits),
-    .dest_writes(dest_writes),
-    .dest_slots(dest_slots),
+    .next_hits(next_hits),
+    .next_writes(next_writes),
+    .next_slots(next_slots),
+    .dest_load(dest_load),
     .dest_rows(dest_rows),
     .dest_records(dest_records),
     .head_valid(fifo_valid[0]),
@@ -436,9 +439,10 @@ module mts #(
     .reset_n(core_reset_n),
     .test_enable(scan_en),
     .stall_next(stall_next),
-    .dest_hits(dest_hits),
-    .dest_writes(dest_writes),
-    .dest_slots(dest_slots),
+    .next_hits(next_hits),
+    .next_writes(next_writes),
+    .next_slots(next_slots),
+    .dest_load(dest_load),
     .dest_rows(dest_rows),
     .dest_records(dest_records),
     .head_valid(fifo_valid[1]),
@@ -455,9 +459,10 @@ module mts #(
     .reset_n(core_reset_n),
     .test_enable(scan_en),
     .stall_next(stall_next),
-    .dest_hits(dest_hits),
-    .dest_writes(dest_writes),
-    .dest_slots(dest_slots),
+    .next_hits(next_hits),
+    .next_writes(next_writes),
+    .next_slots(next_slots),
+    .dest_load(dest_load),
     .dest_rows(dest_rows),
     .dest_records(dest_records),
     .head_valid(fifo_valid[2]),
@@ -474,9 +479,10 @@ module mts #(
     .reset_n(core_reset_n),
     .test_enable(scan_en),
     .stall_next(stall_next),
-    .dest_hits(dest_hits),
-    .dest_writes(dest_writes),
-    .dest_slots(dest_slots),
+    .next_hits(next_hits),
+    .next_writes(next_writes),
+    .next_slots(next_slots),
+    .dest_load(dest_load),
     .dest_rows(dest_rows),
     .dest_records(dest_records),
     .head_valid(fifo_valid[3]),

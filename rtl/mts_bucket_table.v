@@ -2,8 +2,9 @@
 // number of lanes whose digit is its bucket, so the one-cycle update loop is a
 // population count and an add with no 16:1 read inside it. A lane's destination
 // is its bucket's pointer plus its rank among the lower lanes of the same digit.
-// It is registered with the record in front of the FIFO crossbar, together with
-// the bank hits, the slot order within each bank and the write count per bank.
+// It is registered with the record in front of the FIFO crossbar. The bank
+// hits, the slot order within each bank and the write count per bank are
+// registered at the same edges in each FIFO.
 module mts_bucket_table (
   input clk,
   input reset_n,
@@ -14,9 +15,10 @@ module mts_bucket_table (
   input row_valid,
   input [63:0] lane_onehot,
   input [387:0] lane_records,
-  output reg [15:0] dest_hits,
-  output reg [11:0] dest_writes,
-  output reg [7:0] dest_slots,
+  output [15:0] next_hits,
+  output [11:0] next_writes,
+  output [7:0] next_slots,
+  output dest_load,
   output reg [31:0] dest_rows,
   output reg [387:0] dest_records
 );
@@ -121,15 +123,13 @@ module mts_bucket_table (
   endgenerate
 
   // Destination register
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      dest_hits <= 16'd0;
-      dest_writes <= 12'd0;
-    end else if (!stall) begin
-      dest_hits <= row_valid ? hits : 16'd0;
-      dest_writes <= row_valid ? writes : 12'd0;
-    end
-  end
+  // The bank hits, the write counts and the slot order are registered in each
+  // FIFO, beside the selects that use them, from these next values and at the
+  // same edges as the records here.
+  assign next_hits = row_valid ? hits : 16'd0;
+  assign next_writes = row_valid ? writes : 12'd0;
+  assign next_slots = slots;
+  assign dest_load = advance;
 
   wire dest_clk;
 
@@ -141,7 +141,6 @@ module mts_bucket_table (
   );
 
   always @(posedge dest_clk) begin
-    dest_slots <= slots;
     dest_rows <= rows;
     dest_records <= lane_records;
   end

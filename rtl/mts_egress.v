@@ -42,6 +42,23 @@ module mts_egress (
     end
   end
 
+  // Valid register
+  // A copy of output_full for the valid output and the handshake, kept as its
+  // own flip-flop, so that synthesis cannot build the load enables from the
+  // handshake: the ready then stays the last input of each enable's logic.
+  reg valid_register;
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      valid_register <= 1'b0;
+    end else if (shift_down) begin
+      valid_register <= skid_full[0];
+    end else if (shift_up) begin
+      valid_register <= 1'b1;
+    end
+  end
+
   // Beat moves
   // The data selects use only occupancy registers, so m_axis_tready reaches
   // the load enables alone and not the 641-bit multiplexers. Each enable is
@@ -98,7 +115,7 @@ module mts_egress (
   end
 
   // Outputs
-  assign m_axis_tvalid = output_full & reset_n;
+  assign m_axis_tvalid = valid_register & reset_n;
   assign m_axis_tdata = {output_beat[639:614], output_beat[640] & chunk_faults, output_beat[612:0]};
   assign m_axis_tlast = output_beat[640];
   assign skid_busy = skid_full[0];
@@ -118,6 +135,13 @@ module mts_egress (
   always @(posedge clk) begin
     if (m_axis_tvalid && !m_axis_tready) begin
       assert (!output_load);
+    end
+  end
+
+  // Valid copy equal to the occupancy
+  always @(posedge clk) begin
+    if (reset_n) begin
+      assert (valid_register == output_full);
     end
   end
 `else
@@ -140,6 +164,13 @@ module mts_egress (
   always @(posedge clk) begin
     if (checking && m_axis_tvalid && !m_axis_tready) begin
       assert (!output_load);
+    end
+  end
+
+  // Valid copy equal to the occupancy
+  always @(posedge clk) begin
+    if (checking && reset_n) begin
+      assert (valid_register == output_full);
     end
   end
 `endif

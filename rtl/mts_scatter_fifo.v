@@ -11,9 +11,10 @@ module mts_scatter_fifo #(
   input reset_n,
   input test_enable,
   input stall_next,
-  input [15:0] dest_hits,
-  input [11:0] dest_writes,
-  input [7:0] dest_slots,
+  input [15:0] next_hits,
+  input [11:0] next_writes,
+  input [7:0] next_slots,
+  input dest_load,
   input [31:0] dest_rows,
   input [387:0] dest_records,
   output head_valid,
@@ -35,9 +36,40 @@ module mts_scatter_fifo #(
     end
   end
 
+  // Destination register of this bank
+  // The bucket table's lane hits and write count for this bank, and the slot
+  // order of the lanes, loaded at the edges that load the table's records.
+  // Each FIFO keeps its own copy of the slot order beside its selects.
+  reg [3:0] hit;
+  reg [2:0] dest_writes;
+  reg [7:0] dest_slots;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      hit <= 4'd0;
+      dest_writes <= 3'd0;
+    end else if (!stall) begin
+      hit <= next_hits[4 * BANK + 3:4 * BANK];
+      dest_writes <= next_writes[3 * BANK + 2:3 * BANK];
+    end
+  end
+
+  wire slots_clk;
+
+  mts_clock_gate slots_gate (
+    .clk(clk),
+    .enable(dest_load),
+    .test_enable(test_enable),
+    .gated_clk(slots_clk)
+  );
+
+  (* keep *)
+  always @(posedge slots_clk) begin
+    dest_slots <= next_slots;
+  end
+
   // Lanes for this bank
-  wire [3:0] hit = dest_hits[4 * BANK + 3:4 * BANK];
-  wire [2:0] writes = stall ? 3'd0 : dest_writes[3 * BANK + 2:3 * BANK];
+  wire [2:0] writes = stall ? 3'd0 : dest_writes;
   wire [419:0] lane_entries;
 
   genvar lane;
