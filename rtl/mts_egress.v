@@ -26,9 +26,12 @@ module mts_egress (
   wire taken = m_axis_tvalid & m_axis_tready;
 
   // Occupancy
+  // Kept as its own flip-flops, so that synthesis does not merge output_full
+  // with the valid register below.
   wire shift_down = taken & ~push;
   wire shift_up = push & ~taken;
 
+  (* keep *)
   always @(posedge clk) begin
     if (!reset_n) begin
       output_full <= 1'b0;
