@@ -44,7 +44,7 @@ RTL := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(*
 FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
 # The clock periods of the speed grade, which both modes' constraints read from design.json
 PERIODS := $(PROJECT_DIR)/constraints/periods.tcl $(PROJECT_DIR)/design.json
-STAGE_DEPENDS := $(FLOW_DIR)/load.tcl $(FLOW_SDC) $(FUNC_SDC) $(PERIODS)
+STAGE_DEPENDS := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/delay_cell.tcl $(FLOW_SDC) $(FUNC_SDC) $(PERIODS)
 
 .PHONY: synth floorplan place detail_place cts global_route route fill final gds clean-flow
 synth: $(RESULTS_DIR)/1_synth.v
@@ -102,10 +102,29 @@ $(REPORTS_DIR)/4_cts_figures.rpt: FIGURES_PARASITICS = placement
 $(REPORTS_DIR)/5_1_grt_figures.rpt: FIGURES_PARASITICS = global_route
 $(REPORTS_DIR)/6_final_figures.rpt: FIGURES_PARASITICS = spef
 $(REPORTS_DIR)/6_final_figures.rpt: $(REPORTS_DIR)/6_final_timing.rpt
-$(REPORTS_DIR)/%_figures.rpt: $(RESULTS_DIR)/%.odb $(FLOW_DIR)/figures.tcl $(STAGE_DEPENDS)
+$(REPORTS_DIR)/%_figures.rpt: $(RESULTS_DIR)/%.odb $(FLOW_DIR)/figures.tcl $(FLOW_DIR)/port_slack.tcl $(STAGE_DEPENDS)
 	FIGURES_ODB=$< FIGURES_PARASITICS=$(FIGURES_PARASITICS) FIGURES_SPEF=$(RESULTS_DIR)/6_final.spef FIGURES_REPORT=$@ \
 	  openroad -exit -no_init -threads 4 $(FLOW_DIR)/figures.tcl > $(LOG_DIR)/$*_figures.log 2>&1 \
 	  || (tail -20 $(LOG_DIR)/$*_figures.log; exit 1)
+
+# Placed timing at SS with the clock tree's leads estimated, and the classes of failing paths: the placement gate of
+# the 1.1 GHz grade. The leads are the means of release 1.2's final block at SS, from its stage figures: gates
+# driving their flip-flops directly 20.0 ps, gates driving them through leaf buffers 65.3 ps, and each SRAM its own.
+PLACED_LEAD_DIRECT_PS ?= 20
+PLACED_LEAD_LEAF_PS ?= 65
+PLACED_SRAM_LEADS ?= bank_a0.ram 46 bank_a1.ram 51 bank_a2.ram 44 bank_a3.ram 45 bank_b0.ram 64 bank_b1.ram 82 \
+  bank_b2.ram 96 bank_b3.ram 91
+.PHONY: placed-timing
+placed-timing: $(REPORTS_DIR)/3_place_leads.rpt
+$(REPORTS_DIR)/3_place_leads.rpt: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/placed_timing.tcl $(FLOW_DIR)/port_slack.tcl \
+  $(FLOW_DIR)/path_classes.py \
+  $(STAGE_DEPENDS)
+	PLACED_ODB=$< PLACED_REPORT=$@.part PLACED_PATHS=$(@:.rpt=.json) FUNC_SDC=$(FUNC_SDC) \
+	  PLACED_LEAD_DIRECT_PS=$(PLACED_LEAD_DIRECT_PS) PLACED_LEAD_LEAF_PS=$(PLACED_LEAD_LEAF_PS) \
+	  PLACED_SRAM_LEADS="$(PLACED_SRAM_LEADS)" openroad -exit -no_init -threads 4 $(FLOW_DIR)/placed_timing.tcl \
+	  > $(LOG_DIR)/placed_timing.log 2>&1 || (tail -20 $(LOG_DIR)/placed_timing.log; exit 1)
+	python3 $(FLOW_DIR)/path_classes.py $(@:.rpt=.json) $@.part
+	mv $@.part $@
 
 # Hold estimate error at FF, endpoint by endpoint: the global route's estimate against the final block's SPEF
 .PHONY: hold-error

@@ -10,6 +10,8 @@ set direct_flops_max 16
 set direct_span_um 20.0
 set gate_leaves_max 6
 set gate_span_um 70.0
+# Flip-flops of the egress places, whose gates drive them directly
+set egress_pattern {^egress\.(output_beat|skid_beat_[01]|fault_seen)}
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 
 proc gate_sinks {net} {
@@ -68,6 +70,103 @@ proc gate_master {direct count} {
   return [[ord::get_db] findMaster ICG${size}_ASAP7_75t_SL]
 }
 
+# Copy of a gate with the given inputs on the gate's nets, driving a clock net of its own; returns {copy net}
+proc gate_copy {gate master suffix pins} {
+  global block counts
+  set copy [odb::dbInst_create $block $master "[$gate getName]$suffix"]
+  foreach pin $pins {
+    set source [[$gate findITerm $pin] getNet]
+    if {$source ne "NULL"} {
+      [$copy findITerm $pin] connect $source
+    }
+  }
+  set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]$suffix"]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  dict incr counts copies
+  return [list $copy $net]
+}
+
+# The ready of the egress port, or a buffer chain from it
+proc is_ready_net {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "m_axis_tready"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# A cell of combinational logic, neither a register nor a clock gate nor a macro
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} [$master getName]]}]
+}
+
+# A net that m_axis_tready reaches through at most depth logic cells
+proc ready_reaches {net depth} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[is_ready_net $net]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_logic [$driver getInst]]} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [ready_reaches [$iterm getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Copy of a cell whose output net is returned, with a copy of each input's driver that the ready reaches within
+# depth cells
+proc copy_cone {cell index x y {depth 3}} {
+  global block counts
+  set copy [odb::dbInst_create $block [$cell getMaster] "[$cell getName]_copy[incr ::copy_serial]"]
+  if {$copy eq "NULL"} {
+    error "clock_gates: no copy of [$cell getName] could be made"
+  }
+  set output_net NULL
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set output_net [odb::dbNet_create $block "[$net getName]_copy$::copy_serial"]
+      [$copy findITerm $pin] connect $output_net
+    } elseif {$depth > 0 && ![is_ready_net $net] && [ready_reaches $net $depth]} {
+      [$copy findITerm $pin] connect [copy_cone [[$net getFirstOutput] getInst] $index $x $y [expr {$depth - 1}]]
+    } else {
+      [$copy findITerm $pin] connect $net
+    }
+  }
+  if {$output_net eq "NULL"} {
+    error "clock_gates: [$cell getName] drives no net"
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  dict incr counts enable_copies
+  return $output_net
+}
+
+set copy_serial 0
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -77,7 +176,7 @@ foreach inst [$block getInsts] {
 
 set dbu_leaf_span [expr {round($leaf_span_um * $dbu)}]
 set dbu_gate_span [expr {round($gate_span_um * $dbu)}]
-set counts [dict create gates 0 direct 0 split 0 copies 0 leaves 0 flops 0]
+set counts [dict create gates 0 direct 0 split 0 copies 0 leaves 0 flops 0 egress 0 enable_copies 0]
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} {
@@ -91,6 +190,59 @@ foreach gate $gates {
   dict incr counts flops [llength $sinks]
   set items [lmap iterm $sinks {list [sink_point $iterm] $iterm}]
   set points [lmap item $items {lindex $item 0}]
+
+  # Egress gate: parts that drive their flip-flops directly, each with its own copy of the enable's cell
+  # m_axis_tready decides the egress enables, and a gate is clocked its own delay and its leaf's ahead of its
+  # flip-flops, so the port's input and the egress outputs share that lead. Without leaves the lead is the gate's
+  # delay alone. The RTL puts the ready at the end of the enable's logic, and a copy of the enable's cell and of
+  # the cells before it that the ready reaches (within three) sits beside each part and takes the ready straight
+  # from its buffers, so each enable net stays short.
+  set egress_sinks [llength [lsearch -all -inline -regexp [lmap iterm $sinks {[$iterm getInst] getName}] \
+    $egress_pattern]]
+  if {$egress_sinks * 2 > [llength $sinks]} {
+    set enable_net [[$gate findITerm ENA] getNet]
+    set enable_driver [expr {$enable_net eq "NULL" ? "NULL" : [$enable_net getFirstOutput]}]
+    if {$enable_driver eq "NULL"} {
+      error "clock_gates: the egress gate [$gate getName] has no enable driver"
+    }
+    # Past any buffers that placement put on the enable net
+    set enable_cell [$enable_driver getInst]
+    while {[regexp {^(BUF|HB)} [[$enable_cell getMaster] getName]]} {
+      set enable_net [[$enable_cell findITerm A] getNet]
+      set enable_driver [expr {$enable_net eq "NULL" ? "NULL" : [$enable_net getFirstOutput]}]
+      if {$enable_driver eq "NULL"} {
+        error "clock_gates: the egress gate [$gate getName] has a buffer with no driver on its enable"
+      }
+      set enable_cell [$enable_driver getInst]
+    }
+    set parts [cut $items [expr {round($direct_span_um * $dbu)}] $direct_flops_max]
+    set index 0
+    foreach part $parts {
+      set part_points [lmap item $part {lindex $item 0}]
+      lassign [centroid $part_points] x y
+      if {$index == 0} {
+        set copy $gate
+        set net $output
+      } else {
+        lassign [gate_copy $gate [gate_master 1 [llength $part]] _direct$index {CLK SE}] copy net
+        # The enable's cell, copied with its cells that m_axis_tready reaches, the ready's buffers left shared
+        set copy_net [copy_cone $enable_cell $index $x $y]
+        [$copy findITerm ENA] connect $copy_net
+        foreach item $part {
+          set iterm [lindex $item 1]
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      $copy swapMaster [gate_master 1 [llength $part]]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+    dict incr counts egress
+    dict incr counts direct [llength $parts]
+    continue
+  }
 
   # Gate that drives its flip-flops directly
   if {[llength $sinks] <= $direct_flops_max && [span $points] <= round($direct_span_um * $dbu)} {
@@ -115,17 +267,7 @@ foreach gate $gates {
       set copy $gate
       set net $output
     } else {
-      set copy [odb::dbInst_create $block [gate_master 0 0] "[$gate getName]_part$index"]
-      foreach pin {CLK ENA SE} {
-        set source [[$gate findITerm $pin] getNet]
-        if {$source ne "NULL"} {
-          [$copy findITerm $pin] connect $source
-        }
-      }
-      set net [odb::dbNet_create $block "[$output getName]_part$index"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      dict incr counts copies
+      lassign [gate_copy $gate [gate_master 0 0] _part$index {CLK ENA SE}] copy net
     }
     $copy swapMaster [gate_master 0 0]
     lassign [centroid [lmap leaf_item $part {lindex $leaf_item 0}]] x y
@@ -157,3 +299,5 @@ foreach gate $gates {
 puts [format "clock_gates: %d gates over %d flip-flops, %d driving them directly, %d split into %d more, %d leaf buffers" \
   [dict get $counts gates] [dict get $counts flops] [dict get $counts direct] [dict get $counts split] \
   [dict get $counts copies] [dict get $counts leaves]]
+puts [format "clock_gates: %d egress gates, each in parts that drive their flip-flops directly, %d enable cells copied" \
+  [dict get $counts egress] [dict get $counts enable_copies]]

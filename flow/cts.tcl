@@ -40,20 +40,23 @@ puts "cts: [llength $gates] clock gates on core_clk"
 
 # Leaf drivers sized
 # A leaf driver whose clock pins are slower than 45 ps at the slow corner is swapped for the next larger buffer or
-# gate. The 15 ps below the limit covers the difference between this estimate and the routed block.
+# gate. The 15 ps below the limit covers the difference between this estimate and the routed block. The pins of
+# registers and SRAMs are judged a second time with their wires at M3's resistance and capacitance, since release
+# 1.2's routed leaf nets lie 84% on M2 and M3 (30% and 54% of their length, 36 to 46 ohm/um) and only 2% on M5:
+# at M5's 19 ohm/um its sparsest leaf was read 30 ps fast and was left to the ECO stage.
 set_propagated_clock [all_clocks]
 set clock_slew_max_ss 45.0
 set larger {
   BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
   ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 }
-proc slow_clock_drivers {limit} {
+proc slow_clock_drivers {limit {sinks_only 0}} {
   set drivers [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set iterm [$inst findITerm clk]
-    } elseif {[regexp {^(SDFH|DFF|ICG)} [$master getName]]} {
+    } elseif {[regexp {^(SDFH|DFF)} [$master getName]] || (!$sinks_only && [string match ICG* [$master getName]])} {
       set iterm [$inst findITerm CLK]
     } else {
       continue
@@ -110,9 +113,24 @@ proc split_leaf {driver} {
 set resized 0
 set split 0
 set leaf_splits 0
-for {set round 0} {$round < 5} {incr round} {
+# Clock drivers with a pin over the limit: every clock pin with the trunks' wire, then the registers' and SRAMs' pins
+# with the leaves' wire
+proc slow_drivers_both {limit} {
   estimate_parasitics -placement
-  set drivers [slow_clock_drivers $clock_slew_max_ss]
+  set drivers [slow_clock_drivers $limit]
+  set_wire_rc -clock -layer M3
+  estimate_parasitics -placement
+  dict for {driver pins} [slow_clock_drivers $limit 1] {
+    if {![dict exists $drivers $driver] || [dict get $drivers $driver] < $pins} {
+      dict set drivers $driver $pins
+    }
+  }
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  return $drivers
+}
+for {set round 0} {$round < 5} {incr round} {
+  set drivers [slow_drivers_both $clock_slew_max_ss]
   set changed 0
   dict for {driver pins} $drivers {
     set name [[$driver getMaster] getName]
@@ -130,12 +148,11 @@ for {set round 0} {$round < 5} {incr round} {
     break
   }
 }
-estimate_parasitics -placement
 set left 0
-dict for {driver pins} [slow_clock_drivers $clock_slew_max_ss] {
+dict for {driver pins} [slow_drivers_both $clock_slew_max_ss] {
   incr left $pins
 }
-puts [format "cts: %d leaf drivers made larger and %d split for clock pins over %.0f ps at slow, %d such pins left" \
+puts [format "cts: %d leaf drivers made larger and %d split for clock pins over %.0f ps at slow (leaves at M3), %d such pins left" \
   $resized $split $clock_slew_max_ss $left]
 
 # Branches balanced

@@ -32,7 +32,7 @@ set_input_delay {*}$core -min 0 [concat $ingress_inputs $egress_inputs $scan_inp
 set_input_delay {*}$cfg -min 0 $control_inputs
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
+source $::env(FLOW_DIR)/delay_cell.tcl
 read_spef $spef
 
 # Figures of the corner, one line each in the stage's report
@@ -215,7 +215,7 @@ switch $corner {
     if {[info exists ::env(ECO_TEST_HOLD_MARGIN)]} {
       set hold_margin $::env(ECO_TEST_HOLD_MARGIN)
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+    with_delay_cell {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose}
   }
 }
 

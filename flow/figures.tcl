@@ -5,6 +5,8 @@ proc fail {message} {
   exit 1
 }
 
+source [file join [file dirname [file normalize [info script]]] port_slack.tcl]
+
 # Messages of a command, echoed and returned
 proc captured {command} {
   sta::redirect_string_begin
@@ -84,6 +86,31 @@ proc driven_net {inst} {
     }
   }
   return NULL
+}
+
+# Input pins that a gate's output drives, through one level of buffers
+proc gate_sinks_of {inst} {
+  set sinks {}
+  set net [driven_net $inst]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set loaded [$load getInst]
+    if {[regexp {^(BUF|INV)} [[$loaded getMaster] getName]] && [set below [driven_net $loaded]] ne "NULL"} {
+      foreach leaf_load [$below getITerms] {
+        if {[$leaf_load isInputSignal]} {
+          lappend sinks $leaf_load
+        }
+      }
+    } else {
+      lappend sinks $load
+    }
+  }
+  return $sinks
 }
 
 proc pin_name {iterm} {
@@ -463,6 +490,71 @@ if {$corner eq "SS"} {
     puts $part [format "insertion of %s at SS: min %.1f, mean %.1f, max %.1f ps (%d clock pins)" $clock \
       [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
       [tcl::mathfunc::max {*}$times] [llength $times]]
+  }
+
+  # Leads: each gate's clock pin ahead of the mean of its clock pins, and each SRAM's ahead of the mean of the
+  # registers on its clock, rising arrivals at SS
+  foreach clock {core_clk cfg_clk} {
+    set register_times {}
+    set sram_times {}
+    set gate_pins [dict create]
+    foreach entry [dict get $networks($clock) sinks] {
+      lassign $entry iterm above gate below
+      set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_times [list [[$iterm getInst] getName] $arrival]
+      } else {
+        lappend register_times $arrival
+        if {$gate ne "NULL"} {
+          dict lappend gate_pins [$gate getName] $arrival
+        }
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+    foreach kind {direct leaf} {
+      set leads($kind) {}
+    }
+    set egress_leads {}
+    dict for {gate times} $gate_pins {
+      set gate_arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
+      set lead [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $gate_arrival}]
+      set inst [$block findInst $gate]
+      set direct 1
+      foreach load [[driven_net $inst] getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+          set direct 0
+        }
+      }
+      lappend leads([expr {$direct ? "direct" : "leaf"}]) $lead
+      # Gates of the egress places, by the flip-flops they clock
+      set loads [lmap load [gate_sinks_of $inst] {[$load getInst] getName}]
+      if {[llength [lsearch -all -inline -glob $loads {egress.*}]] * 2 > [llength $loads]} {
+        lappend egress_leads $lead
+      }
+    }
+    foreach kind {direct leaf egress} {
+      set values [expr {$kind eq "egress" ? $egress_leads : $leads($kind)}]
+      if {[llength $values] == 0} {
+        puts $part "gate leads of $clock at SS, $kind: no such gate"
+        continue
+      }
+      puts $part [format "gate leads of %s at SS, %s: %d gates, min %.1f, mean %.1f, max %.1f ps" $clock $kind \
+        [llength $values] [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::max {*}$values]]
+    }
+    foreach item [lsort -index 0 $sram_times] {
+      lassign $item name arrival
+      puts $part [format "SRAM lead of %s at SS: %.1f ps ahead of the mean register" $name [expr {$mean - $arrival}]]
+    }
+  }
+
+  # Port slack of each interface, the egress ready apart from the egress outputs
+  foreach item [port_slacks] {
+    lassign $item label worst worst_port
+    if {$worst eq ""} {
+      fail "no timed path through the $label"
+    }
+    puts $part [format "port slack at SS, %s: %.1f ps (%s)" $label $worst $worst_port]
   }
 
   # Ingress valid into the clock gate enables

@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
+with_delay_cell {repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose}
 global_route -end_incremental
 detailed_placement
 global_connect

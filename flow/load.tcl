@@ -68,11 +68,8 @@ if {[regexp {STA-[0-9]+\] [^\n]* not found} [captured {read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Hold buffers
-# The platform bars the narrow *xp* cells, the kit's delay cells among them. HB4xp67 is freed for hold repair, since
-# at FF one delays as much as two or three BUFx2: at the clock tree it took the hold buffers from 3,817 to 1,787.
-# Its pins lie on M1 at the cell's two edges, as those of BUFx2 do.
-unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
+# Hold buffers: the delay cell is freed only for hold repair and the input port buffers
+source $::env(FLOW_DIR)/delay_cell.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

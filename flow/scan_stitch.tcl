@@ -225,6 +225,21 @@ namespace eval scan_stitch {
       } else {
         set order [concat [run_order $east 1] [run_order $west -1]]
       }
+      # The chain ends on the flip-flop nearest its scan_out pin, whose output then drives only a short wire
+      # to the port; every other link keeps the order above.
+      set out_x [pin_x "scan_out\[$index\]" 0]
+      set nearest 0
+      set nearest_distance ""
+      set position 0
+      foreach member $order {
+        set distance [expr {abs([lindex $member 1] - $out_x) + [lindex $member 2]}]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+          set nearest $position
+          set nearest_distance $distance
+        }
+        incr position
+      }
+      set order [concat [lreplace $order $nearest $nearest] [list [lindex $order $nearest]]]
       lappend chains [list $index $clock [lmap member $order {lindex $member 0}]]
       incr start $length
       incr k
