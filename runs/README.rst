@@ -45,6 +45,8 @@ HB4xp67 hold repair 6995657  clock tree   +16.7    0        +0.2   n/a      n/a 
 HB4xp67 hold repair 6995657  global route +13.8    0        +2.1   0        n/a   9,041     Release 1.2
 Release 1.2 whole   40cf06f  sign-off     +36.5    0        +7.4   0        0     8,851     Release 1.2
   run
+Release 1.2         5b218ec  sign-off     +36.5    0        +7.4   0        0     8,851     Release 1.2, confirmation
+  confirmed
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no

@@ -289,6 +289,59 @@ a scan link and three of the counters' paths into ``csr.read_data``, kept
 14.4 to 29.0 ps of slack at sign-off. The hold buffer goal is met without a
 cut.
 
+Confirmation from a clean clone
+-------------------------------
+
+``make signoff NUM_CORES=8`` ran again in a clean clone at ``5b218ec``, the
+release's last commit, with an empty home folder and no stage reused. It
+ended with exit status 0 in 1 h 59 min on 8 threads (the grade's first trials
+ran beside it on 6 further threads). Sign-off gave SIGNOFF PASS on ``mts``
+with 29 checks passed, ``record`` among them (16 of 16 figures within 2% of
+``runs/signoff.csv``), and the own checks and the views check passed. Every
+figure of the release equals the whole run's at ``40cf06f``: power 69.29 mW,
+clock network 4.63 mW, cell area 8,850.8 um2, 51,788 placed cells, setup at SS
++36.5 ps (TT +160.3, FF +224.0), hold at FF +7.4 ps (SS +14.6, TT +11.1),
+SLVT 6.34%, chunk time 2,388 cycles. Release 1.2 is confirmed.
+
+::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mts: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own-checks: PASS: scan-shift reset-state clock-latency slvt-share outline floorplan
+   views_check: PASS: the views of .../build/flow/views match the block's port timing at SS and FF, its outline and pins
+
+Worst paths of the final block
+------------------------------
+
+From that run's sign-off reports of the functional mode (five paths a path
+group; the core clock's group holds the five worst at SS), slack in ps:
+
+===== ======= ====================================== ================================================ =====================================
+Check Slack   Start                                  End                                              What limits it
+===== ======= ====================================== ================================================ =====================================
+SS    +36.5   ``bucket_table.dest_slots[5]``         ``fifo_2.entries[11].entry_gate.icg_part1/ENA``  the slot order fans out from one
+                                                                                                      register to four FIFOs' selects, then
+                                                                                                      the select logic into a gate enable
+SS    +42.4   ``bucket_table.dest_slots[5]``         ``fifo_2.entries[5].entry_gate.icg_part1/ENA``   the same
+SS    +44.4   ``m_axis_tready``                      ``_77132__part1/ENA``                            the ready's enable logic to gate
+                                                                                                      clones 55 ps ahead of their
+                                                                                                      flip-flops
+SS    +44.9   ``m_axis_tready``                      ``_77132_/ENA``                                  the same
+SS    +47.7   ``m_axis_tready``                      ``_77132__part2/ENA``                            the same
+FF    +7.4    ``egress.skid_beat_0[601]``            ``egress.skid_beat_1[219]/SI``                   a scan link (QN to SI) with little
+                                                                                                      logic delay, held in func mode
+FF    +8.0    ``fifo_1.entries[2].data[53]``         ``fifo_1.entries[2].data[52]/SI``                a scan link in one FIFO entry
+FF    +9.5    ``fifo_1.entries[2].data[58]``         ``fifo_1.entries[2].data[57]/SI``                the same
+FF    +9.8    ``fifo_1.entries[8].data[36]``         ``fifo_1.write_pointer[6]/SI``                   a scan link between gates
+FF    +10.0   ``fifo_1.entries[2].data[28]``         ``fifo_1.entries[6].data[61]/SI``                the same
+===== ======= ====================================== ================================================ =====================================
+
+The register names leave out the ``$_DFF..`` suffix of synthesis. All five
+setup paths end at clock gate enables, which are clocked a gate and a leaf
+ahead of their flip-flops; all five hold paths are scan links, whose hold
+repair works to the flow's margins in a session with both corners.
+
 What failed or was not checked
 ------------------------------
 
@@ -298,8 +351,8 @@ What failed or was not checked
   to date, then ended with exit status 0 (SIGNOFF PASS with 29 checks passed,
   own checks and views check passing). A second whole run in a clean clone at
   ``ffb6c60``, whose flow stages equal those of ``40cf06f``, was stopped at
-  global route before the session ended, so a clean-clone exit status of the
-  fixed commit has not been seen.
+  global route before the session ended. The clean-clone run at ``5b218ec``
+  (above) then ended with exit status 0.
 - One leaf needed the ECO stage to meet the clock-pin slew limit, since the
   placement estimate read it 30 ps low. The leaf sizing does not model the
   route of a sparse leaf.

@@ -44,11 +44,16 @@ command's exit status was 2 in that run, because the stage figures report
 that it runs last stopped on the new hold buffer cell; the report was fixed
 and run again on the same build. `make signoff` at `c2cfebb` on that build,
 with every stage up to date, then ended with exit status 0 (SIGNOFF PASS, 29
-checks passed with the record, own checks and views check passing). A second
-clean-clone run at `ffb6c60` was stopped at global route to end the session.
+checks passed with the record, own checks and views check passing).
 `signoff run signoff/mts.toml --release` on that build then gave SIGNOFF
-PASS with 29 checks passed, the record among them, and `.ci/run` passes 6 of
-6 in a clean clone. Nothing is listed in `signoff/pending`. The records are
+PASS with 29 checks passed, the record among them. Release 1.2 is confirmed
+by `make signoff NUM_CORES=8` in a clean clone at its last commit `5b218ec`,
+with an empty home folder and no stage reused: exit status 0 in 1 h 59 min,
+SIGNOFF PASS with 29 checks passed (the record's 16 figures within 2%), own
+checks and views check passing, and every figure equal to the whole run's
+(`runs/release-1.2.rst`, Confirmation from a clean clone, with the five worst
+setup and hold paths of the final block). `make signoff` in a clean clone at
+`5b218ec` rebuilds it. Nothing is listed in `signoff/pending`. The records are
 `runs/release-1.2.rst` and the integration notes of release 1.2
 (`doc/integration_1.2.rst`); a top changes only its timing models.
 
