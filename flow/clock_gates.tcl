@@ -10,8 +10,12 @@ set direct_flops_max 16
 set direct_span_um 20.0
 set gate_leaves_max 6
 set gate_span_um 70.0
-# Flip-flops of the egress places, whose gates drive them directly
+# Flip-flops of the egress places, whose gates drive them directly, at most 16 within 20 um a part on an ICGx5. An
+# ICGx8DC would take 32, but its enable needs 76 ps of setup at SS against about 40 ps for an ICGx5, which cost the
+# egress ready 29 ps at placement in a trial.
 set egress_pattern {^egress\.(output_beat|skid_beat_[01]|fault_seen)}
+set egress_flops_max 16
+set egress_span_um 20.0
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 
 proc gate_sinks {net} {
@@ -215,7 +219,7 @@ foreach gate $gates {
       }
       set enable_cell [$enable_driver getInst]
     }
-    set parts [cut $items [expr {round($direct_span_um * $dbu)}] $direct_flops_max]
+    set parts [cut $items [expr {round($egress_span_um * $dbu)}] $egress_flops_max]
     set index 0
     foreach part $parts {
       set part_points [lmap item $part {lindex $item 0}]

@@ -211,6 +211,15 @@ proc head_input {head} {
 
 set balance_cell BUFx2_ASAP7_75t_SL
 set balance_buffers 0
+set shared_buffers 0
+# Useful skew at the egress: the egress places' branches are balanced 10 ps later than the others. m_axis_tready ends
+# on their gates' enables and the egress outputs start at their flip-flops, so the later clock moves slack from the
+# outputs, which kept +38.8 ps at the tree in the trial before, to the ready, which kept +16.3 ps.
+set egress_skew 10.0
+proc is_egress_head {heads head} {
+  set pin [lindex [dict get $heads $head] 0]
+  return [regexp {^egress\.(output_beat|skid_beat_[01]|fault_seen)} [string map {\\ {}} [get_full_name $pin]]]
+}
 foreach port {core_clk cfg_clk} {
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
@@ -224,11 +233,60 @@ foreach port {core_clk cfg_clk} {
       [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
     set step [expr {$round == 0 ? 18.0 : 12.0}]
     set added 0
+    # Shared delay: heads on one net that lie within 20 um of each other, up to 8 of them, take all but one step of
+    # the delay that they all need through one chain of BUFx4, and the next rounds add the rest to each. The egress
+    # gates, which drive their flip-flops directly, sit together under the builder's leaves and need about two steps
+    # each. Trials at the tree: a BUFx2 chain for each head took 686 balance buffers and 4.58 mW of clock power above
+    # the gates at TT; buffers of the net's driver cell shared by all heads on a net took 352 but 5.14 mW; BUFx4
+    # shared for all steps took 382 and 4.22 mW, with some branches 33 ps late; this way took 416 and 4.20 mW.
+    set counts [dict create]
+    set groups [dict create]
+    set cell_um 20.0
     dict for {head arrival} $arrivals {
-      set count [expr {int(($target - $arrival) / $step + 0.5)}]
+      set head_target [expr {[is_egress_head $heads $head] ? $target + $egress_skew : $target}]
+      set count [expr {int(($head_target - $arrival) / $step + 0.5)}]
       if {$round > 0} {
-        set count [expr {$target - $arrival > 8.0 ? 1 : 0}]
+        # A branch still more than 8 ps early gets a buffer for each whole step and at least one; the heads under
+        # shared buffers come here with up to two steps left.
+        set gap [expr {$head_target - $arrival}]
+        set count [expr {$gap > 8.0 ? max(1, int($gap / 18.0 + 0.3)) : 0}]
       }
+      dict set counts $head $count
+      lassign [$head getLocation] x y
+      set key [list [[head_input $head] getNet] [expr {int($x / $dbu / $cell_um)}] [expr {int($y / $dbu / $cell_um)}]]
+      dict lappend groups $key $head
+    }
+    if {$round == 0} {
+      dict for {key members} $groups {
+        set net [lindex $key 0]
+        for {set first 0} {$first < [llength $members]} {incr first 8} {
+          set group_heads [lrange $members $first [expr {$first + 7}]]
+          set shared [expr {[tcl::mathfunc::min {*}[lmap head $group_heads {dict get $counts $head}]] - 1}]
+          if {[llength $group_heads] < 3 || $shared < 1} {
+            continue
+          }
+          set pins [lmap head $group_heads {get_pins [$head getName]/[[[head_input $head] getMTerm] getName]}]
+          set points [lmap head $group_heads {$head getLocation}]
+          set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]) / $dbu}]
+          set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]) / $dbu}]
+          for {set index 0} {$index < $shared} {incr index} {
+            set name balance_$balance_buffers
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pins -buffer_name $name -net_name ${name}_clk \
+              -location [list $x $y]
+            incr balance_buffers
+            incr shared_buffers
+            incr added
+          }
+          # A BUFx4 under up to 8 gates delays more than a step, so the rest of each head's delay is left to the
+          # next rounds, which add a buffer where a branch is still more than 8 ps early.
+          foreach head $group_heads {
+            dict set counts $head 0
+          }
+        }
+      }
+    }
+    dict for {head arrival} $arrivals {
+      set count [dict get $counts $head]
       set input [head_input $head]
       lassign [$head getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
@@ -244,7 +302,7 @@ foreach port {core_clk cfg_clk} {
     }
   }
 }
-puts "cts: $balance_buffers buffers balance the branches"
+puts "cts: $balance_buffers buffers balance the branches, $shared_buffers of them shared by up to 8 heads within 20 um"
 
 # SRAM clock pins ahead of their input registers
 # Each SRAM needs 50 ps of hold at its inputs at every corner, so its clock pin is fed from a tree net whose arrival
