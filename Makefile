@@ -23,9 +23,12 @@ $(BUILD_DIR)/route.png: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/image.tcl
 	  > $(LOG_DIR)/route_image.log 2>&1
 	convert $@ -colors 32 -strip PNG8:$@
 
+# CLOCK_PICTURE_TITLE names the release and the stage in the picture, such as "release 1.3, clock tree stage"
+CLOCK_PICTURE_TITLE ?= the clock tree stage (4_cts)
 clock-image: $(BUILD_DIR)/clock_tree.png
 $(BUILD_DIR)/clock_tree.png: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/clock_picture.tcl
-	CLOCK_PICTURE_ODB=$< CLOCK_PICTURE_SVG=$(@:.png=.svg) openroad -exit -no_init -threads 1 \
+	CLOCK_PICTURE_ODB=$< CLOCK_PICTURE_SVG=$(@:.png=.svg) CLOCK_PICTURE_TITLE="$(CLOCK_PICTURE_TITLE)" \
+	  openroad -exit -no_init -threads 1 \
 	  $(FLOW_DIR)/clock_picture.tcl > $(LOG_DIR)/clock_picture.log 2>&1; \
 	  status=$$?; grep "^clock_picture:" $(LOG_DIR)/clock_picture.log; exit $$status
 	convert -limit thread 1 -density 96 $(@:.png=.svg) -colors 32 -strip PNG8:$@

@@ -396,3 +396,68 @@ named passes in the release's whole run there.
        limits.
      - The CI on the landing that folds the patch
      - passes
+
+Release 1.3
+-----------
+
+The plan of release 1.3, the 1.1 GHz grade on release 1.2's outline, pins and
+function, was read once for faults against the budgets and release 1.2's
+records before it was issued, and the four findings below were fixed in the
+plan. Runs are named as in the release's run record
+(``runs/release-1.3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - GR-1
+     - The egress input and outputs end on the same gated registers:
+       ``m_axis_tready`` decides the enables of the gates that clock the
+       places launching ``m_axis_tdata``, so moving the branch's clock moves
+       slack between them, and their sum (about -42.5 ps at 0.909 ns) is
+       fixed by structure.
+     - high
+     - The egress gates drive their flip-flops directly, cloned to the gate
+       cell's load limit, each with its own copy of the enable's cells that
+       the ready reaches; the RTL makes the ready the last input of each
+       enable's logic; the output port buffers are plain buffers. Each egress
+       port class is to have at least +20 ps at SS at the clock tree.
+     - Port slack by interface at placement, tree, global route and the
+       final block in the record
+     - open
+   * - GR-2
+     - Data selects in place of the egress gates: about 1,590 flip-flops
+       clocked every cycle cost about 208 um2 and 1 mW of clock power, and
+       ``m_axis_tready`` would fan out to 1,590 selects through about three
+       more buffer levels.
+     - high
+     - Dropped from the plan. The chosen egress is costed in area and clock
+       power at placement and at the tree.
+     - Cell area and clock power at placement and at the tree in the record
+     - open
+   * - GR-3
+     - 8,851 um2 and 7% of upsizing leave 29 um2 under the 9,500 um2 goal,
+       so the hold buffers that their own limit allows and the RTL changes
+       do not fit.
+     - medium
+     - The 649 um2 are shared out before the run: about 440 um2 for
+       upsizing, 150 um2 for the RTL changes, 45 um2 for further hold
+       buffers, each checked at placement.
+     - Cell area by cause at placement, tree and final block in the record
+     - open
+   * - GR-4
+     - A placement gate of about 5% of the period admits -45 ps, while the
+       records show at most +28 ps won from the clock tree to the final
+       block.
+     - medium
+     - The grade goes on to the clock tree only with no negative slack at SS
+       at placement, with the gates' and SRAMs' leads modelled (make
+       placed-timing).
+     - Placed WNS with the leads in the run table before the tree stage
+     - open

@@ -13,7 +13,7 @@ Ports
 =================== ===== ===== ========= ==============================================
 Port                Dir   Width Clock     Description
 =================== ===== ===== ========= ==============================================
-``core_clk``        in    1               Core clock, 1.0 GHz
+``core_clk``        in    1               Core clock, 1.1 GHz (1.0 GHz up to release 1.2)
 ``core_rst_n``      in    1               Core reset, active low
 ``cfg_clk``         in    1               Control clock, ``core_clk`` divided by two
 ``cfg_rst_n``       in    1               Control reset, active low

@@ -11,7 +11,8 @@ compares each record with its predecessor and sends the sorted records out on
 a 640-bit stream, each widened to a 160-bit row that carries its continuity
 results.
 
-The block is hardened in ASAP7 as one flat macro at 1.0 GHz, with about 48,000
+The block is hardened in ASAP7 as one flat macro at the 1.1 GHz grade (release
+1.3; the 1.0 GHz grade up to release 1.2), with about 48,000
 placed cells and eight ``fakeram_256x128`` SRAMs. The ports, registers, framing
 and resets as seen from outside are specified in the interface document
 (Interface of mts), which the testbench verifies against. This document says
@@ -128,7 +129,7 @@ The drain and load roles are kept in registers of each bank, one cycle behind
 the sequencer. A role changes only at the start of a sweep, several cycles
 before its first write.
 
-The SRAM read path takes about 350 ps of the 1.0 ns cycle, of which about 220
+The SRAM read path takes about 350 ps of the 0.909 ns cycle, of which about 220
 ps run from the macro's clock to its read data and the rest are the wire and
 the selects in front of the lane register. This figure is an estimate, because
 the macro has only a typical view.
@@ -632,7 +633,8 @@ Crossing between cfg_clk and core_clk
 
 ``cfg_clk`` is ``core_clk`` divided by two at the top, with rising edges aligned
 at the ports, so the two clocks are related and every path between them is
-timed, not synchronized. Each such path has one core cycle (1.0 ns) in either
+timed, not synchronized. Each such path has one core cycle (0.909 ns at the
+1.1 GHz grade) in either
 direction. Control crosses as levels or toggles and never as single-cycle
 pulses, because a core pulse can fall between two cfg edges and a cfg pulse
 lasts two core cycles.
@@ -689,10 +691,19 @@ and hold repair, and only the sign-off mode files hold it by case analysis.
 Clocks and modes
 ----------------
 
+The block is built for a speed grade. Release 1.3 is the 1.1 GHz grade:
+``core_clk`` at 1.1 GHz (0.909 ns) and ``cfg_clk`` at 550 MHz (1.818 ns),
+still divided by two from the same source at the top and synchronous to
+``core_clk``. Releases 1.0 to 1.2 are the 1.0 GHz grade (1.0 and 2.0 ns). A
+block closed at the 1.1 GHz grade also serves the 1.0 GHz grade, since the
+limits give the longest periods allowed and every other limit holds in
+absolute terms. ``design.json`` gives the grade's periods, and the
+constraints of both modes read them from there.
+
 ===== ================ ================ ==================================
 Mode  ``core_clk``     ``cfg_clk``      ``scan_en``
 ===== ================ ================ ==================================
-func  1.0 ns           2.0 ns           0
+func  0.909 ns         1.818 ns         0
 shift 5.0 ns           5.0 ns           1
 ===== ================ ================ ==================================
 
@@ -719,7 +730,10 @@ Throughput
 ----------
 
 The target is the specification's limit of 3,300 cycles a chunk in the steady
-state on the uniformly random-address trace. A pass costs 256 cycles for its
+state on the uniformly random-address trace. The limit counts cycles, so it
+does not change with the grade: 3,300 cycles are 3.3 us at 1.0 GHz and 3.0 us
+at 1.1 GHz. The workload run measures 2,388 cycles a chunk, 2.39 us at 1.0 GHz
+and 2.17 us at 1.1 GHz. A pass costs 256 cycles for its
 rows, the cycles that the stall holds, the pipeline fill before its first FIFO
 write and the barrier. In the steady state a chunk costs eight passes and the
 overlapped sweep, in which the compare sweep of one chunk and the load of the

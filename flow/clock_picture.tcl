@@ -11,6 +11,11 @@ foreach name {CLOCK_PICTURE_ODB CLOCK_PICTURE_SVG} {
   }
 }
 set database $::env(CLOCK_PICTURE_ODB)
+# The picture's title names the release and the stage, as CLOCK_PICTURE_TITLE gives them, not a build path
+set title "[file rootname [file tail $database]]"
+if {[info exists ::env(CLOCK_PICTURE_TITLE)] && $::env(CLOCK_PICTURE_TITLE) ne ""} {
+  set title $::env(CLOCK_PICTURE_TITLE)
+}
 if {![file readable $database]} {
   fail "no database at $database"
 }
@@ -224,7 +229,7 @@ foreach where $gates {
 # Legend
 set top [expr {round($die_height * $scale) + 2 * $margin + 8}]
 puts $svg "<text x=\"$margin\" y=\"[expr {$top + 12}]\" font-weight=\"bold\">core_clk network of\
-  [file normalize $database]</text>"
+  $title</text>"
 set rows [list \
   [list "<rect x=\"-4\" y=\"-4\" width=\"8\" height=\"8\" fill=\"black\"/>" "clock gates: [llength $gates]"] \
   [list "<circle r=\"2.2\" fill=\"[dict get $colours above]\"/>" "buffers above the gates: [llength $above_buffers]"] \
