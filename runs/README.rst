@@ -47,12 +47,32 @@ Release 1.2 whole   40cf06f  sign-off     +36.5    0        +7.4   0        0   
   run
 Release 1.2         5b218ec  sign-off     +36.5    0        +7.4   0        0     8,851     Release 1.2, confirmation
   confirmed
+Grade trial 1       c1d17fc  placement    -48.4    -391.0   n/a    n/a      n/a   n/a       Release 1.3, Release 1.2's
+                                                                                            RTL and flow at 0.909 ns
+Grade trial 2       (none)   placement    -20.9    -235.9   n/a    n/a      n/a   n/a       Release 1.3, Fixes at
+                                                                                            placement
+Grade trial 3       (none)   placement    -26.6    -93.5    n/a    n/a      n/a   n/a       Release 1.3, Fixes at
+                                                                                            placement
+Grade trial 4       (none)   placement    -13.3    -161.0   n/a    n/a      n/a   n/a       Release 1.3, Fixes at
+                                                                                            placement
+Grade trial 5       a3079b7  placement    +5.6     0        n/a    n/a      n/a   8,525     Release 1.3, Fixes at
+                                                                                            placement
+Grade trial 6       (none)   placement    -23.4    -85.7    n/a    n/a      n/a   n/a       Release 1.3, Fixes at
+  (ICGx8DC)                                                                                 placement
+Tree T1             a3079b7  clock tree   +18.3    0        +4.0   n/a      n/a   8,835     Release 1.3, Clock tree
+Tree T2             (none)   clock tree   +11.1    0        -9.3   n/a      n/a   8,842     Release 1.3, Clock tree
+Tree T3             (none)   clock tree   +28.5    0        +5.3   n/a      n/a   8,844     Release 1.3, Clock tree
+Tree T4             (none)   clock tree   +16.3    0        +5.3   n/a      n/a   8,809     Release 1.3, Clock tree
+Tree T5             aaa0674  clock tree   +28.7    0        +5.3   n/a      n/a   8,833     Release 1.3, Clock tree
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
 commit were made while the flow was being written, and only the figures above
 were kept. The clock-tree and global-route rows were made with the stage
-scripts of the commit named, before it was made.
+scripts of the commit named, before it was made. The grade's rows (release
+1.3) are timed at 0.909 ns: their placement rows with the clock tree's leads
+modelled (``make placed-timing``), and their tree rows from the stage figures,
+whose hold is at FF.
 
 ``signoff.csv`` holds the main figures of the last whole run made with
 ``make signoff RECORD=1``, release 1.2's whole run at ``40cf06f`` for ``mts``

@@ -143,3 +143,54 @@ Trial Change                                                        WNS    m_axi
 - Trial 6 tried parts of 32 flip-flops on the larger gate cell to halve the
   egress gates. The ``ICGx8DC``'s enable needs 76 ps of setup at SS against
   about 40 ps for an ``ICGx5``, so the ready lost 29 ps, and it was dropped.
+
+Clock tree
+----------
+
+The tree stage was tried on trial 5's placement, judged by the stage figures
+at the tree (placement parasitics, the flow's constraints, SS unless named;
+clock power at TT with the flow's default activity). Release 1.2's own tree
+stage read 7.79 mW of clock power at 1.0 GHz in the same report, 3.10 mW of it
+above the gates, and 1,546 hold buffers.
+
+===== ========================================= ======= ======== ======== ======= ======= ========
+Trial Balancing                                 Balance Clock mW Above    Ready   Egress  Hold
+                                                buffers at TT    gates mW ps      outputs buffers
+                                                                                  ps
+===== ========================================= ======= ======== ======== ======= ======= ========
+T1    ``BUFx2`` chain at each branch head       686     10.10    4.58     +18.3   +38.2   2,029
+T2    driver's cell shared by a net's heads     352     10.70    5.14     +11.1   +39.3   2,068
+T3    ``BUFx4`` shared by up to 8 heads within  382     9.77     4.22     +28.5   +43.2   2,301
+      20 um, every step
+T4    the same, all but one step                416     9.74     4.20     +16.3   +38.8   1,953
+T5    T4 with the egress branches 10 ps late    430     9.80     4.26     +28.7   +39.4   2,164
+===== ========================================= ======= ======== ======== ======= ======= ========
+
+- T1: the 151 egress gates drive their flip-flops directly, so they are
+  clocked about 45 ps later than the gates with leaves, and each got about
+  2.4 balance buffers of its own. Clock power above the gates rose by 1.17 mW
+  over release 1.2's tree scaled to 1.1 GHz, most of it in those buffers.
+  Setup at SS +18.3 ps, hold at FF +4.0 ps.
+- T2 shared the delay of all heads on one of the builder's nets through one
+  buffer of that net's driver cell: fewer buffers, but larger ones driving
+  many gate pins, more power, and hold at FF -9.3 ps.
+- T3 shared it through ``BUFx4`` in clusters of up to 8 heads. A ``BUFx4``
+  under 8 gates delays more than a step of 18 ps, so some branches came out
+  33 ps late: the ready gained, and the late egress flip-flops cost 272 more
+  hold buffers.
+- T4 shares all but one step and lets the next rounds add the rest, with one
+  buffer for each whole step still missing. The branches end between 15.6 ps
+  before and 18.3 ps after the target, but the ready is at +16.3 ps, short of
+  the +20 ps that the plan sets for each egress port class at the tree.
+- T5 balances the egress branches 10 ps later than the others: useful skew
+  that moves slack from the egress outputs (+38.8 ps, at ``m_axis_tvalid``,
+  whose register is not behind an egress gate) to the ready, at the cost of
+  211 hold buffers. Both egress classes are over +20 ps. This is the flow of
+  the whole run.
+
+T5 at the tree: setup at SS +28.7 ps, hold at FF +5.3 ps; insertion of
+``core_clk`` at SS 213.9 to 337.4 ps, clock-pin slew at TT at most 37.8 ps;
+egress gate leads 22.9 to 34.1 ps against 52 to 59 ps in release 1.2; cell
+area 8,832.5 um2 in 51,367 cells; 2,164 hold buffers (logic 1,451, SRAM 0,
+scan 525, data 188). The leaf sizing with the leaves' wire at M3 made 57 leaf
+drivers larger and left no clock pin over 45 ps at SS.
