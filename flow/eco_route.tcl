@@ -280,14 +280,42 @@ foreach lef $lefs {
 }
 set ::env(ROUTE_LEFS) $lefs
 set ::env(ROUTE_WORK) $work
+# A pass that stops on a pin without an access point (DRT-1231), on a net that was not listed, is run again with that
+# pin's net listed too, so that its wires go and it is routed with the others.
 for {set pass 1} {1} {incr pass} {
   puts "eco_route: scratch pass $pass with [llength $names] nets, [elapsed]"
   file delete -force $work/drc.rpt $work/wires.txt $work/others.txt
-  exec openroad -exit -no_init -threads [ord::thread_count] $::env(FLOW_DIR)/eco_route_scratch.tcl \
-    >@ stdout 2>@ stderr
-  set file [open $work/others.txt]
-  set others [split [string trim [read $file]] \n]
+  set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] $::env(FLOW_DIR)/eco_route_scratch.tcl \
+    > $work/scratch_$pass.log 2>@1} message]
+  set file [open $work/scratch_$pass.log]
+  set text [read $file]
   close $file
+  puts -nonewline $text
+  if {$failed} {
+    set others {}
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco_route: scratch pass $pass stopped on $pin_name, whose net is not found: $message"
+      }
+      lappend others [[$iterm getNet] getName]
+    }
+    set others [lsort -unique $others]
+    if {[llength $others] == 0 || [llength [lsort -unique [concat $names $others]]] == [llength $names]} {
+      error "eco_route: scratch pass $pass stopped: $message"
+    }
+    puts "eco_route: scratch pass $pass stopped on pins without an access point; their nets are listed: $others"
+  } else {
+    set file [open $work/others.txt]
+    set others [split [string trim [read $file]] \n]
+    close $file
+  }
   if {[llength $others] == 0} {
     break
   }
