@@ -1,7 +1,7 @@
 # Flow of mts, ORFS synthesis and then the project's own OpenROAD stages
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 BUILD_DIR ?= $(PROJECT_DIR)/build/flow
 NUM_CORES := 8
 
