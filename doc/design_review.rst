@@ -404,7 +404,8 @@ The plan of release 1.3, the 1.1 GHz grade on release 1.2's outline, pins and
 function, was read once for faults against the budgets and release 1.2's
 records before it was issued, and the four findings below were fixed in the
 plan. Runs are named as in the release's run record
-(``runs/release-1.3.rst``).
+(``runs/release-1.3.rst``). The release is not signed off yet (its clock
+network power misses its goal), so a status names the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +430,10 @@ plan. Runs are named as in the release's run record
        enable's logic; the output port buffers are plain buffers. Each egress
        port class is to have at least +20 ps at SS at the clock tree.
      - Port slack by interface at placement, tree, global route and the
-       final block in the record
-     - open
+       final block in the record (Before and after)
+     - at the tree the ready has +28.7 ps and the outputs +39.4 ps at SS
+       (tree trial T5, the whole run's tree); on the final block the ready's
+       worst path has +25.8 ps at sign-off
    * - GR-2
      - Data selects in place of the egress gates: about 1,590 flip-flops
        clocked every cycle cost about 208 um2 and 1 mW of clock power, and
@@ -440,7 +443,10 @@ plan. Runs are named as in the release's run record
      - Dropped from the plan. The chosen egress is costed in area and clock
        power at placement and at the tree.
      - Cell area and clock power at placement and at the tree in the record
-     - open
+     - no select variant was built or run; the direct egress gates cost
+       about 1.1 mW of clock power on the final block (Clock network power),
+       more than the 0.9 mW planned for them, and the clock power goal is
+       missed by 0.34 mW
    * - GR-3
      - 8,851 um2 and 7% of upsizing leave 29 um2 under the 9,500 um2 goal,
        so the hold buffers that their own limit allows and the RTL changes
@@ -450,7 +456,8 @@ plan. Runs are named as in the release's run record
        upsizing, 150 um2 for the RTL changes, 45 um2 for further hold
        buffers, each checked at placement.
      - Cell area by cause at placement, tree and final block in the record
-     - open
+     - total 8,977.7 um2, 522 um2 under the goal; RTL -19.6 um2, hold
+       buffers +87.6 um2 (twice their share), the rest +58.9 um2
    * - GR-4
      - A placement gate of about 5% of the period admits -45 ps, while the
        records show at most +28 ps won from the clock tree to the final
@@ -460,4 +467,4 @@ plan. Runs are named as in the release's run record
        at placement, with the gates' and SRAMs' leads modelled (make
        placed-timing).
      - Placed WNS with the leads in the run table before the tree stage
-     - open
+     - passes: trial 5, +5.6 ps with no failing endpoint, then the tree

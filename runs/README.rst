@@ -64,6 +64,12 @@ Tree T2             (none)   clock tree   +11.1    0        -9.3   n/a      n/a 
 Tree T3             (none)   clock tree   +28.5    0        +5.3   n/a      n/a   8,844     Release 1.3, Clock tree
 Tree T4             (none)   clock tree   +16.3    0        +5.3   n/a      n/a   8,809     Release 1.3, Clock tree
 Tree T5             aaa0674  clock tree   +28.7    0        +5.3   n/a      n/a   8,833     Release 1.3, Clock tree
+Grade global route  42d714f  global route -4.4     -4.4     +5.0   0        n/a   8,977     Release 1.3, Global route
+Release 1.3 whole   42d714f  stopped at   n/a      n/a      n/a    0        n/a   n/a       Release 1.3, Whole run
+  run                        ECO route
+Release 1.3 whole   d2cb538  sign-off     +14.5    0        +2.4   0        0     8,978     Release 1.3, Whole run
+  run, continued                                                                            (goal clock_power_mw
+                                                                                            missed)
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
@@ -74,8 +80,9 @@ scripts of the commit named, before it was made. The grade's rows (release
 modelled (``make placed-timing``), and their tree rows from the stage figures,
 whose hold is at FF.
 
-``signoff.csv`` holds the main figures of the last whole run made with
-``make signoff RECORD=1``, release 1.2's whole run at ``40cf06f`` for ``mts``
-(the rows of ``mts_eco1`` are release 1.1's), as written by the sign-off
-command's ``--record``; the command's check ``record`` compares later runs
-with it.
+``signoff.csv`` holds the main figures of release 1.2's whole run at
+``40cf06f`` for ``mts`` (the rows of ``mts_eco1`` are release 1.1's), as
+written by the sign-off command's ``--record``; the command's check
+``record`` compares later runs with it. Release 1.3's whole run, made with
+``RECORD=1`` too, wrote its figures to its clone's copy, which was not
+committed, since release 1.3 is not signed off.

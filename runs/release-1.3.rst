@@ -194,3 +194,245 @@ egress gate leads 22.9 to 34.1 ps against 52 to 59 ps in release 1.2; cell
 area 8,832.5 um2 in 51,367 cells; 2,164 hold buffers (logic 1,451, SRAM 0,
 scan 525, data 188). The leaf sizing with the leaves' wire at M3 made 57 leaf
 drivers larger and left no clock pin over 45 ps at SS.
+
+Global route
+------------
+
+The global route of T5's tree (the whole run's, equal to a trial on the same
+tree) had no overflow. Its repair works to the flow's margins (setup 10 ps,
+hold 15 ps, slew 20%), and its own report, with both corners in one session,
+reads setup at SS -4.4 ps (``s_axis_tdata[403]`` to ``ingress.head[310]``),
+hold +26.2 ps at SS and +5.0 ps at FF. The stage figures (one corner a
+session) read, at SS unless named:
+
+- setup +2.6 ps; ingress inputs +2.6, ``s_axis_tready`` +77.4,
+  ``m_axis_tready`` +12.0, egress outputs +56.7, control +271.0 and +620.4,
+  scan +70.0 and +102.6 ps; hold at FF +5.0 ps;
+- 3,416 hold buffers (logic 2,080, SRAM 0, scan 1,122, data 214), against
+  2,164 at the tree: the repair here added 1,252, as release 1.2's added
+  1,011 at the same stage;
+- cell area 8,976.5 um2 in 52,727 cells;
+- insertion of ``core_clk`` 218.2 to 371.1 ps, clock-pin slew at TT at most
+  68.0 ps (release 1.2's estimate at this stage: 354.0 ps and 78.3 ps, against
+  313.0 ps and 52.7 ps on its extracted block);
+- clock power 10.30 mW and total 95.60 mW at TT with the flow's default
+  activity.
+
+The ingress inputs lost 63 ps between the tree and the global route: they
+keep the delay cell as their port buffer, and hold repair at the 15 ps margin
+added delay cells behind it.
+
+Whole run
+---------
+
+``make signoff NUM_CORES=8 RECORD=1`` ran in a clean clone at ``42d714f``
+with an empty home folder and no stage reused. Placement, tree and global
+route equal the trials above. The detailed route ended with no marker (32,623
+after the first pass, 5,631 after the second) with the 3,416 ``HB4xp67`` hold
+buffers placed, in 52 min.
+
+The ECO stage timed each corner alone on the extracted routed block:
+
+::
+
+   eco: TT as routed: setup 103.3 ps (TNS 0.0), hold 10.1 ps (TNS 0.0, 0 endpoints), slew 0 pins over,
+        capacitance 0 pins over, clock-pin slew 70.4 ps (14 pins over 60 ps)
+   eco: SS as routed, after TT: setup 14.5 ps (TNS 0.0), hold 26.4 ps (TNS 0.0, 0 endpoints), ...
+   eco: FF as routed, after TT and SS: setup 141.7 ps (TNS 0.0), hold 2.5 ps (TNS 0.0, 0 endpoints), ...
+
+At TT 14 clock pins below five leaf buffers of the scatter FIFOs read 70.4 ps
+at worst, over the 60 ps limit, although the leaf sizing had left none over
+45 ps at SS with the leaves' wire at M3: the stage made 2 leaf drivers larger
+and moved 8 to 16 pins of three leaves to new buffers. At SS one driver went
+to its SLVT twin for a slew of 313 ps, and at FF 2 hold buffers took hold
+from +2.5 to +6.7 ps. The partial route of the 14 touched nets and the 38
+nets crossing the new cells then stopped in its scratch session with
+DRT-1231, a pin without an access point (``sort_lanes.records[253]/SE``) on a
+net that was not listed, the trap that ``signoff help closing`` names for
+ECO routes. The run ended there with exit status 2 after 1 h 29 min.
+
+The ECO route now runs such a pass again with the pin's net listed
+(``2b98770``). The clone was brought to that commit, which changes only that
+script and documents, and ``make signoff NUM_CORES=8 RECORD=1`` was run again
+on the same build from the ECO stage on. Its first scratch pass stopped on the
+same pin, the second ran with that pin's net (``net11086``, a branch of the
+scan enable) listed too and routed the 53 nets with no marker in 1,000 s. The
+three corners then read, on the extracted block:
+
+::
+
+   eco: TT after the ECO: setup 103.3 ps (TNS 0.0), hold 11.1 ps (TNS 0.0, 0 endpoints), slew 0 pins over,
+        capacitance 0 pins over, clock-pin slew 53.4 ps (0 pins over 60 ps)
+   eco: SS after the ECO: setup 14.5 ps (TNS 0.0), hold 23.3 ps, ..., clock-pin slew 59.4 ps (0 pins over 60 ps)
+   eco: FF after the ECO: setup 141.8 ps (TNS 0.0), hold 2.4 ps, ..., clock-pin slew 53.5 ps (0 pins over 60 ps)
+
+The views then stopped: the views write a copy of the functional constraints
+into the log folder, and that copy did not find ``constraints/periods.tcl``,
+since ``PROJECT_DIR`` reached only the synthesis sessions. The flow now
+exports it to every session (``d2cb538``, the Makefile alone), and the run was
+continued at that commit from the views on.
+
+::
+
+   FAIL  goals        7 of 8 items passed, 0 s
+   SIGNOFF FAIL mts (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own-checks: PASS: scan-shift reset-state clock-latency slvt-share outline floorplan
+   views_check: PASS: the views of .../build/flow/views match the block's port timing at SS and FF, its outline and pins
+
+Every check of the sign-off command passes except ``goals``, where
+``clock_power_mw`` is 6.34 mW against at most 6.0 mW. The other goals pass:
+``period_core_clk_ns`` 0.909, ``period_cfg_clk_ns`` 1.818, ``setup_slack_ns``
++14.5 ps, ``power_mw`` 74.75 mW (at most 78.0), ``cell_area_um2`` 8,977.7 um2
+(at most 9,500), and the locked ``bench_chunk_cycles`` (2,388) and
+``die_area_um2``. Release 1.3 is not signed off.
+
+Sign-off figures at 0.909 ns: setup at SS +14.5 ps (TT +103.3, FF +141.8;
+``shift`` +107.9 at SS), hold +23.3 ps at SS, +11.1 at TT and +2.4 at FF;
+power 74.75 mW at TT on the workload (SRAMs 53.38, clock network 6.34,
+flip-flops 6.26, logic 8.77, leakage 1.19); 52,732 placed cells of 8,977.7
+um2; 48,509 cells after synthesis. The own checks read the insertion of
+``core_clk`` at SS from 197.2 to 337.4 ps (latest at an egress skid
+flip-flop) and of ``cfg_clk`` from 242.6 to 295.0 ps, 3,505 SLVT cells
+(6.65%), the outline and the floorplan as recorded, and all 16 chains
+shifting. The run's figures went to the clone's ``runs/signoff.csv`` and were
+not committed, since the release is not signed off: ``runs/signoff.csv``
+keeps release 1.2's.
+
+Clock network power
+-------------------
+
+Sign-off's instance power of the clock network, by the flow's names (TT,
+workload):
+
+=============================== ======== ======== ======== =========
+Part                            1.2      1.2 at   1.3      1.3 over
+                                (mW)     1.1 GHz  (mW)     scaled
+=============================== ======== ======== ======== =========
+Tree builder's buffers          2.036    2.240    2.756    +0.516
+Leaf buffers below gates        1.307    1.438    1.500    +0.062
+Balance buffers                 0.681    0.749    1.199    +0.450
+Gates, egress                   \-       \-       0.169    +0.169
+Gates, others                   0.369    0.406    0.436    +0.030
+SRAM feeds and cfg delay        0.233    0.256    0.274    +0.018
+Total                           4.632    5.095    6.336    +1.241
+=============================== ======== ======== ======== =========
+
+The column at 1.1 GHz scales release 1.2's by the clock alone. Of the 1.24 mW
+over it, about 1.1 mW follows from the egress gates that drive their
+flip-flops directly: the 148 gates themselves, the builder's 36 further
+buffers that reach their clock pins in the east column, and the balance
+buffers that bring them, about 40 ps earlier than the gates with leaves, to the
+others' arrival (430 in all against 322). The plan left 0.9 mW for cloned
+egress gates.
+
+Before and after
+----------------
+
+Release 1.2's columns are its own databases, timed at 0.909 ns by the stage
+figures (placement: trial 1, release 1.2's RTL and flow at the new periods);
+release 1.3's are the whole run's. Setup, hold and port slack are in ps from
+the stage figures with the flow's constraints, each corner alone (the final
+block on its SPEF; sign-off reads the same +14.5 ps of setup for release
+1.3). Power at the stages is the flow's report with default activity, on the
+final block sign-off's on the workload.
+
+==================== ========= ========= ======== ======== ======= ======= ========= =========
+Figure               1.2 place 1.3 place 1.2 tree 1.3 tree 1.2 grt 1.3 grt 1.2 final 1.3 final
+==================== ========= ========= ======== ======== ======= ======= ========= =========
+Setup WNS            -48.4     +5.6      -82.8    +28.7    -67.2   +2.6    -54.5     +14.5
+Worst class          FIFO gate none      ready    ready    ready   ingress ready     ingress
+Hold at FF           n/a       n/a       +1.5     +5.3     +9.4    +5.0    +7.4      +2.4
+Ingress inputs       +172.9    +184.7    +109.6   +65.6    +52.8   +2.6    +51.8     +14.5
+``s_axis_tready``    +66.7     +67.0     +40.1    +72.3    +68.2   +77.4   +74.3     +82.5
+``m_axis_tready``    -27.6     +5.6      -82.8    +28.7    -67.2   +12.0   -46.6     +25.8
+Egress outputs       -3.2      +32.3     -47.9    +39.4    -50.1   +56.7   +4.0      +82.3
+Control inputs       +322.2    +327.3    +275.9   +287.5   +258.6  +271.0  +273.0    +289.1
+Control outputs      +457.0    +519.0    +543.7   +537.0   +531.3  +620.4  +539.2    +625.6
+Scan inputs          +158.7    +135.6    +66.3    +76.8    +28.2   +70.0   +66.8     +115.0
+Scan outputs         -9.6      +102.2    +4.4     +110.7   +19.0   +102.6  +33.0     +114.6
+Power (mW)           n/a       n/a       81.50    93.00    83.60   95.60   69.29     74.75
+Clock power (mW)     n/a       n/a       7.79     9.80     8.05    10.30   4.63      6.34
+Cell area (um2)      8,511.6   8,524.5   8,736.2  8,832.5  8,850.5 8,976.5 8,850.8   8,977.7
+Cells                48,650    48,605    50,649   51,367   51,787  52,727  51,788    52,732
+SLVT share           5.8%      6.0%                                        6.34%     6.65%
+Hold buffers         0         0         1,546    2,164    2,557   3,416   2,557     3,418
+Insertion min (ps)                       206.6    213.9    213.4   218.2   193.1     197.2
+Insertion max (ps)                       328.9    337.4    354.0   371.1   313.0     337.4
+Clock-pin slew (ps)                      39.2     37.8     78.3    68.0    52.7      53.4
+==================== ========= ========= ======== ======== ======= ======= ========= =========
+
+Worst class names the path class of the worst setup path: the FIFO counts
+into the bucket table's pointer gate, the egress ready, or an ingress input.
+Insertion is that of ``core_clk`` at SS, and clock-pin slew is at TT.
+Release 1.2's placement column times trial 1's database (release 1.2's RTL
+and flow at 0.909 ns), while its cells, area and SLVT share are release 1.2's
+own placement at 1.0 ns; its final port slack is the stage figures' at 0.909
+ns on its extracted block.
+Release 1.2's power and clock power at the stages are at 1.0 GHz.
+
+Hold buffers by class (logic, SRAM, scan, data): release 1.2 at the tree
+995, 0, 315, 236 and at global route 1,430, 0, 850, 277; release 1.3 at the
+tree 1,451, 0, 525, 188, at global route 2,080, 0, 1,122, 214 and on the
+final block 2,081, 0, 1,123, 214, all ``HB4xp67``.
+
+Cell area by cause, release 1.3 against release 1.2 on the final block:
++126.9 um2 in all, of which the RTL changes with synthesis at 0.909 ns -19.6
+um2 (7,181.2 against 7,200.9 um2 of standard cells after synthesis), hold
+buffers +87.6 um2 (348.6 against 261.0 um2 at global route, before the ECO's
+two) and the rest +58.9 um2 (upsizing, the copied enable cells, the tree and
+its balance buffers). The shares set before the run were about 440 um2 for
+upsizing, 150 um2 for the RTL changes and 45 um2 for hold buffers: the hold
+buffers took twice their share, the others stayed well inside theirs, and the
+total is 522 um2 under the goal.
+
+Worst paths of the final block
+------------------------------
+
+From the whole run's sign-off reports of the functional mode at 0.909 ns
+(five paths a path group; the core clock's group holds the five worst), slack
+in ps:
+
+===== ======= ======================================= ==================================================== ======================================
+Check Slack   Start                                   End                                                  What limits it
+===== ======= ======================================= ==================================================== ======================================
+SS    +14.5   ``s_axis_tdata[403]``                   ``ingress.head[310]/D``                              the input's port buffer is the delay
+                                                                                                           cell, and hold repair put more behind it
+SS    +25.8   ``m_axis_tready``                       ``sequencer.sending[1]/D``                           the ready's wire across the east column
+                                                                                                           into the sequencer's send count
+SS    +27.0   ``m_axis_tready``                       ``_76059__direct15/ENA``                             the ready's buffered wire to an egress
+                                                                                                           gate's enable copy at the far end
+SS    +27.5   ``m_axis_tready``                       ``_76059__direct17/ENA``                             the same
+SS    +29.0   ``m_axis_tready``                       ``sequencer.sending[0]/D``                           the same as the second
+FF    +2.4    ``fifo_3.entries[1].data[38]``          ``fifo_3.entries[1].data[40]/SI``                    a scan link in a FIFO entry whose leaf
+                                                                                                           the ECO stage split
+FF    +3.8    ``fifo_3.entries[6].data[103]``         ``fifo_3.entries[6].data[102]/SI``                   a scan link in a FIFO entry
+FF    +6.8    ``compare.lanes[2].record_compare[78]`` ``compare.lanes[2].row_subtract[78]/D``              a short functional path between two
+                                                                                                           lane registers
+FF    +7.1    ``compare.lanes[0].record_compare[74]`` ``compare.lanes[2].row_subtract[81]/SI``             a scan link between lanes
+FF    +7.3    ``counters.framing_count[31]``          ``csr.read_data[31]/D``                              the counters' read path into the
+                                                                                                           register file on cfg_clk
+===== ======= ======================================= ==================================================== ======================================
+
+The register names leave out the ``$_DFF..`` suffix of synthesis.
+
+What to try next
+----------------
+
+- Clock power: hang each cluster of egress gates on a buffer of its own
+  before the tree builder runs, so that the builder sees about twenty sinks
+  in the east column instead of 151 and the cluster buffer gives the delay
+  that the balance buffers give now; or let each egress gate drive up to 20
+  flip-flops where the clock-pin slew allows, which would cut the gates and
+  their balance buffers by a fifth. Either is to be judged by sign-off's
+  instance power, not the flow's default activity.
+- Hold buffers: the global route's repair at a 15 ps margin added 1,252.
+  ``make hold-error`` on this run would show whether the estimate's error
+  allows a lower margin there, endpoint by endpoint.
+- Ingress inputs: a plain port buffer on the ingress data inputs, with hold
+  repair adding only what each input needs, in place of the delay cell on
+  every input.
+- Leaves: the 14 pins that the ECO stage fixed lie below sparse FIFO leaves;
+  sizing them for 40 ps at SS, or splitting every leaf wider than 25 um,
+  would leave the ECO stage nothing to fix.
+- One whole run from a clean clone with these, since release 1.3 has not yet
+  been built in one run.

@@ -9,13 +9,76 @@ stream as 160-bit rows that carry the same-address flag, the two 16-bit range
 limbs and the read-after-write and ordering faults, and a faulty chunk is
 flagged in its last row (`chunk_fault`, since release 1.1). An AXI4-Lite port on
 `cfg_clk` starts the block and reads its chunk and fault counters. The block
-is hardened in ASAP7 as one flat macro at 1.0 GHz.
+is hardened in ASAP7 as one flat macro. Release 1.2 is signed off at the 1.0
+GHz grade; release 1.3, the 1.1 GHz grade, is built but not signed off (its
+clock network power is 0.34 mW over its goal).
 
 ![Routed block: tile A along the north edge, tile B along the south edge, the band between them](runs/route.png)
 
-The picture is the routed block of release 1.2, without the supply nets. The
-placed block is in `runs/place.png`, and the clock networks of releases 1.1
-and 1.2 are in `runs/clock-tree-1.1.png` and `runs/clock-tree-1.2.png`.
+The picture is the routed block of release 1.3's whole run, without the
+supply nets. The placed block of release 1.2 is in `runs/place.png`, and the
+clock networks of releases 1.1, 1.2 and 1.3 at the clock tree stage are in
+`runs/clock-tree-1.1.png`, `runs/clock-tree-1.2.png` and
+`runs/clock-tree-1.3.png`.
+
+## Release 1.3
+
+Release 1.3 is the 1.1 GHz grade: `core_clk` at 1.1 GHz (0.909 ns) and
+`cfg_clk` at 550 MHz (1.818 ns), on release 1.2's function, ports, pin
+places, outline, macros, power grid, modes and chains (specification, Clocks
+and modes). `design.json` gives the periods, and both modes' constraints,
+synthesis and the views check read them from there
+(`constraints/periods.tcl`); the floorplan check's record takes the new
+periods with that reason and nothing else changed. The grade's goals are in
+`signoff/mts.toml`.
+
+What was measured and changed (`runs/release-1.3.rst`):
+- `make placed-timing` times the placed block at SS with the clock tree's
+  leads modelled (release 1.2's gate and SRAM leads as pin latencies) and
+  lists the failing paths by class with their depth and wire. On release
+  1.2's RTL and flow it read -48.4 ps over 26 endpoints in six classes.
+- RTL changes, each with its path report as the reason: each scatter FIFO
+  keeps `count != 0` in a register of its own (`d55d10e`); the egress load
+  enables take the ready as their last input, and `m_axis_tvalid` comes from
+  a register of its own (`d55d10e`, `adff2b4`, `d787b69`); each FIFO
+  registers its own lane hits, write count and slot order (`adff2b4`). The
+  locked testbench passes unchanged at 0.909 ns (bench 16/16, coverage,
+  mutants), the global stall and the pointer update stay one cycle each, and
+  the chunk time stays 2,388 cycles (2.17 us at 1.1 GHz).
+- Flow changes: the egress gates drive their flip-flops directly in parts of
+  16, each beside its own copy of the enable cells that the ready reaches; the
+  kit's delay cell `HB4xp67` serves hold repair and the input port buffers
+  only (release 1.2 had it on 586 output ports, 166 ps at SS on one); each
+  scan chain ends on the flip-flop nearest its `scan_out`; leaf sizing judges
+  the leaves' wire at M3; the balance delay is shared under up to 8 gates;
+  the egress branches are clocked 10 ps late (useful skew); the ECO route
+  runs a pass again when the router finds a pin without an access point.
+- Placement with the leads passed with no negative slack (+5.6 ps), and at
+  the tree both egress port classes kept more than +20 ps at SS (ready
+  +28.7 ps, outputs +39.4 ps).
+
+Release 1.3 is **not signed off**. One `make signoff NUM_CORES=8 RECORD=1` in
+a clean clone at `42d714f`, with an empty home folder and no stage reused,
+built the block to the ECO stage, where the ECO's partial route stopped on a
+pin without an access point (DRT-1231) after 1 h 29 min. The ECO route was
+fixed (`2b98770`) and, in the same clone and build, `make signoff` ran on
+from the ECO stage; the views then stopped on the constraints' periods file,
+which was fixed (`d2cb538`), and `make signoff` ran on from the views. That
+gave SIGNOFF FAIL on `mts` with 27 checks passed and one failed: `goals`,
+where the clock network's power is 6.34 mW against the goal of at most 6.0
+mW. Every other goal and check passes: setup +14.5 ps at SS at 0.909 ns, hold
++2.4 ps at FF, power 74.75 mW (at most 78.0), cell area 8,978 um2 (at most
+9,500), insertion at most 337.4 ps at SS; the own checks and the views check
+pass. Nothing is listed in `signoff/pending`: the clock power goal has had one
+whole run, not the three well-founded attempts that a pending row needs. No
+clean-clone run has yet built release 1.3 in one `make signoff`.
+Release 1.2 remains the released block, and the 1.0 GHz release.
+
+The records are `runs/release-1.3.rst` (measurement, trials, whole run,
+before-and-after table, worst paths, what to try next) and the integration
+notes of release 1.3 (`doc/integration_1.3.rst`). No commit rebuilds
+release 1.3 in one run yet: `make signoff` in a clean clone at `d2cb538` or
+later is the command that would, and it has not been run.
 
 ## Release 1.2
 
@@ -106,42 +169,39 @@ Nothing is listed in `signoff/pending`. The records are
 
 ## Targets and results
 
-Release 1.1's figures are from its whole run (ECO stages at commit `e2940b9`,
-`runs/eco1.rst`), whose release 1.0 part gave release 1.0's figures again;
-release 1.2's are from its whole run at `40cf06f` (`runs/release-1.2.rst`).
-Each ran `signoff run` in both modes at every corner, the own checks and the
-views check. Release 1.0's figures are in the sections of the earlier commits
-and in `runs/fourth-signoff.rst`.
+Release 1.2's figures are from its whole run at `40cf06f`, confirmed by the
+clean-clone run at `5b218ec` (`runs/release-1.2.rst`); release 1.3's from its
+whole run (`42d714f`, continued at `2b98770` and `d2cb538` from the ECO stage,
+`runs/release-1.3.rst`). Each ran `signoff run` in both modes at every corner,
+the own checks and the views check. Releases 1.0 and 1.1 are in their
+sections and records.
 
-| Target | Specification or goal | Release 1.1 (`e2940b9`) | Release 1.2 (`40cf06f`) | Status |
+| Target | Specification or goal | Release 1.2 (1.0 GHz) | Release 1.3 (1.1 GHz) | Status of 1.3 |
 |---|---|---|---|---|
-| core_clk | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV; release 1.2 at least +6.3 ps (`setup_slack_ns`) | setup slack +6.3 ps at SS, +142.5 ps at TT, +205.7 ps at FF; `shift` +156.0 ps at SS | +36.5 ps at SS, +160.3 ps at TT, +224.0 ps at FF; `shift` +118.5 ps at SS | met |
-| cfg_clk | 500 MHz, related to core_clk | within the same run | within the same run | met |
-| Hold | met at every corner, 8 ps uncertainty | +23.7 ps at SS, +16.6 ps at TT, +7.2 ps at FF, in both modes | +14.6 ps at SS, +11.1 ps at TT, +7.4 ps at FF, in both modes | met |
-| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns | sign-off `sdc` and `constrained` pass; port skew 22.3 ps at SS (at most 50); `m_axis_tdata[613]` the latest egress output, 157.2 ps inside its budget | the same checks pass; port skew 22.5 ps; latest egress output 102.1 ps inside its budget at SS | met |
-| Clock-pin slew | 60 ps at TT | 48.5 ps | 52.7 ps | met |
-| Clock skew | none set | 48.9 ps | 44.1 ps | recorded |
-| Clock insertion delay | 350 ps or less at SS on both clocks | core_clk 196.2 to 316.9 ps, cfg_clk 239.9 to 304.9 ps at SS | core_clk 193.1 to 313.0 ps, cfg_clk 240.0 to 293.4 ps at SS | met |
-| SLVT share | at most 28% of cells | 7.70% (4,544 of 59,020) | 6.34% (3,284 of 51,788) | met |
-| Outline | height 1.25 times width, frozen; die at most 38,076 um2 | die 174.528 x 218.160 um, 38,075 um2 | the same; pins, macros, power grid and constraints as release 1.1 (own floorplan check) | met |
-| Static IR drop | 3% per rail, 3.5 mW per SRAM | worst rail 1.12% (estimate) | worst rail 0.70% (estimate) | met |
-| DRC, LVS | clean | DRC 0 (35,590 markers in rules that sign-off does not judge); LVS passes | DRC 0 (34,765 unjudged markers); LVS passes | met |
-| Chunk time | at most 3,300 cycles, uniform random addresses | 2,388 cycles | 2,388 cycles | met |
-| Size | about 50,000 placed cells planned, 100,000 ceiling | 49,030 after synthesis, 59,020 placed | 49,028 after synthesis, 51,788 placed | met |
+| core_clk | release 1.2: 1.0 GHz; release 1.3: 1.1 GHz (`period_core_clk_ns` at most 0.909); 30 ps setup uncertainty, 5% OCV; setup slack at least 0 (`setup_slack_ns`) | +36.5 ps at SS, +160.3 ps at TT, +224.0 ps at FF; `shift` +118.5 ps at SS | +14.5 ps at SS, +103.3 ps at TT, +141.8 ps at FF; `shift` +107.9 ps at SS | met |
+| cfg_clk | related to core_clk, divided by two: 500 MHz, release 1.3 550 MHz | within the same run | within the same run | met |
+| Hold | met at every corner, 8 ps uncertainty; release 1.3 aims at +5 ps at FF | +14.6 ps at SS, +11.1 ps at TT, +7.4 ps at FF | +23.3 ps at SS, +11.1 ps at TT, +2.4 ps at FF | met; +5 ps at FF not reached |
+| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns, from the mean clock arrival | sign-off `sdc` and `constrained` pass; `m_axis_tready` +44.4 ps at SS | the same checks pass; `m_axis_tready` +25.8 ps, ingress inputs +14.5 ps at SS | met |
+| Clock-pin slew | 60 ps at TT | 52.7 ps | 53.4 ps (the ECO stage fixed 14 pins at up to 70.4 ps) | met |
+| Clock insertion delay | 350 ps or less at SS on both clocks | core_clk 193.1 to 313.0 ps, cfg_clk 240.0 to 293.4 ps | core_clk 197.2 to 337.4 ps, cfg_clk 242.6 to 295.0 ps | met |
+| SLVT share | at most 28% of cells | 6.34% (3,284 of 51,788) | 6.65% (3,505 of 52,732) | met |
+| Outline | height 1.25 times width, frozen; die at most 38,076 um2 | die 174.528 x 218.160 um | the same; pins, macros, power grid and chains as release 1.2 (own floorplan check) | met |
+| Static IR drop | 3% per rail, 3.5 mW per SRAM | worst rail 0.70% (estimate) | worst rail 1.05% (VSS, estimate) | met |
+| DRC, LVS | clean | DRC 0; LVS passes | DRC 0 (34,579 markers in rules that sign-off does not judge); LVS passes | met |
+| Clock skew | none set | 44.1 ps | 60.9 ps | recorded |
+| Chunk time | at most 3,300 cycles | 2,388 cycles (2.39 us) | 2,388 cycles (2.17 us) | met |
+| Size | about 50,000 placed cells planned, 100,000 ceiling | 49,028 after synthesis, 51,788 placed | 48,509 after synthesis, 52,732 placed | met |
 | Routing layers | signals on M1 to M7 | nothing above M7 | nothing above M7 | met |
-| Power | release 1.2: at most 73.0 mW (`power_mw`) | 76.0 mW at TT on the workload (estimate): SRAMs 51.2 mW, clock 10.7 mW, leakage 1.34 mW | 69.3 mW (estimate): SRAMs 51.2 mW, clock 4.6 mW, leakage 1.18 mW | met |
-| Clock network power | release 1.2: at most 7.5 mW at TT on the workload (`clock_power_mw`) | 10.7 mW | 4.6 mW | met |
-| Standard-cell area | release 1.2: at most 9,500 um2 (`cell_area_um2`) | 9,930 um2 | 8,851 um2 | met |
-| Dummy loads | release 1.2: none | 827 | 0 | met |
-| Hold buffers | release 1.2: at most 3,000, by class (logic, SRAM, scan, data) | 7,276 (3,471, 862, 1,946, 997) | 2,557 (1,430, 0, 850, 277), all but one `HB4xp67` | met |
-| Ingress gate enables | release 1.2: at least +20 ps at SS | +6.3 ps from `s_axis_tvalid` | +419.4 ps, from registers (no enable depends on `s_axis_tvalid`) | met |
+| Power | 1.2: at most 73.0 mW; 1.3: at most 78.0 mW (`power_mw`) | 69.3 mW at TT on the workload (estimate) | 74.75 mW (estimate): SRAMs 53.38, clock 6.34, leakage 1.19 | met |
+| Clock network power | 1.2: at most 7.5 mW; 1.3: at most 6.0 mW (`clock_power_mw`) | 4.63 mW | 6.34 mW | **missed** by 0.34 mW |
+| Standard-cell area | at most 9,500 um2 (`cell_area_um2`) | 8,851 um2 | 8,978 um2 | met |
+| Hold buffers | at most 3,000, by class (logic, SRAM, scan, data) | 2,557 (1,430, 0, 850, 277) | 3,418 (2,081, 0, 1,123, 214), all `HB4xp67` | **missed** by 418 |
+| Egress port classes at the tree | release 1.3: at least +20 ps at SS each | `m_axis_tready` +8.2 ps at 1.0 ns | `m_axis_tready` +28.7 ps, outputs +39.4 ps | met |
 
 Figures marked as estimates rest on the SRAMs' abstract and typical-only
-timing and power model: the timing of paths through an SRAM, SRAM power and
-the IR drop. None of the worst paths in the table passes an SRAM. The block
-is flat, so there is no timing across a hierarchy to run. The hold buffers,
-dummy loads and ingress figures are from the flow's own report (`make
-figures`), the rest from sign-off and the own checks.
+timing and power model. The block is flat, so there is no timing across a
+hierarchy to run. Hold buffers and the tree's port slack are from the flow's
+own report (`make figures`), the rest from sign-off and the own checks.
 
 ## What is closed and what is open
 
@@ -150,17 +210,22 @@ Closed:
   48,943 cells after synthesis, and the outline is fixed at a die of
   174.528 x 218.160 um (starting utilization 0.54, height 1.25 times the
   width), which is never grown (`checks/outline.txt`). After freeze an RTL
-  change names its reason in its commit message. Three were made since: the
+  change names its reason in its commit message. Those made since: the
   qualification of the simulation-only assertions from the first synchronized
   reset (`e8611db`), which leaves the synthesized netlist byte-identical,
   ECO 1's chunk fault flag folded in from its patch (`6cf7652`, reason ECO 1's
-  specification), and the ingress skid gate enables taken from registers
-  (`3c8d91b`, reason the path report at the clock tree).
+  specification), the ingress skid gate enables taken from registers
+  (`3c8d91b`, reason the path report at the clock tree), and for the 1.1 GHz
+  grade the FIFO occupancy flag and egress enables with the ready last
+  (`d55d10e`), each FIFO's own destination register and the egress valid
+  register (`adff2b4`) and the egress occupancy kept apart (`d787b69`), each
+  with the placed timing report as its reason.
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
   reference model (`model/`), the design review table
-  (`doc/design_review.rst`, with rows PA-1 to PA-5 of release 1.2) and the
-  integration notes (`doc/integration.rst`, with `doc/integration_eco1.rst`
-  for release 1.1 and `doc/integration_1.2.rst` for release 1.2).
+  (`doc/design_review.rst`, with rows PA-1 to PA-5 of release 1.2 and GR-1 to
+  GR-4 of release 1.3) and the integration notes (`doc/integration.rst`, with
+  `doc/integration_eco1.rst` for release 1.1, `doc/integration_1.2.rst` for
+  release 1.2 and `doc/integration_1.3.rst` for release 1.3).
 - The testbench (`tb/mts_tb.sv`, equal to the locked copy of release 1.1),
   twelve runs written from the specification, which check `chunk_fault` on
   every row.
@@ -209,39 +274,62 @@ Closed:
   its layout scripts (in the tree up to `adfd821`) and its whole run. Its
   function is now part of the RTL, and the CI runs the bench, mutants and
   coverage on it.
-- Release 1.2: the goals in `signoff/mts.toml`, the flow, its whole run and
-  record, the stage figures (`make figures`), the hold estimate error
-  (`make hold-error`) and the clock tree pictures (`make clock-image`).
+- Release 1.2: the flow, its whole run and record, its confirmation from a
+  clean clone at `5b218ec` (exit status 0), the stage figures (`make
+  figures`), the hold estimate error (`make hold-error`) and the clock tree
+  pictures (`make clock-image`).
+- Release 1.3 so far: the grade in `design.json` read by both modes'
+  constraints, the grade's goals in `signoff/mts.toml`, the placed timing
+  with the clock leads (`make placed-timing`, in the CI with its planted
+  faults), the RTL and flow changes above, the whole run with its record,
+  design review rows GR-1 to GR-4 and the integration notes of release 1.3.
 
 Open:
-- No item of the specification's limits or of release 1.2's goals is open:
-  `signoff/pending` lists nothing.
-- The release has no listed miss. What it leaves weak is below.
+- Release 1.3 is not signed off: `clock_power_mw` is 6.34 mW against its goal
+  of at most 6.0 mW (`runs/release-1.3.rst`, Clock network power). About 1.1
+  mW of the 1.24 mW over release 1.2's clock network scaled to 1.1 GHz follows
+  from the egress gates driving their flip-flops directly (the gates, the
+  builder's buffers that reach them and the balance buffers that delay them).
+  `signoff/pending` lists nothing, since the goal has had one whole run.
+- No clean clone has built release 1.3 in one `make signoff`: its whole run
+  stopped twice, at the ECO route and at the views, and was continued on the
+  same build after each fix.
+- Release 1.3's hold buffers number 3,418, over the 3,000 set for them (the
+  flow's own figure, by class in the targets table).
+- Release 1.2 has no listed miss.
 
 Known weaknesses:
-- One leaf buffer of `fifo_1.entries[2]` left 9 clock pins at up to 73.1 ps
-  at TT on the routed block, which the placement estimate had read under 45
-  ps at SS. The ECO stage moved 10 of its pins to a new buffer, so that leaf
-  has two buffer levels below its gate, the only one in the block.
-- The SRAMs of tile A are clocked only 34 to 44 ps ahead of their input
-  registers at SS, against 80 ps aimed at, since no tree net within 40 um of
-  their pins is early enough. Hold repair covers their inputs without a
-  buffer at any SRAM input.
+- Release 1.3's hold at FF is +2.4 ps, short of the +5 ps aimed at; the
+  worst hold paths are scan links inside a FIFO entry whose leaf the ECO
+  stage split.
+- Release 1.3's leaf sizing judges the leaves at M3's resistance, and still
+  the routed block had 14 clock pins at up to 70.4 ps at TT, below five leaf
+  buffers of the scatter FIFOs; the ECO stage fixed them (2 drivers larger,
+  3 leaves split).
+- Release 1.3's hold buffers grew at global route from 2,164 to 3,416 (3,418
+  on the final block), over the 3,000 set for them, since the global route's
+  repair works to a 15 ps margin against 10 ps at the tree (release 1.2 grew
+  by 1,011 the same way). This figure is the flow's own, not a sign-off goal,
+  and is listed as a miss.
+- The ingress inputs keep the delay cell as their port buffer. At the 1.1 GHz
+  grade they lost 63 ps between the tree and the global route, and the worst
+  setup path of release 1.3 is an ingress input (+14.5 ps at SS).
+- The ECO's scratch route can stop on a pin without an access point on a net
+  it was not given; it now lists that pin's net and routes again, seen to
+  work once (release 1.3's run).
+- The SRAMs of tile A are clocked only 18.7 to 42.4 ps ahead of their input
+  registers at SS at release 1.3's tree stage (34.1 to 43.7 ps in release
+  1.2), against 80 ps aimed at, since no tree net within 40 um of their pins
+  is early enough. Hold repair covers their inputs without a buffer at any
+  SRAM input.
 - The branches are balanced on placement estimates at SS only; skew at FF is
-  not balanced on its own, and hold at FF is +7.4 ps.
+  not balanced on its own.
 - The global route's hold estimate was optimistic by up to +24.0 ps at a
-  single endpoint at FF (`make hold-error`), above its 15 ps repair margin,
-  so the margins were not cut. Its estimates also read the insertion delay at
-  354 ps and the slow leaf at 78.3 ps, over the limits that the extracted
-  block meets.
-- `HB4xp67` is freed from the platform's don't-use list on the strength of
-  one whole run, whose detailed route reached all 2,556 of them with no
-  marker left.
+  single endpoint at FF in release 1.2 (`make hold-error`), above its 15 ps
+  repair margin, so the margins were not cut.
 - The flow's power report uses default activity and reads the clock network
-  at about 1.7 times sign-off's figure on the workload; the goals are judged
+  at about 1.6 times sign-off's figure on the workload; the goals are judged
   on sign-off's.
-- The whole run's own exit status was 2, from the stage figures report, which
-  was fixed after it (`runs/release-1.2.rst`).
 - Each of the three random-start runs draws one start state (Verilator seeds
   7, 8 and 3); the gate-level runs of the sign-off command repeat them from
   three more seeds and from all ones.
@@ -260,6 +348,8 @@ The landing checks are `bash .ci/run`. It runs
     make early                 # signoff run --early on the placed database
     make check-placement       # floorplan, macro, pin, scan and density targets
     make check-placement-bad   # the same check on planted faults, which must fail
+    make placed-timing         # placed timing at SS with the clock tree's leads, by class
+    make -f tests/cases/placed_timing_faults.mk placed-timing-bad   # its planted faults
 
 in about 15 minutes on 8 threads. `make synth`, `make floorplan` and `make
 place` stop at the earlier stages. Results go to `build/flow/`.
@@ -269,13 +359,14 @@ runs `signoff run signoff/mts.toml`, the project's own checks (`make
 own-checks`), the views check (`make views-check`) and the stage figures of
 the tree, global route and final block (`make figures FIGURES_STAGE=...`). It
 took 2 h 05 min on 8 threads in release 1.2's whole run, 51 min of it in
-detailed route. `make signoff RECORD=1` also writes the run's figures to
+detailed route, and 1 h 59 min in its confirmation. `make signoff RECORD=1` also writes the run's figures to
 `runs/signoff.csv`, which later runs are compared with. `make views` writes
 the hand-off views alone, `make hold-error` compares the hold estimate at
 global route with the extracted block, `make clock-image` draws the clock
-network, and `make prove-counters` runs the counter proof. Releases 1.0 and
-1.1 are rebuilt by `make signoff` in a clean clone at their own commits
-(above).
+network (`CLOCK_PICTURE_TITLE` names the release and stage in it), and `make
+prove-counters` runs the counter proof. Releases 1.0, 1.1 and 1.2 are rebuilt
+by `make signoff` in a clean clone at their own commits (`e9a5594`,
+`adfd821`, `5b218ec`).
 
 ## Tools
 
