@@ -78,7 +78,9 @@ The records are `runs/release-1.3.rst` (measurement, trials, whole run,
 before-and-after table, worst paths, what to try next) and the integration
 notes of release 1.3 (`doc/integration_1.3.rst`). No commit rebuilds
 release 1.3 in one run yet: `make signoff` in a clean clone at `d2cb538` or
-later is the command that would, and it has not been run.
+later is the command that would, and it has not been run. `.ci/run` passes 8
+of 8 in a clean clone at `d2cb538`, with the placed timing and its planted
+faults among them (later commits change documents only).
 
 ## Release 1.2
 
