@@ -426,8 +426,16 @@ What to try next
   their balance buffers by a fifth. Either is to be judged by sign-off's
   instance power, not the flow's default activity.
 - Hold buffers: the global route's repair at a 15 ps margin added 1,252.
-  ``make hold-error`` on this run would show whether the estimate's error
-  allows a lower margin there, endpoint by endpoint.
+  ``make hold-error`` on the whole run's build, after it, compares the global
+  route's hold estimate at FF with the extracted block endpoint by endpoint:
+  over the 12,087 endpoints with less than 30 ps of extracted slack the
+  estimate was optimistic by +0.74 ps on average, +7.11 ps at the 99th
+  percentile and +12.51 ps at the 99.9th, and by more than 15 ps at 5 of them
+  (worst +28.22 ps, a scan link into ``counters.stall_count[10]``; the two
+  worst hold paths of the final block, in the FIFO entry whose leaf the ECO
+  split, had +15.69 and +13.71 ps). A margin cut at global route would have
+  to cover those few endpoints otherwise, for instance by a later repair on
+  the extracted block, which the ECO stage already runs at FF.
 - Ingress inputs: a plain port buffer on the ingress data inputs, with hold
   repair adding only what each input needs, in place of the delay cell on
   every input.
