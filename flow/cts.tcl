@@ -38,6 +38,23 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $gates] clock gates on core_clk"
 
+# Builder's leaves from the smallest buffer
+# The builder takes BUFx16f for each of its buffers, also for the leaves that drive one to four clock pins of gates,
+# which are most of its leaves in the east column above the egress gates. In release 1.3's whole run such a leaf took
+# about 17 uW at TT in sign-off's instance power, a shared BUFx4 balance buffer under up to 8 gates about 5 uW, and
+# the builder's 90 leaves on core_clk 1.7 mW of the 6.34 mW of clock power. Each leaf starts as a BUFx4 here, and the
+# sizing below makes it larger until its clock pins meet the slew. At the tree this took the clock power above the
+# gates from 4.26 to 3.30 mW at TT (flow's activity) and the hold buffers from 2,164 to 1,882, though the later leaves
+# raised the balance target by 4.5 ps and the balance buffers from 430 to 559.
+set downsized 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    incr downsized
+  }
+}
+puts "cts: $downsized leaf buffers of the builder start as BUFx4"
+
 # Leaf drivers sized
 # A leaf driver whose clock pins are slower than 45 ps at the slow corner is swapped for the next larger buffer or
 # gate. The 15 ps below the limit covers the difference between this estimate and the routed block. The pins of
@@ -47,6 +64,7 @@ puts "cts: [llength $gates] clock gates on core_clk"
 set_propagated_clock [all_clocks]
 set clock_slew_max_ss 45.0
 set larger {
+  BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
   BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
   ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 }
@@ -129,7 +147,7 @@ proc slow_drivers_both {limit} {
   estimate_parasitics -placement
   return $drivers
 }
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set drivers [slow_drivers_both $clock_slew_max_ss]
   set changed 0
   dict for {driver pins} $drivers {
