@@ -404,8 +404,8 @@ The plan of release 1.3, the 1.1 GHz grade on release 1.2's outline, pins and
 function, was read once for faults against the budgets and release 1.2's
 records before it was issued, and the four findings below were fixed in the
 plan. Runs are named as in the release's run record
-(``runs/release-1.3.rst``). The release is not signed off yet (its clock
-network power misses its goal), so a status names the run that shows it.
+(``runs/release-1.3.rst``). The release is signed off by its second whole
+run at ``3b7206f``, and a status names the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -431,9 +431,10 @@ network power misses its goal), so a status names the run that shows it.
        port class is to have at least +20 ps at SS at the clock tree.
      - Port slack by interface at placement, tree, global route and the
        final block in the record (Before and after)
-     - at the tree the ready has +28.7 ps and the outputs +39.4 ps at SS
-       (tree trial T5, the whole run's tree); on the final block the ready's
-       worst path has +25.8 ps at sign-off
+     - at the tree the ready has +27.5 ps and the outputs +39.5 ps at SS
+       (tree trial T6, the second whole run's tree); on the final block the
+       ready's worst path has +14.8 ps at sign-off and the outputs +73.8 ps
+       (second whole run)
    * - GR-2
      - Data selects in place of the egress gates: about 1,590 flip-flops
        clocked every cycle cost about 208 um2 and 1 mW of clock power, and
@@ -443,10 +444,11 @@ network power misses its goal), so a status names the run that shows it.
      - Dropped from the plan. The chosen egress is costed in area and clock
        power at placement and at the tree.
      - Cell area and clock power at placement and at the tree in the record
-     - no select variant was built or run; the direct egress gates cost
-       about 1.1 mW of clock power on the final block (Clock network power),
-       more than the 0.9 mW planned for them, and the clock power goal is
-       missed by 0.34 mW
+     - no select variant was built or run; with the direct egress gates
+       the first whole run missed the clock power goal by 0.34 mW, mostly in
+       the tree builder's ``BUFx16f`` leaves above them; with those leaves
+       started as ``BUFx4`` the second whole run meets it at 5.29 mW (Second
+       attempt, Second whole run)
    * - GR-3
      - 8,851 um2 and 7% of upsizing leave 29 um2 under the 9,500 um2 goal,
        so the hold buffers that their own limit allows and the RTL changes
@@ -456,8 +458,10 @@ network power misses its goal), so a status names the run that shows it.
        upsizing, 150 um2 for the RTL changes, 45 um2 for further hold
        buffers, each checked at placement.
      - Cell area by cause at placement, tree and final block in the record
-     - total 8,977.7 um2, 522 um2 under the goal; RTL -19.6 um2, hold
-       buffers +87.6 um2 (twice their share), the rest +58.9 um2
+     - second whole run: total 8,841.0 um2, 659 um2 under the goal; RTL
+       -19.6 um2, hold buffers -40.7 um2, the rest +50.5 um2, each inside
+       its share (the first whole run's hold buffers took +87.6 um2, twice
+       their share)
    * - GR-4
      - A placement gate of about 5% of the period admits -45 ps, while the
        records show at most +28 ps won from the clock tree to the final

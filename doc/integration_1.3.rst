@@ -1,12 +1,10 @@
 Integration notes for mts release 1.3
 =====================================
 
-Release 1.3 is not signed off: its whole run passes every check of the
-sign-off command but one goal, the clock network's power (6.34 mW against at
-most 6.0 mW), and it has not yet been built in one run from a clean clone
-(``runs/release-1.3.rst``). These notes give what its views will look like to
-a top. Until it is signed off, release 1.2 is the release to integrate, at
-the 1.0 GHz grade.
+Release 1.3 is signed off at the 1.1 GHz grade by one ``make signoff`` in a
+clean clone at commit ``3b7206f`` (SIGNOFF PASS, ``runs/release-1.3.rst``,
+Second whole run), and its views serve a top at 1.1 GHz and at 1.0 GHz.
+Release 1.2 stays the 1.0 GHz release, buildable from its own commit.
 
 Release 1.3 is the 1.1 GHz grade: ``core_clk`` at 1.1 GHz (0.909 ns) and
 ``cfg_clk`` at 550 MHz (1.818 ns), divided by two from the same source at the
@@ -34,9 +32,9 @@ What changes for the top
   timed again with the new ones.
 - The cells behind the ports. Every placed cell moved. The egress places'
   clock gates now drive their flip-flops directly, each beside its own copy
-  of the enable logic, and each port's buffer is a plain buffer where release
-  1.2 had the kit's delay cell on the outputs. Nothing of this shows at the
-  ports beyond the timing.
+  of the enable logic, and each output port's buffer is a plain buffer where
+  release 1.2 had the kit's delay cell; the input ports keep it. Nothing of
+  this shows at the ports beyond the timing.
 - The scan chains keep their ports and clocks, and their lengths stay within
   one flip-flop of each other. Which flip-flops they hold, and in what order,
   is new, so test patterns must be generated again from release 1.3's
@@ -45,28 +43,28 @@ What changes for the top
   the same cycle; they stay empty, and the port behaviour is unchanged. Only
   the internal toggling differs.
 
-The figures below are from the whole run of release 1.3, written by
+The figures below are from the second whole run of release 1.3, written by
 ``doc/integration_tables.py``.
 
 Clocks
 ------
 
 .. generated clocks begin
-.. Written by doc/integration_tables.py from the reports of the release 1.3 whole run (commit 42d714f, continued at d2cb538).
+.. Written by doc/integration_tables.py from the reports of the release 1.3 whole run (commit 3b7206f).
 
-Figures of the release 1.3 whole run (commit 42d714f, continued at d2cb538):
+Figures of the release 1.3 whole run (commit 3b7206f):
 
 **Clock insertion delay (ps)**
 
 ============ ====== ===== ===== =====
 Clock        Corner Min   Mean  Max
 ============ ====== ===== ===== =====
-``core_clk`` SS     197.2 273.0 337.4
-``core_clk`` TT     151.3 212.3 267.3
-``core_clk`` FF     127.4 182.0 236.5
-``cfg_clk``  SS     242.6 274.0 295.0
-``cfg_clk``  TT     186.9 211.2 227.2
-``cfg_clk``  FF     156.7 177.4 190.7
+``core_clk`` SS     195.7 268.0 321.1
+``core_clk`` TT     150.8 205.6 245.4
+``core_clk`` FF     128.6 173.4 207.4
+``cfg_clk``  SS     241.7 273.3 294.8
+``cfg_clk``  TT     186.2 210.7 227.2
+``cfg_clk``  FF     156.2 176.9 190.8
 ============ ====== ===== ===== =====
 
 .. generated clocks end
@@ -75,19 +73,19 @@ Port timing
 -----------
 
 .. generated ports begin
-.. Written by doc/integration_tables.py from the reports of the release 1.3 whole run (commit 42d714f, continued at d2cb538).
+.. Written by doc/integration_tables.py from the reports of the release 1.3 whole run (commit 3b7206f).
 
-Figures of the release 1.3 whole run (commit 42d714f, continued at d2cb538):
+Figures of the release 1.3 whole run (commit 3b7206f):
 
 **Ingress on core_clk (ps)**
 
 ====== ==================================== ====== ===== ===== ===== =====
 Corner Ports                                Budget Setup Slack Hold  Slack
 ====== ==================================== ====== ===== ===== ===== =====
-SS     390 inputs (+124 constant or unread) 400    435.3 16.7  -90.7 67.5
-SS     1 output                             400    417.3 80.3  210.7 225.8
-FF     390 inputs (+124 constant or unread) 400    639.3 237.7 -41.5 17.9
-FF     1 output                             400    234.4 246.3 112.9 128.5
+SS     390 inputs (+124 constant or unread) 400    446.4 26.0  -99.7 80.1
+SS     1 output                             400    421.3 78.1  220.6 232.2
+FF     390 inputs (+124 constant or unread) 400    646.8 228.3 -46.2 38.6
+FF     1 output                             400    236.2 261.2 120.9 120.5
 ====== ==================================== ====== ===== ===== ===== =====
 
 **Egress on core_clk (ps)**
@@ -95,10 +93,10 @@ FF     1 output                             400    234.4 246.3 112.9 128.5
 ====== ===================================== ====== ===== ===== ===== =====
 Corner Ports                                 Budget Setup Slack Hold  Slack
 ====== ===================================== ====== ===== ===== ===== =====
-SS     1 input                               500    546.6 28.0  -83.7 60.6
-SS     532 outputs (+110 constant or unread) 500    317.6 80.1  73.2  88.3
-FF     1 input                               500    655.5 153.8 -45.7 22.1
-FF     532 outputs (+110 constant or unread) 500    169.2 211.5 34.9  50.5
+SS     1 input                               500    534.7 14.3  -88.9 69.3
+SS     532 outputs (+110 constant or unread) 500    325.1 74.3  80.8  92.4
+FF     1 input                               500    637.6 119.2 -49.8 42.3
+FF     532 outputs (+110 constant or unread) 500    170.2 227.3 41.2  40.8
 ====== ===================================== ====== ===== ===== ===== =====
 
 **AXI4-Lite on cfg_clk (ps)**
@@ -106,10 +104,10 @@ FF     532 outputs (+110 constant or unread) 500    169.2 211.5 34.9  50.5
 ====== ================================== ====== ====== ===== ===== =====
 Corner Ports                              Budget Setup  Slack Hold  Slack
 ====== ================================== ====== ====== ===== ===== =====
-SS     20 inputs (+37 constant or unread) 1000   1307.3 286.3 -97.5 82.5
-SS     37 outputs (+4 constant or unread) 1000   180.6  628.4 82.3  89.2
-FF     20 inputs (+37 constant or unread) 1000   1526.0 512.7 -45.6 36.5
-FF     37 outputs (+4 constant or unread) 1000   94.5   706.8 40.6  41.7
+SS     20 inputs (+37 constant or unread) 1000   1305.5 284.0 -90.0 75.4
+SS     37 outputs (+4 constant or unread) 1000   181.3  628.2 81.9  88.4
+FF     20 inputs (+37 constant or unread) 1000   1526.3 512.4 -43.0 34.3
+FF     37 outputs (+4 constant or unread) 1000   94.6   707.2 40.5  41.2
 ====== ================================== ====== ====== ===== ===== =====
 
 **Scan (functional mode) on core_clk (ps)**
@@ -117,10 +115,10 @@ FF     37 outputs (+4 constant or unread) 1000   94.5   706.8 40.6  41.7
 ====== ========== ====== ===== ===== ===== =====
 Corner Ports      Budget Setup Slack Hold  Slack
 ====== ========== ====== ===== ===== ===== =====
-SS     16 inputs  500    635.8 117.2 -60.4 37.3
-SS     16 outputs 500    285.2 112.4 116.5 131.6
-FF     16 inputs  500    742.7 241.1 -29.7 6.1
-FF     16 outputs 500    177.0 203.6 55.1  70.7
+SS     16 inputs  500    616.7 96.4  -72.2 52.6
+SS     16 outputs 500    272.4 127.0 106.1 117.7
+FF     16 inputs  500    730.9 212.4 -40.6 33.1
+FF     16 outputs 500    165.3 232.2 52.5  52.0
 ====== ========== ====== ===== ===== ===== =====
 
 .. generated ports end
@@ -129,9 +127,9 @@ Scan
 ----
 
 .. generated chains begin
-.. Written by doc/integration_tables.py from the reports of the release 1.3 whole run (commit 42d714f, continued at d2cb538).
+.. Written by doc/integration_tables.py from the reports of the release 1.3 whole run (commit 3b7206f).
 
-Figures of the release 1.3 whole run (commit 42d714f, continued at d2cb538):
+Figures of the release 1.3 whole run (commit 3b7206f):
 
 **Scan chains**
 
@@ -162,21 +160,21 @@ Power and supplies
 ------------------
 
 .. generated power begin
-.. Written by doc/integration_tables.py from the reports of the release 1.3 whole run (commit 42d714f, continued at d2cb538).
+.. Written by doc/integration_tables.py from the reports of the release 1.3 whole run (commit 3b7206f).
 
-Figures of the release 1.3 whole run (commit 42d714f, continued at d2cb538):
+Figures of the release 1.3 whole run (commit 3b7206f):
 
-**Power at TT on the workload (test=workload, mode func, 13428 ns, 1004 nJ; each SRAM at its Liberty power plus 3.5 mW)**
+**Power at TT on the workload (test=workload, mode func, 13428 ns, 989 nJ; each SRAM at its Liberty power plus 3.5 mW)**
 
 ========================== =====
 Part                       mW
 ========================== =====
-Clock tree and clock gates 6.34
-Flip-flops                 6.26
-Logic                      8.77
-Eight SRAMs (estimate)     53.38
-Total (estimate)           74.75
-of which leakage           1.19
+Clock tree and clock gates 5.29
+Flip-flops                 6.27
+Logic                      8.71
+Eight SRAMs (estimate)     53.40
+Total (estimate)           73.66
+of which leakage           1.18
 ========================== =====
 
 **Static IR drop at 0.70 V, fed at 176 points a rail (%, mV, um)**
@@ -184,8 +182,8 @@ of which leakage           1.19
 ==== =============== ==== ================ =================
 Rail Drop            mV   Left for the top Worst at
 ==== =============== ==== ================ =================
-VDD  0.99 (estimate) 6.91 2.01             (75.6, 69.93)
-VSS  1.05 (estimate) 7.33 1.95             (124.686, 166.32)
+VDD  0.79 (estimate) 5.51 2.21             (75.6, 69.93)
+VSS  0.79 (estimate) 5.53 2.21             (124.686, 166.32)
 ==== =============== ==== ================ =================
 
 .. generated power end

@@ -65,11 +65,19 @@ Tree T3             (none)   clock tree   +28.5    0        +5.3   n/a      n/a 
 Tree T4             (none)   clock tree   +16.3    0        +5.3   n/a      n/a   8,809     Release 1.3, Clock tree
 Tree T5             aaa0674  clock tree   +28.7    0        +5.3   n/a      n/a   8,833     Release 1.3, Clock tree
 Grade global route  42d714f  global route -4.4     -4.4     +5.0   0        n/a   8,977     Release 1.3, Global route
-Release 1.3 whole   42d714f  stopped at   n/a      n/a      n/a    0        n/a   n/a       Release 1.3, Whole run
-  run                        ECO route
-Release 1.3 whole   d2cb538  sign-off     +14.5    0        +2.4   0        0     8,978     Release 1.3, Whole run
-  run, continued                                                                            (goal clock_power_mw
+Release 1.3 whole   42d714f  stopped at   n/a      n/a      n/a    0        n/a   n/a       Release 1.3, First whole
+  run                        ECO route                                                      run
+Release 1.3 whole   d2cb538  sign-off     +14.5    0        +2.4   0        0     8,978     Release 1.3, First whole
+  run, continued                                                                            run (goal clock_power_mw
                                                                                             missed)
+Tree T6 (BUFx4      3b7206f  clock tree   +27.5    0        +8.8   n/a      n/a   8,793     Release 1.3, Second
+  leaves)                                                                                   attempt
+T6 global route,    (none)   global route -2.1     n/a      +9.9   0        n/a   8,928     Release 1.3, Second
+  hold margin 15 ps                                                                         attempt
+T6 global route,    3b7206f  global route +3.6     0        +1.8   0        n/a   8,839     Release 1.3, Second
+  hold margin 10 ps                                                                         attempt
+Release 1.3 second  3b7206f  sign-off     +11.9    0        +5.0   0        0     8,841     Release 1.3, Second
+  whole run                                                                                 whole run (SIGNOFF PASS)
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
@@ -80,9 +88,11 @@ scripts of the commit named, before it was made. The grade's rows (release
 modelled (``make placed-timing``), and their tree rows from the stage figures,
 whose hold is at FF.
 
-``signoff.csv`` holds the main figures of release 1.2's whole run at
-``40cf06f`` for ``mts`` (the rows of ``mts_eco1`` are release 1.1's), as
+``signoff.csv`` holds the main figures of release 1.3's second whole run at
+``3b7206f`` for ``mts`` (the rows of ``mts_eco1`` are release 1.1's), as
 written by the sign-off command's ``--record``; the command's check
-``record`` compares later runs with it. Release 1.3's whole run, made with
-``RECORD=1`` too, wrote its figures to its clone's copy, which was not
-committed, since release 1.3 is not signed off.
+``record`` compares later runs with it. Release 1.2's figures are in the same
+file at release 1.2's commit ``5b218ec``. Release 1.3's first
+whole run, made with ``RECORD=1`` too, wrote its figures to its clone's copy,
+which was not committed, since it did not sign the release off. The stage
+figures of the T6 global route at 15 ps give no TNS.

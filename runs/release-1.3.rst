@@ -10,6 +10,12 @@ constraints, synthesis and the views check read them from there through
 their own, one stage at a time from the stage that changed; the figures are
 from the flow's own reports unless a sign-off run is named.
 
+Release 1.3 is signed off by its second whole run, one ``make signoff
+NUM_CORES=8 RECORD=1`` in a clean clone at ``3b7206f`` (SIGNOFF PASS, every
+goal met, exit status 0 in 2 h 29 min). The first whole run missed the clock
+power goal (6.34 mW against 6.0), and the second attempt found its cause in
+the tree builder's leaf buffers.
+
 Placed timing with the clock leads
 ----------------------------------
 
@@ -222,8 +228,8 @@ The ingress inputs lost 63 ps between the tree and the global route: they
 keep the delay cell as their port buffer, and hold repair at the 15 ps margin
 added delay cells behind it.
 
-Whole run
----------
+First whole run
+---------------
 
 ``make signoff NUM_CORES=8 RECORD=1`` ran in a clean clone at ``42d714f``
 with an empty home folder and no stage reused. Placement, tree and global
@@ -284,7 +290,7 @@ Every check of the sign-off command passes except ``goals``, where
 ``period_core_clk_ns`` 0.909, ``period_cfg_clk_ns`` 1.818, ``setup_slack_ns``
 +14.5 ps, ``power_mw`` 74.75 mW (at most 78.0), ``cell_area_um2`` 8,977.7 um2
 (at most 9,500), and the locked ``bench_chunk_cycles`` (2,388) and
-``die_area_um2``. Release 1.3 is not signed off.
+``die_area_um2``. This run did not sign release 1.3 off.
 
 Sign-off figures at 0.909 ns: setup at SS +14.5 ps (TT +103.3, FF +141.8;
 ``shift`` +107.9 at SS), hold +23.3 ps at SS, +11.1 at TT and +2.4 at FF;
@@ -295,14 +301,13 @@ um2; 48,509 cells after synthesis. The own checks read the insertion of
 flip-flop) and of ``cfg_clk`` from 242.6 to 295.0 ps, 3,505 SLVT cells
 (6.65%), the outline and the floorplan as recorded, and all 16 chains
 shifting. The run's figures went to the clone's ``runs/signoff.csv`` and were
-not committed, since the release is not signed off: ``runs/signoff.csv``
-keeps release 1.2's.
+not committed.
 
 Clock network power
 -------------------
 
-Sign-off's instance power of the clock network, by the flow's names (TT,
-workload):
+Sign-off's instance power of the clock network in the first whole run, by the
+flow's names (TT, workload):
 
 =============================== ======== ======== ======== =========
 Part                            1.2      1.2 at   1.3      1.3 over
@@ -325,122 +330,295 @@ buffers that bring them, about 40 ps earlier than the gates with leaves, to the
 others' arrival (430 in all against 322). The plan left 0.9 mW for cloned
 egress gates.
 
+Second attempt: the builder's leaves
+------------------------------------
+
+Sign-off's instance power of the first whole run, by cell, showed the cause
+in the builder's leaves rather than in the gates: the builder had taken
+``BUFx16f`` for each of its 135 buffers, also for the 90 leaves of
+``core_clk`` that drive one to four clock pins of gates. In the east column,
+above the egress gates, such a leaf drove one or two balance buffers on the
+final block and took about 17 uW at TT, against about 5 uW for a shared
+``BUFx4`` balance buffer under up to 8 gates; the builder's leaves took 2.22
+mW in all (1.60 mW in release 1.2 at 1.0 GHz).
+
+Tree trial T6 (``3b7206f``) starts each of the builder's leaves as a
+``BUFx4``; the leaf sizing, which makes a driver larger until its clock pins
+meet 45 ps at SS with the trunks' and the leaves' wire, then took 36 of the
+110 to ``BUFx8`` to ``BUFx24`` and left 74 at ``BUFx4``. On the first whole
+run's placement, at the tree (stage figures, SS unless named):
+
+=================== ======== ========
+Figure              T5       T6
+=================== ======== ========
+Balance buffers     430      559
+Clock power at TT   9.80     8.84
+(mW)
+Above the gates     4.26     3.30
+(mW)
+Sign-off activity   7.49     6.52
+(mW)
+Setup WNS (ps)      +28.7    +27.5
+``m_axis_tready``   +28.7    +27.5
+Egress outputs      +39.4    +39.5
+Ingress inputs      +65.6    +76.5
+Hold at FF (ps)     +5.3     +8.8
+Hold buffers        2,164    1,882
+Insertion (ps)      213.9 to 225.8 to
+                    337.4    338.2
+Cell area (um2)     8,832.5  8,792.6
+=================== ======== ========
+
+The line "Sign-off activity" is the clock network's power at TT on placement
+parasitics with sign-off's libraries and the first whole run's workload
+activity, by the flow's names, which the tree's new nets lack; it served to
+compare the two trees, not as a sign-off figure. The later leaves raised the
+balance target by 4.5 ps and the balance buffers by 129, and the clock power
+still fell by 0.96 mW, since a balance buffer costs a seventh of the leaf that
+it replaces in the power.
+
+The global route of T6's tree was run twice, at 7 threads each, with the
+hold margin of its repair at 15 ps and at 10 ps (stage figures, SS unless
+named):
+
+=================== ========= =========
+Figure              15 ps     10 ps
+=================== ========= =========
+Hold buffers        3,035     2,159
+Logic, SRAM, scan,  1,705, 0, 1,357, 0,
+data                1,087,    571, 231
+                    243
+Setup WNS (ps)      -2.1      +3.6
+Ingress inputs      -2.1      +25.9
+``m_axis_tready``   +14.5     +3.6
+Egress outputs      +49.0     +51.1
+Hold at FF (ps)     +9.9      +1.8
+Insertion max (ps)  352.7     357.3
+Clock power above   3.43      3.43
+the gates (mW)
+Cell area (um2)     8,928.2   8,838.8
+=================== ========= =========
+
+At 15 ps the hold repair put 876 more delay cells, 516 of them on scan
+links and 348 on logic paths, and the ingress inputs' setup went below zero. The hold-error report of the first whole run puts the global route's
+estimate at 0.74 ps optimistic on average among the endpoints under 30 ps of
+hold at FF, 12.51 ps at the 99.9th percentile and over 15 ps at 5 of 12,087;
+the ECO stage repairs hold with a 5 ps margin at FF on the extracted block.
+The flow now repairs at 10 ps at global route (``3b7206f``), and the second
+whole run was started at that commit.
+
+Second whole run
+----------------
+
+``make signoff NUM_CORES=8 RECORD=1`` ran in a clean clone at ``3b7206f``
+with an empty home folder and no stage reused, and ended with exit status 0
+after 2 h 29 min. Synthesis and placement equal the first whole run's, and
+the tree and the global route equal trial T6 and its global route at the
+10 ps margin above, figure for figure. The detailed route ended with no
+marker (31,439 after the first pass, 5,524 after the second) in 57 min.
+
+The ECO stage timed each corner alone on the extracted routed block:
+
+::
+
+   eco: TT as routed: setup 90.7 ps (TNS 0.0), hold 11.3 ps (TNS 0.0, 0 endpoints), slew 0 pins over,
+        capacitance 0 pins over, clock-pin slew 74.5 ps (25 pins over 60 ps)
+   eco: SS as routed, after TT: setup 11.9 ps (TNS 0.0), hold 20.9 ps (TNS 0.0, 0 endpoints), slew 20 pins over, ...
+   eco: FF as routed, after TT and SS: setup 125.5 ps (TNS 0.0), hold 3.1 ps (TNS 0.0, 0 endpoints), ...
+
+At TT 25 clock pins below leaf buffers of the scatter FIFOs read up to 74.5
+ps: the stage made 2 leaf drivers larger and moved 2 to 12 pins of four leaves
+to new buffers. At SS it changed the 4 drivers of the 20 signal pins over the
+slew limit: a flip-flop and a buffer to their SLVT twins, a flip-flop and a
+buffer to larger cells. At FF it put 7 hold buffers, which took hold from +3.1
+to +5.0 ps. The ECO route's first scratch pass stopped on a pin without an
+access point (DRT-1231), and the second, with that pin's net listed, routed
+the 112 nets with no marker in 1,558 s. After the ECO:
+
+::
+
+   eco: TT after the ECO: setup 90.8 ps (TNS 0.0), hold 11.3 ps (TNS 0.0, 0 endpoints), slew 0 pins over,
+        capacitance 0 pins over, clock-pin slew 50.5 ps (0 pins over 60 ps)
+   eco: SS after the ECO: setup 11.9 ps (TNS 0.0), hold 20.9 ps, ..., clock-pin slew 57.8 ps (0 pins over 60 ps)
+   eco: FF after the ECO: setup 125.0 ps (TNS 0.0), hold 5.0 ps, ..., clock-pin slew 48.1 ps (0 pins over 60 ps)
+
+The sign-off command, the own checks and the views check:
+
+::
+
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS mts: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own-checks: PASS: scan-shift reset-state clock-latency slvt-share outline floorplan
+   views_check: PASS: the views of .../build/flow/views match the block's port timing at SS and FF, its outline and pins
+
+Release 1.3 is signed off at ``3b7206f``. Every goal of ``signoff/mts.toml``
+is met: ``period_core_clk_ns`` 0.909, ``period_cfg_clk_ns`` 1.818,
+``setup_slack_ns`` +11.9 ps, ``power_mw`` 73.66 mW (at most 78.0),
+``clock_power_mw`` 5.29 mW (at most 6.0), ``cell_area_um2`` 8,841.0 um2 (at
+most 9,500), and the locked ``bench_chunk_cycles`` (2,388) and
+``die_area_um2``. The run wrote its figures to ``runs/signoff.csv``, which
+now holds release 1.3's; release 1.2's are in that file at its own commit.
+``signoff run signoff/mts.toml --release`` on the same build, with that file
+in the clone, gave SIGNOFF PASS with 29 checks passed, the record's 16
+figures among them (not applicable: frozen, antenna, rebuilt, levels,
+faults).
+
+Sign-off figures at 0.909 ns: setup at SS +11.9 ps (TT +90.8, FF +125.0;
+``shift`` +111.4 at SS), hold +20.9 ps at SS, +11.3 at TT and +4.998 at FF,
+2 fs short of the +5 ps aimed at; power 73.66 mW at TT on the workload
+(SRAMs 53.40, clock network 5.29, flip-flops 6.27, logic 8.71, leakage
+1.18); 51,611 placed cells of 8,841.0 um2; 48,509 cells after synthesis;
+clock skew 53.7 ps; clock-pin slew at TT 50.5 ps; worst static IR drop
+0.79%; DRC 0 (34,398 markers in rules that sign-off does not judge); LVS
+passes. The own checks read the insertion of ``core_clk`` at SS from 195.7
+to 321.1 ps and of ``cfg_clk`` from 241.7 to 294.8 ps, 3,642 SLVT cells
+(7.06%), the outline and the floorplan as recorded, and all 16 chains
+shifting.
+
+Clock network power by part, sign-off's instance power (TT, workload), mW:
+
+=============================== ======== ======== ========
+Part                            First    Second   Change
+                                run      run
+=============================== ======== ======== ========
+Tree builder's leaves           2.219    1.044    -1.175
+Tree builder's trunk            0.537    0.443    -0.094
+Leaf buffers below gates        1.500    1.501    +0.001
+Balance buffers                 1.199    1.414    +0.215
+Gates, egress                   0.169    0.159    -0.010
+Gates, others                   0.436    0.441    +0.005
+SRAM feeds and cfg delay        0.277    0.284    +0.007
+Total                           6.336    5.286    -1.050
+=============================== ======== ======== ========
+
+The builder's leaves (110 in both runs) fell to less than half, 74 of them
+at ``BUFx4``, and the balance buffers rose from 430 to 559 for the 4.5 ps
+later target. The total is 0.71 mW under the goal.
+
 Before and after
 ----------------
 
 Release 1.2's columns are its own databases, timed at 0.909 ns by the stage
 figures (placement: trial 1, release 1.2's RTL and flow at the new periods);
-release 1.3's are the whole run's. Setup, hold and port slack are in ps from
-the stage figures with the flow's constraints, each corner alone (the final
-block on its SPEF; sign-off reads the same +14.5 ps of setup for release
-1.3). Power at the stages is the flow's report with default activity, on the
-final block sign-off's on the workload.
+release 1.3's are the second whole run's (its placement is the first whole
+run's). Setup, hold and port slack are in ps from the stage figures with the
+flow's constraints, each corner alone (the final block on its SPEF; sign-off
+reads the same +11.9 ps of setup for release 1.3). Power at the stages is
+the flow's report with default activity, on the final block sign-off's on
+the workload.
 
 ==================== ========= ========= ======== ======== ======= ======= ========= =========
 Figure               1.2 place 1.3 place 1.2 tree 1.3 tree 1.2 grt 1.3 grt 1.2 final 1.3 final
 ==================== ========= ========= ======== ======== ======= ======= ========= =========
-Setup WNS            -48.4     +5.6      -82.8    +28.7    -67.2   +2.6    -54.5     +14.5
-Worst class          FIFO gate none      ready    ready    ready   ingress ready     ingress
-Hold at FF           n/a       n/a       +1.5     +5.3     +9.4    +5.0    +7.4      +2.4
-Ingress inputs       +172.9    +184.7    +109.6   +65.6    +52.8   +2.6    +51.8     +14.5
-``s_axis_tready``    +66.7     +67.0     +40.1    +72.3    +68.2   +77.4   +74.3     +82.5
-``m_axis_tready``    -27.6     +5.6      -82.8    +28.7    -67.2   +12.0   -46.6     +25.8
-Egress outputs       -3.2      +32.3     -47.9    +39.4    -50.1   +56.7   +4.0      +82.3
-Control inputs       +322.2    +327.3    +275.9   +287.5   +258.6  +271.0  +273.0    +289.1
-Control outputs      +457.0    +519.0    +543.7   +537.0   +531.3  +620.4  +539.2    +625.6
-Scan inputs          +158.7    +135.6    +66.3    +76.8    +28.2   +70.0   +66.8     +115.0
-Scan outputs         -9.6      +102.2    +4.4     +110.7   +19.0   +102.6  +33.0     +114.6
-Power (mW)           n/a       n/a       81.50    93.00    83.60   95.60   69.29     74.75
-Clock power (mW)     n/a       n/a       7.79     9.80     8.05    10.30   4.63      6.34
-Cell area (um2)      8,511.6   8,524.5   8,736.2  8,832.5  8,850.5 8,976.5 8,850.8   8,977.7
-Cells                48,650    48,605    50,649   51,367   51,787  52,727  51,788    52,732
-SLVT share           5.8%      6.0%                                        6.34%     6.65%
-Hold buffers         0         0         1,546    2,164    2,557   3,416   2,557     3,418
-Insertion min (ps)                       206.6    213.9    213.4   218.2   193.1     197.2
-Insertion max (ps)                       328.9    337.4    354.0   371.1   313.0     337.4
-Clock-pin slew (ps)                      39.2     37.8     78.3    68.0    52.7      53.4
+Setup WNS            -48.4     +5.6      -82.8    +27.5    -67.2   +3.6    -54.5     +11.9
+Worst class          FIFO gate none      ready    ready    ready   ready   ready     FIFO gate
+Hold at FF           n/a       n/a       +1.5     +8.8     +9.4    +1.8    +7.4      +5.0
+Ingress inputs       +172.9    +184.7    +109.6   +76.5    +52.8   +25.9   +51.8     +26.5
+``s_axis_tready``    +66.7     +67.0     +40.1    +72.5    +68.2   +77.6   +74.3     +77.6
+``m_axis_tready``    -27.6     +5.6      -82.8    +27.5    -67.2   +3.6    -46.6     +14.8
+Egress outputs       -3.2      +32.3     -47.9    +39.5    -50.1   +51.1   +4.0      +73.8
+Control inputs       +322.2    +327.3    +275.9   +287.5   +258.6  +270.2  +273.0    +287.4
+Control outputs      +457.0    +519.0    +543.7   +537.0   +531.3  +621.5  +539.2    +624.8
+Scan inputs          +158.7    +135.6    +66.3    +68.5    +28.2   +47.5   +66.8     +96.9
+Scan outputs         -9.6      +102.2    +4.4     +114.7   +19.0   +117.1  +33.0     +126.5
+Power (mW)           n/a       n/a       81.50    91.90    83.60   94.10   69.29     73.66
+Clock power (mW)     n/a       n/a       7.79     8.84     8.05    9.18    4.63      5.29
+Cell area (um2)      8,511.6   8,524.5   8,736.2  8,792.6  8,850.5 8,838.8 8,850.8   8,841.0
+Cells                48,650    48,605    50,649   51,212   51,787  51,600  51,788    51,611
+SLVT share           5.8%      6.0%                                        6.34%     7.06%
+Hold buffers         0         0         1,546    1,882    2,557   2,159   2,557     2,166
+Insertion min (ps)                       206.6    225.8    213.4   231.1   193.1     202.5
+Insertion max (ps)                       328.9    338.2    354.0   357.3   313.0     321.1
+Clock-pin slew (ps)                      39.2     38.3     78.3    72.4    52.7      50.5
 ==================== ========= ========= ======== ======== ======= ======= ========= =========
 
-Worst class names the path class of the worst setup path: the FIFO counts
-into the bucket table's pointer gate, the egress ready, or an ingress input.
-Insertion is that of ``core_clk`` at SS, and clock-pin slew is at TT.
+Worst class names the path class of the worst setup path: the FIFO counts or
+slot order into a FIFO's clock gate enables, the egress ready, or an ingress
+input. Insertion is that of ``core_clk`` at SS over the flip-flops' and
+SRAMs' clock pins (the own check, which also counts the gates' pins, reads
+195.7 to 321.1 ps on the final block), and clock-pin slew is at TT.
 Release 1.2's placement column times trial 1's database (release 1.2's RTL
 and flow at 0.909 ns), while its cells, area and SLVT share are release 1.2's
 own placement at 1.0 ns; its final port slack is the stage figures' at 0.909
 ns on its extracted block.
 Release 1.2's power and clock power at the stages are at 1.0 GHz.
+The first whole run's columns for the tree, the global route and the final
+block were T5's, the global route at 15 ps and its final block, given in
+those sections.
 
 Hold buffers by class (logic, SRAM, scan, data): release 1.2 at the tree
 995, 0, 315, 236 and at global route 1,430, 0, 850, 277; release 1.3 at the
-tree 1,451, 0, 525, 188, at global route 2,080, 0, 1,122, 214 and on the
-final block 2,081, 0, 1,123, 214, all ``HB4xp67``.
+tree 1,165, 0, 488, 229, at global route 1,357, 0, 571, 231 and on the
+final block 1,364, 0, 571, 231, all ``HB4xp67``. The first whole run had
+3,418 on its final block (2,081, 0, 1,123, 214).
 
 Cell area by cause, release 1.3 against release 1.2 on the final block:
-+126.9 um2 in all, of which the RTL changes with synthesis at 0.909 ns -19.6
+-9.8 um2 in all, of which the RTL changes with synthesis at 0.909 ns -19.6
 um2 (7,181.2 against 7,200.9 um2 of standard cells after synthesis), hold
-buffers +87.6 um2 (348.6 against 261.0 um2 at global route, before the ECO's
-two) and the rest +58.9 um2 (upsizing, the copied enable cells, the tree and
-its balance buffers). The shares set before the run were about 440 um2 for
-upsizing, 150 um2 for the RTL changes and 45 um2 for hold buffers: the hold
-buffers took twice their share, the others stayed well inside theirs, and the
-total is 522 um2 under the goal.
+buffers -40.7 um2 (220.3 against 261.0 um2 at global route, before the ECO's
+seven) and the rest +50.5 um2 (upsizing, the copied enable cells, the tree
+and its balance buffers). The shares set before the run were about 440 um2
+for upsizing, 150 um2 for the RTL changes and 45 um2 for hold buffers: each
+part stayed inside its share, and the total is 659 um2 under the goal.
 
 Worst paths of the final block
 ------------------------------
 
-From the whole run's sign-off reports of the functional mode at 0.909 ns
-(five paths a path group; the core clock's group holds the five worst), slack
-in ps:
+From the second whole run's sign-off reports of the functional mode at 0.909
+ns (five paths a path group; the core clock's group holds the five worst),
+slack in ps:
 
 ===== ======= ======================================= ==================================================== ======================================
 Check Slack   Start                                   End                                                  What limits it
 ===== ======= ======================================= ==================================================== ======================================
-SS    +14.5   ``s_axis_tdata[403]``                   ``ingress.head[310]/D``                              the input's port buffer is the delay
-                                                                                                           cell, and hold repair put more behind it
-SS    +25.8   ``m_axis_tready``                       ``sequencer.sending[1]/D``                           the ready's wire across the east column
-                                                                                                           into the sequencer's send count
-SS    +27.0   ``m_axis_tready``                       ``_76059__direct15/ENA``                             the ready's buffered wire to an egress
-                                                                                                           gate's enable copy at the far end
-SS    +27.5   ``m_axis_tready``                       ``_76059__direct17/ENA``                             the same
-SS    +29.0   ``m_axis_tready``                       ``sequencer.sending[0]/D``                           the same as the second
-FF    +2.4    ``fifo_3.entries[1].data[38]``          ``fifo_3.entries[1].data[40]/SI``                    a scan link in a FIFO entry whose leaf
-                                                                                                           the ECO stage split
-FF    +3.8    ``fifo_3.entries[6].data[103]``         ``fifo_3.entries[6].data[102]/SI``                   a scan link in a FIFO entry
-FF    +6.8    ``compare.lanes[2].record_compare[78]`` ``compare.lanes[2].row_subtract[78]/D``              a short functional path between two
-                                                                                                           lane registers
-FF    +7.1    ``compare.lanes[0].record_compare[74]`` ``compare.lanes[2].row_subtract[81]/SI``             a scan link between lanes
-FF    +7.3    ``counters.framing_count[31]``          ``csr.read_data[31]/D``                              the counters' read path into the
-                                                                                                           register file on cfg_clk
+SS    +11.9   ``fifo_0.dest_slots[7]``                ``fifo_0.entries[5].entry_gate.icg_part2/ENA``       the FIFO's slot order into an entry
+                                                                                                           gate's enable: 10 cells, two buffers
+                                                                                                           of 29 and 31 loads, and a launch
+                                                                                                           clock 118 ps later than the gate's
+SS    +14.8   ``m_axis_tready``                       ``_76061__direct2/ENA``                              the ready's five buffers across the
+                                                                                                           east column to an egress gate's
+                                                                                                           enable copy
+SS    +15.2   ``m_axis_tready``                       ``_76061__direct6/ENA``                              the same
+SS    +15.5   ``m_axis_tready``                       ``_76061__direct1/ENA``                              the same
+SS    +15.7   ``m_axis_tready``                       ``_76061__direct3/ENA``                              the same
+FF    +5.0    ``bank_b0.data_input[84]``              ``bank_b0.ram/wd_in[84]``                            the SRAM's 50 ps hold time, with its
+                                                                                                           clock 5 ps ahead of its input
+                                                                                                           registers at FF, and no hold buffer
+                                                                                                           on the path
+FF    +5.0    ``compare.lanes[3].row_subtract[55]``   ``compare.lanes[0].record_compare[49]/SI``           a scan link between lanes, which the
+                                                                                                           ECO stage repaired to its 5 ps margin
+FF    +5.2    ``bank_b0.data_input[13]``              ``bank_b0.ram/wd_in[13]``                            the same as the first
+FF    +5.2    ``bank_b0.data_input[2]``               ``bank_b0.ram/wd_in[2]``                             the same as the first
+FF    +5.3    ``bank_b0.data_input[16]``              ``bank_b0.ram/wd_in[16]``                            the same as the first
 ===== ======= ======================================= ==================================================== ======================================
 
-The register names leave out the ``$_DFF..`` suffix of synthesis.
+The register names leave out the ``$_DFF..`` suffix of synthesis. The first
+whole run's worst paths were the ingress input ``s_axis_tdata[403]`` into
+``ingress.head[310]`` (+14.5 ps at SS), behind its delay cell and the hold
+buffers of the 15 ps margin, and scan links in ``fifo_3`` (+2.4 ps at FF).
 
 What to try next
 ----------------
 
-- Clock power: hang each cluster of egress gates on a buffer of its own
-  before the tree builder runs, so that the builder sees about twenty sinks
-  in the east column instead of 151 and the cluster buffer gives the delay
-  that the balance buffers give now; or let each egress gate drive up to 20
-  flip-flops where the clock-pin slew allows, which would cut the gates and
-  their balance buffers by a fifth. Either is to be judged by sign-off's
-  instance power, not the flow's default activity.
-- Hold buffers: the global route's repair at a 15 ps margin added 1,252.
-  ``make hold-error`` on the whole run's build, after it, compares the global
-  route's hold estimate at FF with the extracted block endpoint by endpoint:
-  over the 12,087 endpoints with less than 30 ps of extracted slack the
-  estimate was optimistic by +0.74 ps on average, +7.11 ps at the 99th
-  percentile and +12.51 ps at the 99.9th, and by more than 15 ps at 5 of them
-  (worst +28.22 ps, a scan link into ``counters.stall_count[10]``; the two
-  worst hold paths of the final block, in the FIFO entry whose leaf the ECO
-  split, had +15.69 and +13.71 ps). A margin cut at global route would have
-  to cover those few endpoints otherwise, for instance by a later repair on
-  the extracted block, which the ECO stage already runs at FF.
-- Ingress inputs: a plain port buffer on the ingress data inputs, with hold
-  repair adding only what each input needs, in place of the delay cell on
-  every input.
-- Leaves: the 14 pins that the ECO stage fixed lie below sparse FIFO leaves;
-  sizing them for 40 ps at SS, or splitting every leaf wider than 25 um,
-  would leave the ECO stage nothing to fix.
-- One whole run from a clean clone with these, since release 1.3 has not yet
-  been built in one run.
+The first whole run's list was worked through as follows, and what is left:
+
+- Clock power: the cause was the builder's ``BUFx16f`` leaves rather than
+  the egress gates, and starting them as ``BUFx4`` (Second attempt) took the
+  clock network to 5.29 mW. The balance buffers (559, 1.41 mW) are now the
+  largest part above the gates: a cluster buffer ahead of each group of
+  egress gates, placed before the tree builder runs, would give them the
+  delay that their balance buffers give now.
+- Hold buffers: the 10 ps margin at global route took them to 2,166 on the
+  final block, and the ECO stage needed 7 more at FF. Hold at FF is +4.998
+  ps, at an SRAM input of ``bank_b0`` whose clock feed is only 5 ps ahead of
+  its input registers at FF; the SRAM feeds are placed for 80 ps at SS, and
+  a feed chosen at FF as well would leave more there.
+- Setup: the worst path (+11.9 ps) is the FIFO slot order into an entry
+  gate's enable, whose launch flip-flop is clocked 118 ps after the gate
+  through four balance buffers; the gate enables' class was release 1.2's
+  worst as well. The ready's paths to the egress gates follow at +14.8 ps.
+- Ingress inputs: still the delay cell as their port buffer (+26.5 ps at SS);
+  a plain buffer with hold repair only where an input needs it is untried.
+- Leaves: the ECO stage again fixed clock-pin slew at TT, on 25 pins below
+  sparse FIFO leaves (up to 74.5 ps); sizing those leaves for 40 ps at SS,
+  or splitting every leaf wider than 25 um, is untried.
