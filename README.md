@@ -9,13 +9,12 @@ stream as 160-bit rows that carry the same-address flag, the two 16-bit range
 limbs and the read-after-write and ordering faults, and a faulty chunk is
 flagged in its last row (`chunk_fault`, since release 1.1). An AXI4-Lite port on
 `cfg_clk` starts the block and reads its chunk and fault counters. The block
-is hardened in ASAP7 as one flat macro. Release 1.2 is signed off at the 1.0
-GHz grade; release 1.3, the 1.1 GHz grade, is built but not signed off (its
-clock network power is 0.34 mW over its goal).
+is hardened in ASAP7 as one flat macro. Release 1.3 is signed off at the 1.1
+GHz grade, and release 1.2 remains the 1.0 GHz release.
 
 ![Routed block: tile A along the north edge, tile B along the south edge, the band between them](runs/route.png)
 
-The picture is the routed block of release 1.3's whole run, without the
+The picture is the routed block of release 1.3's second whole run, without the
 supply nets. The placed block of release 1.2 is in `runs/place.png`, and the
 clock networks of releases 1.1, 1.2 and 1.3 at the clock tree stage are in
 `runs/clock-tree-1.1.png`, `runs/clock-tree-1.2.png` and
@@ -52,35 +51,41 @@ What was measured and changed (`runs/release-1.3.rst`):
   scan chain ends on the flip-flop nearest its `scan_out`; leaf sizing judges
   the leaves' wire at M3; the balance delay is shared under up to 8 gates;
   the egress branches are clocked 10 ps late (useful skew); the ECO route
-  runs a pass again when the router finds a pin without an access point.
+  runs a pass again when the router finds a pin without an access point; the
+  tree builder's leaf buffers start as `BUFx4` and grow only until their
+  clock pins meet the slew, and the global route repairs hold with a 10 ps
+  margin (`3b7206f`).
 - Placement with the leads passed with no negative slack (+5.6 ps), and at
   the tree both egress port classes kept more than +20 ps at SS (ready
-  +28.7 ps, outputs +39.4 ps).
+  +27.5 ps, outputs +39.5 ps, the second whole run's tree).
 
-Release 1.3 is **not signed off**. One `make signoff NUM_CORES=8 RECORD=1` in
-a clean clone at `42d714f`, with an empty home folder and no stage reused,
-built the block to the ECO stage, where the ECO's partial route stopped on a
-pin without an access point (DRT-1231) after 1 h 29 min. The ECO route was
-fixed (`2b98770`) and, in the same clone and build, `make signoff` ran on
-from the ECO stage; the views then stopped on the constraints' periods file,
-which was fixed (`d2cb538`), and `make signoff` ran on from the views. That
-gave SIGNOFF FAIL on `mts` with 27 checks passed and one failed: `goals`,
-where the clock network's power is 6.34 mW against the goal of at most 6.0
-mW. Every other goal and check passes: setup +14.5 ps at SS at 0.909 ns, hold
-+2.4 ps at FF, power 74.75 mW (at most 78.0), cell area 8,978 um2 (at most
-9,500), insertion at most 337.4 ps at SS; the own checks and the views check
-pass. Nothing is listed in `signoff/pending`: the clock power goal has had one
-whole run, not the three well-founded attempts that a pending row needs. No
-clean-clone run has yet built release 1.3 in one `make signoff`.
-Release 1.2 remains the released block, and the 1.0 GHz release.
+Release 1.3 is **signed off** by one `make signoff NUM_CORES=8 RECORD=1` in a
+clean clone at `3b7206f`, with an empty home folder and no stage reused: exit
+status 0 in 2 h 29 min, SIGNOFF PASS on `mts` with 28 checks passed and every
+goal of `signoff/mts.toml` met, the own checks and the views check passing.
+Setup at SS is +11.9 ps at 0.909 ns, hold +4.998 ps at FF, power 73.66 mW (at
+most 78.0), clock network power 5.29 mW (at most 6.0), cell area 8,841 um2 (at
+most 9,500). `signoff run signoff/mts.toml --release` on that build, with the
+run's figures in `runs/signoff.csv`, gave SIGNOFF PASS with 29 checks passed,
+the record among them. Release 1.3 is the commit `75c894e`, which adds those
+figures to `runs/signoff.csv` and whose flow equals `3b7206f`'s; `make
+signoff` in a clean clone at it rebuilds the block. Nothing is listed in
+`signoff/pending`.
 
-The records are `runs/release-1.3.rst` (measurement, trials, whole run,
+The first whole run (at `42d714f`, continued twice on the same build after
+fixes at the ECO route and the views) missed the clock power goal with 6.34
+mW. Sign-off's instance power placed the cause in the tree builder's leaf
+buffers, all `BUFx16f`, most of them driving one to four gate clock pins;
+starting them as `BUFx4` took 1.05 mW off the clock network. The global
+route's hold margin came down from 15 to 10 ps on the first run's hold
+estimate error, which took the hold buffers from 3,418 to 2,166.
+
+The records are `runs/release-1.3.rst` (measurement, trials, both whole runs,
 before-and-after table, worst paths, what to try next) and the integration
-notes of release 1.3 (`doc/integration_1.3.rst`). No commit rebuilds
-release 1.3 in one run yet: `make signoff` in a clean clone at `d2cb538` or
-later is the command that would, and it has not been run. `.ci/run` passes 8
-of 8 in a clean clone at `d2cb538`, with the placed timing and its planted
-faults among them (later commits change documents only).
+notes of release 1.3 (`doc/integration_1.3.rst`), whose views serve a top at
+1.1 GHz and at 1.0 GHz. `.ci/run` passes 8 of 8 in a clean clone at
+`3b7206f`, with the placed timing and its planted faults among them (later
+commits change records and documents only).
 
 ## Release 1.2
 
@@ -173,32 +178,31 @@ Nothing is listed in `signoff/pending`. The records are
 
 Release 1.2's figures are from its whole run at `40cf06f`, confirmed by the
 clean-clone run at `5b218ec` (`runs/release-1.2.rst`); release 1.3's from its
-whole run (`42d714f`, continued at `2b98770` and `d2cb538` from the ECO stage,
-`runs/release-1.3.rst`). Each ran `signoff run` in both modes at every corner,
-the own checks and the views check. Releases 1.0 and 1.1 are in their
-sections and records.
+second whole run, a clean clone at `3b7206f` (`runs/release-1.3.rst`). Each
+ran `signoff run` in both modes at every corner, the own checks and the views
+check. Releases 1.0 and 1.1 are in their sections and records.
 
 | Target | Specification or goal | Release 1.2 (1.0 GHz) | Release 1.3 (1.1 GHz) | Status of 1.3 |
 |---|---|---|---|---|
-| core_clk | release 1.2: 1.0 GHz; release 1.3: 1.1 GHz (`period_core_clk_ns` at most 0.909); 30 ps setup uncertainty, 5% OCV; setup slack at least 0 (`setup_slack_ns`) | +36.5 ps at SS, +160.3 ps at TT, +224.0 ps at FF; `shift` +118.5 ps at SS | +14.5 ps at SS, +103.3 ps at TT, +141.8 ps at FF; `shift` +107.9 ps at SS | met |
+| core_clk | release 1.2: 1.0 GHz; release 1.3: 1.1 GHz (`period_core_clk_ns` at most 0.909); 30 ps setup uncertainty, 5% OCV; setup slack at least 0 (`setup_slack_ns`) | +36.5 ps at SS, +160.3 ps at TT, +224.0 ps at FF; `shift` +118.5 ps at SS | +11.9 ps at SS, +90.8 ps at TT, +125.0 ps at FF; `shift` +111.4 ps at SS | met |
 | cfg_clk | related to core_clk, divided by two: 500 MHz, release 1.3 550 MHz | within the same run | within the same run | met |
-| Hold | met at every corner, 8 ps uncertainty; release 1.3 aims at +5 ps at FF | +14.6 ps at SS, +11.1 ps at TT, +7.4 ps at FF | +23.3 ps at SS, +11.1 ps at TT, +2.4 ps at FF | met; +5 ps at FF not reached |
-| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns, from the mean clock arrival | sign-off `sdc` and `constrained` pass; `m_axis_tready` +44.4 ps at SS | the same checks pass; `m_axis_tready` +25.8 ps, ingress inputs +14.5 ps at SS | met |
-| Clock-pin slew | 60 ps at TT | 52.7 ps | 53.4 ps (the ECO stage fixed 14 pins at up to 70.4 ps) | met |
-| Clock insertion delay | 350 ps or less at SS on both clocks | core_clk 193.1 to 313.0 ps, cfg_clk 240.0 to 293.4 ps | core_clk 197.2 to 337.4 ps, cfg_clk 242.6 to 295.0 ps | met |
-| SLVT share | at most 28% of cells | 6.34% (3,284 of 51,788) | 6.65% (3,505 of 52,732) | met |
+| Hold | met at every corner, 8 ps uncertainty; release 1.3 aims at +5 ps at FF | +14.6 ps at SS, +11.1 ps at TT, +7.4 ps at FF | +20.9 ps at SS, +11.3 ps at TT, +4.998 ps at FF | met; +5 ps at FF missed by 2 fs |
+| Port budgets | ingress 400 ps, egress 500 ps, AXI4-Lite 1.0 ns, from the mean clock arrival | sign-off `sdc` and `constrained` pass; `m_axis_tready` +44.4 ps at SS | the same checks pass; `m_axis_tready` +14.8 ps, ingress inputs +26.5 ps, egress outputs +73.8 ps at SS | met |
+| Clock-pin slew | 60 ps at TT | 52.7 ps | 50.5 ps (the ECO stage fixed 25 pins at up to 74.5 ps) | met |
+| Clock insertion delay | 350 ps or less at SS on both clocks | core_clk 193.1 to 313.0 ps, cfg_clk 240.0 to 293.4 ps | core_clk 195.7 to 321.1 ps, cfg_clk 241.7 to 294.8 ps | met |
+| SLVT share | at most 28% of cells | 6.34% (3,284 of 51,788) | 7.06% (3,642 of 51,611) | met |
 | Outline | height 1.25 times width, frozen; die at most 38,076 um2 | die 174.528 x 218.160 um | the same; pins, macros, power grid and chains as release 1.2 (own floorplan check) | met |
-| Static IR drop | 3% per rail, 3.5 mW per SRAM | worst rail 0.70% (estimate) | worst rail 1.05% (VSS, estimate) | met |
-| DRC, LVS | clean | DRC 0; LVS passes | DRC 0 (34,579 markers in rules that sign-off does not judge); LVS passes | met |
-| Clock skew | none set | 44.1 ps | 60.9 ps | recorded |
+| Static IR drop | 3% per rail, 3.5 mW per SRAM | worst rail 0.70% (estimate) | worst rail 0.79% (estimate) | met |
+| DRC, LVS | clean | DRC 0; LVS passes | DRC 0 (34,398 markers in rules that sign-off does not judge); LVS passes | met |
+| Clock skew | none set | 44.1 ps | 53.7 ps | recorded |
 | Chunk time | at most 3,300 cycles | 2,388 cycles (2.39 us) | 2,388 cycles (2.17 us) | met |
-| Size | about 50,000 placed cells planned, 100,000 ceiling | 49,028 after synthesis, 51,788 placed | 48,509 after synthesis, 52,732 placed | met |
+| Size | about 50,000 placed cells planned, 100,000 ceiling | 49,028 after synthesis, 51,788 placed | 48,509 after synthesis, 51,611 placed | met |
 | Routing layers | signals on M1 to M7 | nothing above M7 | nothing above M7 | met |
-| Power | 1.2: at most 73.0 mW; 1.3: at most 78.0 mW (`power_mw`) | 69.3 mW at TT on the workload (estimate) | 74.75 mW (estimate): SRAMs 53.38, clock 6.34, leakage 1.19 | met |
-| Clock network power | 1.2: at most 7.5 mW; 1.3: at most 6.0 mW (`clock_power_mw`) | 4.63 mW | 6.34 mW | **missed** by 0.34 mW |
-| Standard-cell area | at most 9,500 um2 (`cell_area_um2`) | 8,851 um2 | 8,978 um2 | met |
-| Hold buffers | at most 3,000, by class (logic, SRAM, scan, data) | 2,557 (1,430, 0, 850, 277) | 3,418 (2,081, 0, 1,123, 214), all `HB4xp67` | **missed** by 418 |
-| Egress port classes at the tree | release 1.3: at least +20 ps at SS each | `m_axis_tready` +8.2 ps at 1.0 ns | `m_axis_tready` +28.7 ps, outputs +39.4 ps | met |
+| Power | 1.2: at most 73.0 mW; 1.3: at most 78.0 mW (`power_mw`) | 69.3 mW at TT on the workload (estimate) | 73.66 mW (estimate): SRAMs 53.40, clock 5.29, leakage 1.18 | met |
+| Clock network power | 1.2: at most 7.5 mW; 1.3: at most 6.0 mW (`clock_power_mw`) | 4.63 mW | 5.29 mW | met |
+| Standard-cell area | at most 9,500 um2 (`cell_area_um2`) | 8,851 um2 | 8,841 um2 | met |
+| Hold buffers | at most 3,000, by class (logic, SRAM, scan, data) | 2,557 (1,430, 0, 850, 277) | 2,166 (1,364, 0, 571, 231), all `HB4xp67` | met |
+| Egress port classes at the tree | release 1.3: at least +20 ps at SS each | `m_axis_tready` +8.2 ps at 1.0 ns | `m_axis_tready` +27.5 ps, outputs +39.5 ps | met |
 
 Figures marked as estimates rest on the SRAMs' abstract and typical-only
 timing and power model. The block is flat, so there is no timing across a
@@ -255,15 +259,16 @@ Closed:
 - Whole sign-off runs. The fourth, from a clean clone at `e9a5594` with no
   stage reused, gave release 1.0 (`runs/fourth-signoff.rst`); ECO 1's whole
   run gave release 1.1 (`runs/eco1.rst`); release 1.2's whole run at
-  `40cf06f` gave SIGNOFF PASS, and its figures are recorded in
-  `runs/signoff.csv`.
+  `40cf06f` gave SIGNOFF PASS; release 1.3's second whole run, a clean clone
+  at `3b7206f`, gave SIGNOFF PASS, and its figures are recorded in
+  `runs/signoff.csv` (release 1.2's are in that file at `5b218ec`).
 - The project's own scripts in `checks/`, run by `make signoff` after the
   command (`make own-checks`; `make own-checks-bad` shows each one failing on
   a planted fault): the scan shift through all 16 chains on the final
   netlist, the four-state reset check, the clock insertion at SS, TT and FF,
   the SLVT share, the outline and the floorplan against release 1.1's record
   (pins, macros, power grid, constraints, chains), all passing in release
-  1.2's whole run.
+  1.2's whole run and in release 1.3's second.
 - The hand-off views (`make views`): GDS, abstract LEF, Liberty at SS, TT and
   FF with a companion for the earliest delays, each corner in a session of its
   own, the netlist, SDC of both modes and SPEF. `make views-check`, run by
@@ -280,57 +285,50 @@ Closed:
   clean clone at `5b218ec` (exit status 0), the stage figures (`make
   figures`), the hold estimate error (`make hold-error`) and the clock tree
   pictures (`make clock-image`).
-- Release 1.3 so far: the grade in `design.json` read by both modes'
-  constraints, the grade's goals in `signoff/mts.toml`, the placed timing
-  with the clock leads (`make placed-timing`, in the CI with its planted
-  faults), the RTL and flow changes above, the whole run with its record,
-  design review rows GR-1 to GR-4 and the integration notes of release 1.3.
+- Release 1.3: the grade in `design.json` read by both modes' constraints,
+  the grade's goals in `signoff/mts.toml`, the placed timing with the clock
+  leads (`make placed-timing`, in the CI with its planted faults), the RTL
+  and flow changes above, both whole runs with their record, design review
+  rows GR-1 to GR-4 and the integration notes of release 1.3. Every goal is
+  met, and the hold buffers (2,166) are within the 3,000 set for them.
 
 Open:
-- Release 1.3 is not signed off: `clock_power_mw` is 6.34 mW against its goal
-  of at most 6.0 mW (`runs/release-1.3.rst`, Clock network power). About 1.1
-  mW of the 1.24 mW over release 1.2's clock network scaled to 1.1 GHz follows
-  from the egress gates driving their flip-flops directly (the gates, the
-  builder's buffers that reach them and the balance buffers that delay them).
-  `signoff/pending` lists nothing, since the goal has had one whole run.
-- No clean clone has built release 1.3 in one `make signoff`: its whole run
-  stopped twice, at the ECO route and at the views, and was continued on the
-  same build after each fix.
-- Release 1.3's hold buffers number 3,418, over the 3,000 set for them (the
-  flow's own figure, by class in the targets table).
+- Release 1.3's hold at FF is +4.998 ps, 2 fs short of the +5 ps aimed at
+  (hold at every corner is met). The worst hold paths are data inputs of the
+  SRAM `bank_b0`, whose clock feed is only 5 ps ahead of its input registers
+  at FF, and a scan link that the ECO stage repaired to its 5 ps margin.
 - Release 1.2 has no listed miss.
 
 Known weaknesses:
-- Release 1.3's hold at FF is +2.4 ps, short of the +5 ps aimed at; the
-  worst hold paths are scan links inside a FIFO entry whose leaf the ECO
-  stage split.
-- Release 1.3's leaf sizing judges the leaves at M3's resistance, and still
-  the routed block had 14 clock pins at up to 70.4 ps at TT, below five leaf
-  buffers of the scatter FIFOs; the ECO stage fixed them (2 drivers larger,
-  3 leaves split).
-- Release 1.3's hold buffers grew at global route from 2,164 to 3,416 (3,418
-  on the final block), over the 3,000 set for them, since the global route's
-  repair works to a 15 ps margin against 10 ps at the tree (release 1.2 grew
-  by 1,011 the same way). This figure is the flow's own, not a sign-off goal,
-  and is listed as a miss.
-- The ingress inputs keep the delay cell as their port buffer. At the 1.1 GHz
-  grade they lost 63 ps between the tree and the global route, and the worst
-  setup path of release 1.3 is an ingress input (+14.5 ps at SS).
+- Release 1.3's setup margin is +11.9 ps at SS, at a FIFO's slot order into
+  an entry gate's enable, whose launch flip-flop is clocked 118 ps after the
+  gate through balance buffers; the ready's paths to the egress gates follow
+  at +14.8 ps.
+- The leaf sizing judges the leaves at M3's resistance, and still the routed
+  block of release 1.3 had 25 clock pins at up to 74.5 ps at TT below sparse
+  leaf buffers of the scatter FIFOs; the ECO stage fixed them (2 drivers
+  larger, 4 leaves split).
+- The global route repairs hold with a 10 ps margin, below the estimate's
+  worst error of release 1.3's first run (+28.2 ps at one endpoint; 12.5 ps
+  at the 99.9th percentile of near-critical endpoints, `make hold-error`),
+  and leaves the rest to the ECO stage's repair on the extracted block, which
+  put 7 hold buffers in the second whole run.
+- The ingress inputs keep the delay cell as their port buffer (+26.5 ps at
+  SS in release 1.3).
 - The ECO's scratch route can stop on a pin without an access point on a net
-  it was not given; it now lists that pin's net and routes again, seen to
-  work once (release 1.3's run).
-- The SRAMs of tile A are clocked only 18.7 to 42.4 ps ahead of their input
-  registers at SS at release 1.3's tree stage (34.1 to 43.7 ps in release
-  1.2), against 80 ps aimed at, since no tree net within 40 um of their pins
-  is early enough. Hold repair covers their inputs without a buffer at any
-  SRAM input.
+  it was not given; it then lists that pin's net and routes again, which
+  served in both of release 1.3's whole runs.
+- The SRAMs of tile A are clocked only 24.5 to 38.2 ps ahead of their input
+  registers at SS at release 1.3's tree stage, against 80 ps aimed at, since
+  no tree net within 40 um of their pins is early enough; hold repair covers
+  their inputs without a buffer at any SRAM input. The feeds are chosen at SS
+  alone, and `bank_b0`'s lead at FF is 5 ps.
 - The branches are balanced on placement estimates at SS only; skew at FF is
   not balanced on its own.
-- The global route's hold estimate was optimistic by up to +24.0 ps at a
-  single endpoint at FF in release 1.2 (`make hold-error`), above its 15 ps
-  repair margin, so the margins were not cut.
+- The balance buffers (559, 1.41 mW in release 1.3) are now the largest part
+  of the clock network above the gates.
 - The flow's power report uses default activity and reads the clock network
-  at about 1.6 times sign-off's figure on the workload; the goals are judged
+  at about 1.65 times sign-off's figure on the workload; the goals are judged
   on sign-off's.
 - Each of the three random-start runs draws one start state (Verilator seeds
   7, 8 and 3); the gate-level runs of the sign-off command repeat them from
@@ -361,14 +359,16 @@ runs `signoff run signoff/mts.toml`, the project's own checks (`make
 own-checks`), the views check (`make views-check`) and the stage figures of
 the tree, global route and final block (`make figures FIGURES_STAGE=...`). It
 took 2 h 05 min on 8 threads in release 1.2's whole run, 51 min of it in
-detailed route, and 1 h 59 min in its confirmation. `make signoff RECORD=1` also writes the run's figures to
+detailed route, 1 h 59 min in its confirmation, and 2 h 29 min in release
+1.3's second whole run (57 min in detailed route, 33 min in the ECO stage).
+`make signoff RECORD=1` also writes the run's figures to
 `runs/signoff.csv`, which later runs are compared with. `make views` writes
 the hand-off views alone, `make hold-error` compares the hold estimate at
 global route with the extracted block, `make clock-image` draws the clock
 network (`CLOCK_PICTURE_TITLE` names the release and stage in it), and `make
-prove-counters` runs the counter proof. Releases 1.0, 1.1 and 1.2 are rebuilt
-by `make signoff` in a clean clone at their own commits (`e9a5594`,
-`adfd821`, `5b218ec`).
+prove-counters` runs the counter proof. Releases 1.0, 1.1, 1.2 and 1.3 are
+rebuilt by `make signoff` in a clean clone at their own commits (`e9a5594`,
+`adfd821`, `5b218ec`, `75c894e`).
 
 ## Tools
 
