@@ -407,6 +407,16 @@ the ECO stage repairs hold with a 5 ps margin at FF on the extracted block.
 The flow now repairs at 10 ps at global route (``3b7206f``), and the second
 whole run was started at that commit.
 
+This departs from the plan of release 1.3, which keeps the 10 ps and 15 ps
+hold margins, and from release 1.2's rule for cutting a margin, which allows
+a cut only down to the worst estimate error at any single endpoint at FF:
+that error was +28.22 ps in the first whole run, so by the rule the margin
+stays at 15 ps. The cut rests instead on the ECO stage, which repairs hold at
+FF on the extracted block with a 5 ps margin; in the second whole run it
+found 7 endpoints to repair. The same tree with the 15 ps margin was taken
+on to sign-off from its global route in the development build, to show what
+the plan's margin gives (Global route at 15 ps, to sign-off).
+
 Second whole run
 ----------------
 
@@ -415,7 +425,9 @@ with an empty home folder and no stage reused, and ended with exit status 0
 after 2 h 29 min. Synthesis and placement equal the first whole run's, and
 the tree and the global route equal trial T6 and its global route at the
 10 ps margin above, figure for figure. The detailed route ended with no
-marker (31,439 after the first pass, 5,524 after the second) in 57 min.
+marker (31,439 after the first pass, 5,524 after the second) in 57 min, with
+the 2,159 ``HB4xp67`` hold buffers placed: no marker is left on them or on
+any other cell.
 
 The ECO stage timed each corner alone on the extracted routed block:
 

@@ -84,8 +84,8 @@ The records are `runs/release-1.3.rst` (measurement, trials, both whole runs,
 before-and-after table, worst paths, what to try next) and the integration
 notes of release 1.3 (`doc/integration_1.3.rst`), whose views serve a top at
 1.1 GHz and at 1.0 GHz. `.ci/run` passes 8 of 8 in a clean clone at
-`3b7206f`, with the placed timing and its planted faults among them (later
-commits change records and documents only).
+`3b7206f` and again at `567af5b`, with the placed timing and its planted
+faults among them (later commits change records and documents only).
 
 ## Release 1.2
 
@@ -293,6 +293,14 @@ Closed:
   met, and the hold buffers (2,166) are within the 3,000 set for them.
 
 Open:
+- Release 1.3 departs from its plan in one setting: the global route repairs
+  hold with a 10 ps margin, where the plan keeps 15 ps and release 1.2's rule
+  would cut it only down to the worst single endpoint's estimate error at FF
+  (+28.2 ps in the first whole run). The ECO stage's repair at FF on the
+  extracted block covers the difference (7 hold buffers in the second whole
+  run). At 15 ps the same tree took 3,035 hold buffers to global route, over
+  the 3,000 set, and setup there fell to -2.1 ps at SS (`runs/release-1.3.rst`,
+  Second attempt).
 - Release 1.3's hold at FF is +4.998 ps, 2 fs short of the +5 ps aimed at
   (hold at every corner is met). The worst hold paths are data inputs of the
   SRAM `bank_b0`, whose clock feed is only 5 ps ahead of its input registers
