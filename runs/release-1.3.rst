@@ -507,6 +507,16 @@ The builder's leaves (110 in both runs) fell to less than half, 74 of them
 at ``BUFx4``, and the balance buffers rose from 430 to 559 for the 4.5 ps
 later target. The total is 0.71 mW under the goal.
 
+Global route at 15 ps, to sign-off
+----------------------------------
+
+The global route of T6's tree at the 15 ps hold margin (the development
+build's, above) was taken on through the detailed route, the ECO stage and
+``make signoff NUM_CORES=8``, with the flow of ``3b7206f`` and that margin
+alone changed back. It is not a clean-clone run: placement and tree are
+those of the development build, equal to the whole run's. This run had not
+ended when this record was written, and gives no figure yet.
+
 Before and after
 ----------------
 
