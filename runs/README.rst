@@ -78,6 +78,9 @@ T6 global route,    3b7206f  global route +3.6     0        +1.8   0        n/a 
   hold margin 10 ps                                                                         attempt
 Release 1.3 second  3b7206f  sign-off     +11.9    0        +5.0   0        0     8,841     Release 1.3, Second
   whole run                                                                                 whole run (SIGNOFF PASS)
+T6 to sign-off,     (none)   sign-off     -22.2    -24.3    +3.2   0        0     8,931     Release 1.3, Global
+  hold margin 15 ps                                                                         route at 15 ps, to
+                                                                                            sign-off (SIGNOFF FAIL)
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no

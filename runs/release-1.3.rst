@@ -415,7 +415,8 @@ stays at 15 ps. The cut rests instead on the ECO stage, which repairs hold at
 FF on the extracted block with a 5 ps margin; in the second whole run it
 found 7 endpoints to repair. The same tree with the 15 ps margin was taken
 on to sign-off from its global route in the development build, to show what
-the plan's margin gives (Global route at 15 ps, to sign-off).
+the plan's margin gives (Global route at 15 ps, to sign-off): SIGNOFF FAIL
+on setup at SS (-22.2 ps at the ingress inputs), with 3,036 hold buffers.
 
 Second whole run
 ----------------
@@ -514,8 +515,41 @@ The global route of T6's tree at the 15 ps hold margin (the development
 build's, above) was taken on through the detailed route, the ECO stage and
 ``make signoff NUM_CORES=8``, with the flow of ``3b7206f`` and that margin
 alone changed back. It is not a clean-clone run: placement and tree are
-those of the development build, equal to the whole run's. This run had not
-ended when this record was written, and gives no figure yet.
+those of the development build, equal to the whole run's. The detailed route
+ended with no marker in 56 min. The ECO stage read, on the extracted block:
+
+::
+
+   eco: SS as routed, after TT: setup -22.1 ps (TNS -24.1), hold 20.0 ps (TNS 0.0, 0 endpoints), slew 41 pins over, ...
+   eco: FF after the ECO: setup 148.1 ps (TNS 0.0), hold 3.2 ps (TNS 0.0, 0 endpoints), ...
+   eco: SS after the ECO: setup -22.2 ps (TNS -24.3), hold 21.1 ps (TNS 0.0, 0 endpoints), ...
+
+The ECO stage repairs slew, capacitance, clock-pin slew and hold, not setup.
+Its ECO route needed three scratch passes, each stopped by a pin without an
+access point on a net not listed (DRT-1231), and then routed 97 nets with no
+marker in 2,076 s. The sign-off command:
+
+::
+
+   FAIL  slack        35 of 36 items passed, 291 s
+   FAIL  goals        7 of 8 items passed, 0 s
+   FAIL  record       15 of 16 items passed, 0 s
+   SIGNOFF FAIL mts (not signed off): 26 passed; failed: slack, goals, record; ...
+
+Setup at SS is -22.2 ps (``setup_slack_ns``), on the ingress inputs: the
+final timing report's worst path runs from ``s_axis_tdata[387]`` through two
+``HB4xp67`` hold buffers, the port buffer and a third hold buffer, which
+drives 10.8 fF with a 159 ps slew, into ``ingress.head[294]`` (-28.8 ps with
+both corners in one session). The record fails on that setup slack. Hold at
+FF is +3.2 ps, clock power 5.29 mW, power 73.69 mW, cell area 8,930.5 um2 in
+52,484 cells, and 3,036 hold buffers (3,035 at global route and one at FF).
+The own checks, the views check and the stage figures of this run were not
+waited for.
+
+With the plan's margin, the tree that meets the clock power goal misses
+setup at SS on the ingress inputs and the 3,000 hold buffers; with 10 ps it
+meets both. This is why release 1.3 keeps the 10 ps margin and lists the
+departure.
 
 Before and after
 ----------------

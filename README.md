@@ -299,8 +299,11 @@ Open:
   (+28.2 ps in the first whole run). The ECO stage's repair at FF on the
   extracted block covers the difference (7 hold buffers in the second whole
   run). At 15 ps the same tree took 3,035 hold buffers to global route, over
-  the 3,000 set, and setup there fell to -2.1 ps at SS (`runs/release-1.3.rst`,
-  Second attempt).
+  the 3,000 set, and setup there fell to -2.1 ps at SS; taken on to
+  sign-off from that global route (not a clean clone), it gave SIGNOFF FAIL
+  with setup -22.2 ps at SS on the ingress inputs, behind three hold buffers
+  (`runs/release-1.3.rst`, Second attempt; Global route at 15 ps, to
+  sign-off).
 - Release 1.3's hold at FF is +4.998 ps, 2 fs short of the +5 ps aimed at
   (hold at every corner is met). The worst hold paths are data inputs of the
   SRAM `bank_b0`, whose clock feed is only 5 ps ahead of its input registers
