@@ -45,5 +45,6 @@ signoff: $(RESULTS_DIR)/6_final.gds $(REPORTS_DIR)/6_final_timing.rpt $(BUILD_DI
 	  status=$$?; tail -40 $(LOG_DIR)/signoff.log; \
 	  $(MAKE) -C . own-checks || status=1; \
 	  $(MAKE) -C . views-check || status=1; \
-	  for stage in 4_cts 5_1_grt 6_final; do $(MAKE) -C . figures FIGURES_STAGE=$$stage || status=1; done; exit $$status
+	  for stage in 4_cts 5_1_grt 6_final; do $(MAKE) -C . figures FIGURES_STAGE=$$stage || status=1; done; \
+	  $(MAKE) -C . spare-list || status=1; exit $$status
 

@@ -125,9 +125,12 @@ def main():
     parser.add_argument("--signoff", default="build/signoff/mts/report.json")
     parser.add_argument("--chains", default="build/flow/results/scan_chains.txt")
     parser.add_argument("--limits", default="signoff/mts.limits.toml")
+    parser.add_argument("--spares", help="the spare groups of the final block (make spare-list), from release 1.4 on")
     arguments = parser.parse_args()
 
     sections = {"ports": [], "clocks": [], "chains": [], "power": []}
+    if arguments.spares:
+        sections["spares"] = []
 
     # Port timing
     figures = {corner: block_figures(os.path.join(arguments.views_check, f"block_{corner}.txt"))
@@ -212,6 +215,28 @@ def main():
     sections["power"].append(
         f"Static IR drop at {volts:.2f} V, fed at {sources.group(1)} points a rail (%, mV, um)\n\n"
         + table(["Rail", "Drop", "mV", "Left for the top", "Worst at"], rows))
+
+    # Spare groups by place and domain
+    if arguments.spares:
+        rows = []
+        farthest = None
+        for number, line in enumerate(read(arguments.spares).splitlines(), 1):
+            found = re.match(r"# farthest flip-flop from a whole group: ([0-9.]+) um \((\S+)\)", line)
+            if found:
+                farthest = found
+                continue
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 8 or not words[0].startswith("spare_g"):
+                fail(f"unparsed line {number} of {arguments.spares}: {line}")
+            rows.append([f"``{words[0]}``", f"``{words[1]}``", f"({words[2]}, {words[3]})", f"({words[4]}, {words[5]})",
+                         words[6], f"``{words[7]}``"])
+        if not rows or farthest is None:
+            fail(f"no spare groups or no reach in {arguments.spares}")
+        sections["spares"].append(
+            f"Spare groups (um; every flip-flop within {farthest.group(1)} um of a whole group)\n\n"
+            + table(["Group", "Clock", "Lower left", "Upper right", "Cells", "Clock driver"], rows))
 
     document = read(arguments.doc)
     for name, tables in sections.items():

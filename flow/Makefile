@@ -20,6 +20,8 @@ export MAX_ROUTING_LAYER := M7
 export BAND_DENSITY_MAX := 55
 export CHANNEL_DENSITY_MAX := 55
 export EAST_DENSITY_MAX := 55
+# Spare groups that flow/spares.tcl places on its grid and the placement check expects
+export SPARE_GROUPS := 62
 
 # The platform's list, DFFHQx4 (no scan twin) and the RVT flavour, which only provides the SDC's port driver
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
@@ -77,7 +79,8 @@ $(eval $(call stage,2_1_floorplan,1_synth.v,floorplan.tcl,$(FLOW_DIR)/pin_places
 $(eval $(call stage,2_2_floorplan_pdn,2_1_floorplan.odb,pdn.tcl))
 $(eval $(call stage,2_floorplan,2_2_floorplan_pdn.odb,scan.tcl,$(FLOW_DIR)/scan_swap.tcl))
 $(eval $(call stage,3_2_place_td,2_floorplan.odb,global_place.tcl))
-$(eval $(call stage,3_3_place_gp,3_2_place_td.odb,clock_stitch.tcl,$(FLOW_DIR)/clock_gates.tcl $(FLOW_DIR)/scan_stitch.tcl))
+$(eval $(call stage,3_3_place_gp,3_2_place_td.odb,clock_stitch.tcl,$(FLOW_DIR)/spares.tcl $(FLOW_DIR)/clock_gates.tcl \
+  $(FLOW_DIR)/clock_gate_limits.tcl $(FLOW_DIR)/scan_stitch.tcl))
 $(eval $(call stage,3_4_place_resized,3_3_place_gp.odb,resize.tcl))
 $(eval $(call stage,3_place,3_4_place_resized.odb,detail_place.tcl))
 $(eval $(call stage,4_1_cts,3_place.odb,cts.tcl))
@@ -125,6 +128,14 @@ $(REPORTS_DIR)/3_place_leads.rpt: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/placed_
 	  > $(LOG_DIR)/placed_timing.log 2>&1 || (tail -20 $(LOG_DIR)/placed_timing.log; exit 1)
 	python3 $(FLOW_DIR)/path_classes.py $(@:.rpt=.json) $@.part
 	mv $@.part $@
+
+# Spare groups of the final block by place and domain, for the integration notes
+.PHONY: spare-list
+spare-list: $(REPORTS_DIR)/6_final_spares.rpt
+$(REPORTS_DIR)/6_final_spares.rpt: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/spare_list.tcl
+	SPARE_ODB=$< SPARE_REPORT=$@ openroad -exit -no_init -threads 1 $(FLOW_DIR)/spare_list.tcl > $(LOG_DIR)/spare_list.log 2>&1 \
+	  || (tail -5 $(LOG_DIR)/spare_list.log; exit 1)
+	grep "^spare_list:" $(LOG_DIR)/spare_list.log
 
 # Hold estimate error at FF, endpoint by endpoint: the global route's estimate against the final block's SPEF
 .PHONY: hold-error

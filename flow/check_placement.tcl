@@ -403,6 +403,7 @@ if {[catch {
   set lengths {}
   set core_lengths {}
   set cfg_lengths {}
+  set chain_ends {}
   for {set index 0} {$index < 16} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -463,6 +464,7 @@ if {[catch {
     }
     lappend lengths "$index:$clocks:$length"
     incr chained $length
+    lappend chain_ends [$last getName]
   }
 
   # Full scan: every flip-flop but the synchronizers is on a chain
@@ -539,6 +541,158 @@ if {[catch {
     }
   }
   verdict scan_enable "$gates clock gates and $scan_flops scan flip-flops, [llength $off] with SE off scan_en" [lmap name $off {string cat $name " SE off scan_en"}]
+
+  # Spare groups (flow/spares.tcl): every group whole, its inputs tied low, its flip-flop on a chain but at no chain's
+  # end, with SE on scan_en and clocked below a clock gate, dont_touch on its gates and ties and not on its flip-flop;
+  # and every other flip-flop within 30 um (Manhattan, to the farthest point of the group's cells) of a whole group
+  set spare_cells {dff SDFHx1 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1 inv0 INVx1 inv1 INVx1 aoi AOI22x1
+    oai OAI22x1 xor XOR2x1 buf BUFx4 tie0 TIELOx1 tie1 TIELOx1}
+  set spare_reach_um 30.0
+  set problems {}
+  set groups [dict create]
+  foreach inst $cells {
+    if {[regexp {^spare_g([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
+      dict set groups $group $kind $inst
+    }
+  }
+  set expected $::env(SPARE_GROUPS)
+  set whole {}
+  set spare_area 0.0
+  set cfg_groups 0
+  dict for {group members} $groups {
+    set name spare_g$group
+    set missing {}
+    foreach {kind cell} $spare_cells {
+      if {![dict exists $members $kind]} {
+        if {$kind ne "tie1"} {
+          lappend missing $kind
+        }
+      } elseif {![string match ${cell}_ASAP7_75t_* [[[dict get $members $kind] getMaster] getName]]} {
+        lappend problems "$name $kind is [[[dict get $members $kind] getMaster] getName], not $cell"
+      }
+    }
+    if {[llength $missing] > 0} {
+      lappend problems "$name lacks [join $missing {, }]"
+      continue
+    }
+    set fault 0
+    dict for {kind inst} $members {
+      set spare_area [expr {$spare_area + [area [$inst getBBox]] / ($dbu * $dbu)}]
+      if {[$inst isDoNotTouch] != ($kind ne "dff")} {
+        lappend problems "[$inst getName] has dont_touch [$inst isDoNotTouch]"
+        set fault 1
+      }
+      if {[string match tie* $kind]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || ($kind eq "dff" && $pin ne "D")} {
+          continue
+        }
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+          lappend problems "[$inst getName]/$pin is not tied low"
+          set fault 1
+        }
+      }
+    }
+    set dff [dict get $members dff]
+    if {[driver_through_buffers [[$dff findITerm SE] getNet]] ne "scan_en"} {
+      lappend problems "[$dff getName] SE off scan_en"
+      set fault 1
+    }
+    if {![info exists in_chain($dff)]} {
+      lappend problems "[$dff getName] is on no chain"
+      set fault 1
+    } elseif {[$dff getName] in $chain_ends} {
+      lappend problems "[$dff getName] ends chain $in_chain($dff)"
+      set fault 1
+    }
+    set clock_net [[$dff findITerm CLK] getNet]
+    set gated 0
+    for {set depth 0} {$depth < 3 && $clock_net ne "NULL"} {incr depth} {
+      set driver [$clock_net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gated 1
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set clock_net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {!$gated} {
+      lappend problems "[$dff getName] is not clocked below a clock gate"
+      set fault 1
+    }
+    if {[clock_root [[$dff findITerm CLK] getNet]] eq "cfg_clk"} {
+      incr cfg_groups
+    }
+    if {!$fault} {
+      set x0 ""
+      dict for {kind inst} $members {
+        set box [$inst getBBox]
+        if {$x0 eq ""} {
+          lassign [corners $box] x0 y0 x1 y1
+        } else {
+          set x0 [expr {min($x0, [$box xMin])}]
+          set y0 [expr {min($y0, [$box yMin])}]
+          set x1 [expr {max($x1, [$box xMax])}]
+          set y1 [expr {max($y1, [$box yMax])}]
+        }
+      }
+      lappend whole [list $x0 $y0 $x1 $y1]
+    }
+  }
+  if {[llength $whole] != $expected} {
+    lappend problems "[llength $whole] whole groups of [dict size $groups] found, $expected expected (SPARE_GROUPS)"
+  }
+  if {$cfg_groups == 0} {
+    lappend problems "no group on cfg_clk"
+  }
+  set worst 0
+  set worst_flop ""
+  set far {}
+  foreach inst $cells {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
+      continue
+    }
+    lassign [corners [$inst getBBox]] fx0 fy0 fx1 fy1
+    set x [expr {($fx0 + $fx1) / 2}]
+    set y [expr {($fy0 + $fy1) / 2}]
+    set nearest ""
+    foreach box $whole {
+      lassign $box x0 y0 x1 y1
+      set distance [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq ""} {
+      break
+    }
+    set nearest [expr {double($nearest) / $dbu}]
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_flop [$inst getName]
+    }
+    if {$nearest > $spare_reach_um} {
+      lappend far [format "%s %.1f um from a whole group" [$inst getName] $nearest]
+    }
+  }
+  if {[llength $far] > 0} {
+    lappend problems "[llength $far] flip-flops farther than $spare_reach_um um from a whole group"
+    set problems [concat $problems $far]
+  }
+  verdict spares [format "%d whole groups of %d expected (%d on cfg_clk), %.1f um2; farthest flip-flop %.1f um from a\
+    whole group (%s), at most %.0f um" [llength $whole] $expected $cfg_groups $spare_area $worst $worst_flop \
+    $spare_reach_um] $problems
 
   # Routing layers: signals and supplies on M7 at most
   set top_level [[$tech findLayer M7] getRoutingLevel]

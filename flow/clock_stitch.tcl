@@ -1,8 +1,9 @@
-# Clock gates by spread, then the scan chains, which follow the gates
+# Spare groups, then the clock gates by spread, then the scan chains, which follow the gates
 
 set input 3_2_place_td.odb
 source $::env(FLOW_DIR)/load.tcl
 
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/clock_gates.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -226,18 +226,25 @@ namespace eval scan_stitch {
         set order [concat [run_order $east 1] [run_order $west -1]]
       }
       # The chain ends on the flip-flop nearest its scan_out pin, whose output then drives only a short wire
-      # to the port; every other link keeps the order above.
+      # to the port; every other link keeps the order above. A spare flip-flop (flow/spares.tcl) never ends a
+      # chain, so that a metal-only change that takes it over leaves every chain's end in place.
       set out_x [pin_x "scan_out\[$index\]" 0]
       set nearest 0
       set nearest_distance ""
-      set position 0
+      set position -1
       foreach member $order {
+        incr position
+        if {[regexp {^spare_g[0-9]+_dff$} [[lindex $member 0] getName]]} {
+          continue
+        }
         set distance [expr {abs([lindex $member 1] - $out_x) + [lindex $member 2]}]
         if {$nearest_distance eq "" || $distance < $nearest_distance} {
           set nearest $position
           set nearest_distance $distance
         }
-        incr position
+      }
+      if {$nearest_distance eq ""} {
+        error "scan_stitch: chain $index holds only spare flip-flops"
       }
       set order [concat [lreplace $order $nearest $nearest] [list [lindex $order $nearest]]]
       lappend chains [list $index $clock [lmap member $order {lindex $member 0}]]

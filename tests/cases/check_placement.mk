@@ -8,7 +8,8 @@ FAULT_DIR ?= $(CASES_ROOT)/build/scan/faults
 CHECK_PLACEMENT = openroad -exit -no_init $(CASES_ROOT)/flow/check_placement.tcl
 
 # case and the check that it must fail
-PLACEMENT_FAULTS = macro_mx:macros pin_north:pin_sides chain_cut:scan_chains layer_m8:routing_layers
+PLACEMENT_FAULTS = macro_mx:macros pin_north:pin_sides chain_cut:scan_chains layer_m8:routing_layers \
+  spare_missing:spares
 
 .PHONY: check-placement-bad
 check-placement-bad: $(PLACED_ODB)
