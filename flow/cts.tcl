@@ -323,12 +323,43 @@ foreach port {core_clk cfg_clk} {
 puts "cts: $balance_buffers buffers balance the branches, $shared_buffers of them shared by up to 8 heads within 20 um"
 
 # SRAM clock pins ahead of their input registers
-# Each SRAM needs 50 ps of hold at its inputs at every corner, so its clock pin is fed from a tree net whose arrival
-# puts the pin at least 80 ps ahead of its input registers at the slow corner, about 50 ps at the fast one. The pin
-# gets a buffer of its own, hung on the tree net that has a load within 40 um of it at the right arrival. The buffer's
-# delay is taken as 30 ps first and then as measured, and delay buffers at the pin take up most of what is left.
-# Only nets ahead of the clock gates are candidates, so that no enable stops an SRAM's clock.
-set ram_lead 80.0
+# Each SRAM needs 50 ps of hold at its inputs at every corner. Its lead at a corner is the earliest arrival at its
+# input registers less the latest arrival at its clock pin, as the hold check takes them. The pin gets a BUFx12 of its
+# own beside it, hung on a tree net ahead of the gates (so that no enable stops an SRAM's clock) with a load within
+# 40 um of the pin: the latest such net that leaves a lead of at least 50 ps at SS and 25 ps at FF, or where none
+# does, the one with the largest lead at FF. The leads aimed at on the final block are 20 ps at SS and 10 ps at FF;
+# the 30 and 15 ps above them cover the change from this estimate to the routed block. The buffer's delay is taken
+# as 30 ps at SS and 15 ps at FF first and then as measured, and BUFx2 delay buffers ahead of it take up what both
+# corners leave over their leads. Release 1.3 chose the feed at SS alone, on the mean of only three input registers
+# of each SRAM (the names with brackets were not found), and bank_b0 led its data registers by 5 ps at FF.
+set ram_lead_ss 50.0
+set ram_lead_ff 25.0
+
+# Arrival of the rising clock at a pin at one corner, the earliest (min) or the latest (max), in ps
+proc corner_arrival {pin corner side} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+        set found $time
+      }
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    error "cts: no $side arrival at [get_full_name $pin] at $corner"
+  }
+  return $found
+}
+proc update_arrivals {} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+}
+
+update_arrivals
 set tree_loads {}
 foreach net [tree_nets core_clk 0] {
   set driver [$net getFirstOutput]
@@ -338,49 +369,61 @@ foreach net [tree_nets core_clk 0] {
   foreach load [$net getITerms] {
     if {[$load getIoType] eq "INPUT"} {
       set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-      lappend tree_loads [list $net [get_property $pin arrival_max_rise] {*}[[$load getInst] getLocation]]
+      lappend tree_loads [list $net [corner_arrival $pin slow max] [corner_arrival $pin fast max] \
+        {*}[[$load getInst] getLocation]]
     }
   }
 }
-proc ram_feed {loads pin_x pin_y target delay} {
+# Feed of an SRAM's buffer from the loads within 40 um: {net arrival_ss arrival_ff distance}
+proc ram_feed {loads pin_x pin_y registers delays} {
+  global ram_lead_ss ram_lead_ff
+  lassign $registers earliest_ss earliest_ff
+  lassign $delays delay_ss delay_ff
   set best ""
-  set earliest ""
+  set fallback ""
   foreach load $loads {
-    lassign $load net arrival x y
+    lassign $load net arrival_ss arrival_ff x y
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
     if {$distance > 40.0} {
       continue
     }
-    if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
-      set earliest [list $net $arrival $distance]
+    set lead_ss [expr {$earliest_ss - $arrival_ss - $delay_ss}]
+    set lead_ff [expr {$earliest_ff - $arrival_ff - $delay_ff}]
+    if {$fallback eq "" || $lead_ff > [lindex $fallback 4]} {
+      set fallback [list $net $arrival_ss $arrival_ff $distance $lead_ff]
     }
-    if {$arrival + $delay <= $target && ($best eq "" || $arrival > [lindex $best 1])} {
-      set best [list $net $arrival $distance]
+    if {$lead_ss >= $ram_lead_ss && $lead_ff >= $ram_lead_ff && ($best eq "" || $arrival_ss > [lindex $best 1])} {
+      set best [list $net $arrival_ss $arrival_ff $distance $lead_ff]
     }
   }
   if {$best ne ""} {
     return $best
   }
-  if {$earliest eq ""} {
+  if {$fallback eq ""} {
     error "cts: no tree net within 40 um of an SRAM clock pin"
   }
-  return $earliest
+  return $fallback
 }
+# Earliest arrival at an SRAM's input registers at SS and at FF, and their count
 proc ram_registers {ram} {
-  set block [ord::get_db_block]
-  set sum 0.0
-  set count 0
+  set pins {}
   foreach pin [get_fanin -to [get_pins $ram/* -filter "direction == input"] -startpoints_only -flat] {
-    set inst [$block findInst [regsub {/[^/]+$} [get_full_name $pin] {}]]
-    if {$inst ne "NULL" && [register_clock_pin $inst] ne ""} {
-      set sum [expr {$sum + [get_property [register_clock_pin $inst] arrival_max_rise]}]
-      incr count
+    if {[regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
     }
   }
-  if {$count == 0} {
+  if {[llength $pins] == 0} {
     error "cts: no input register found for $ram"
   }
-  return [expr {$sum / $count}]
+  set ss [tcl::mathfunc::min {*}[lmap pin $pins {corner_arrival $pin slow min}]]
+  set ff [tcl::mathfunc::min {*}[lmap pin $pins {corner_arrival $pin fast min}]]
+  return [list $ss $ff [llength $pins]]
+}
+proc ram_leads {ram registers} {
+  update_arrivals
+  set pin [get_pins $ram/clk]
+  return [list [expr {[lindex $registers 0] - [corner_arrival $pin slow max]}] \
+    [expr {[lindex $registers 1] - [corner_arrival $pin fast max]}]]
 }
 set ram_feeds {}
 foreach iterm $ram_clock_pins {
@@ -389,7 +432,7 @@ foreach iterm $ram_clock_pins {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [ram_feed $tree_loads $pin_x $pin_y [expr {$registers - $ram_lead}] 30.0] feed arrival
+  set feed [lindex [ram_feed $tree_loads $pin_x $pin_y $registers {30.0 15.0}] 0]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] ${ram}_clock_buffer]
   set ram_net [odb::dbNet_create $block ${ram}_clock]
   $ram_net setSigType CLOCK
@@ -398,38 +441,50 @@ foreach iterm $ram_clock_pins {
   $iterm connect $ram_net
   $buffer setLocation [expr {$pin_x - 4 * $dbu}] $pin_y
   $buffer setPlacementStatus PLACED
-  lappend ram_feeds [list $ram $buffer $pin_x $pin_y $registers $arrival]
+  lappend ram_feeds [list $ram $buffer $pin_x $pin_y $registers]
 }
 estimate_parasitics -placement
+update_arrivals
 foreach entry $ram_feeds {
-  lassign $entry ram buffer pin_x pin_y registers arrival
-  set delay [expr {[get_property [get_pins $ram/clk] arrival_max_rise] - $arrival}]
-  lassign [ram_feed $tree_loads $pin_x $pin_y [expr {$registers - $ram_lead}] $delay] feed arrival distance
+  lassign $entry ram buffer pin_x pin_y registers
+  set input_pin [get_pins [$buffer getName]/A]
+  set pin [get_pins $ram/clk]
+  set delays [list [expr {[corner_arrival $pin slow max] - [corner_arrival $input_pin slow max]}] \
+    [expr {[corner_arrival $pin fast max] - [corner_arrival $input_pin fast max]}]]
+  lassign [ram_feed $tree_loads $pin_x $pin_y $registers $delays] feed arrival_ss arrival_ff distance
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $feed
-  puts [format "cts: %s/clk fed from %s at %.1f ps, %.1f um away, %.1f ps to the pin" $ram [$feed getName] $arrival \
-    $distance $delay]
+  puts [format "cts: %s/clk fed from %s at %.1f ps at SS and %.1f ps at FF, %.1f um away, %.1f and %.1f ps to the pin" \
+    $ram [$feed getName] $arrival_ss $arrival_ff $distance {*}$delays]
 }
+# Delay buffers where both corners leave more than a buffer's delay over their leads, one a round
 estimate_parasitics -placement
 set ram_delays 0
-foreach entry $ram_feeds {
-  lassign $entry ram buffer pin_x pin_y registers
-  set spare [expr {$registers - $ram_lead - [get_property [get_pins $ram/clk] arrival_max_rise]}]
-  for {set index 0} {$index < int($spare / 18.0)} {incr index} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$buffer getName]/A] \
-      -buffer_name ${ram}_clock_delay$index -net_name ${ram}_clock_delay$index \
-      -location [list [expr {double($pin_x) / $dbu - 6.0}] [expr {double($pin_y) / $dbu}]]
-    incr ram_delays
+for {set round 0} {$round < 6} {incr round} {
+  set added 0
+  foreach entry $ram_feeds {
+    lassign $entry ram buffer pin_x pin_y registers
+    lassign [ram_leads $ram $registers] lead_ss lead_ff
+    if {$lead_ss - 18.0 >= $ram_lead_ss && $lead_ff - 9.0 >= $ram_lead_ff} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$buffer getName]/A] \
+        -buffer_name ${ram}_clock_delay$round -net_name ${ram}_clock_delay$round \
+        -location [list [expr {double($pin_x) / $dbu - 6.0}] [expr {double($pin_y) / $dbu}]]
+      incr ram_delays
+      incr added
+    }
   }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 puts "cts: $ram_delays delay buffers ahead of the SRAM clock buffers"
 foreach entry $ram_feeds {
   lassign $entry ram buffer pin_x pin_y registers
-  set pin_arrival [get_property [get_pins $ram/clk] arrival_max_rise]
-  puts [format "cts: %s/clk at %.1f ps, %.1f ps ahead of its input registers at slow" $ram $pin_arrival \
-    [expr {$registers - $pin_arrival}]]
+  lassign [ram_leads $ram $registers] lead_ss lead_ff
+  puts [format "cts: %s/clk %.1f ps ahead of the earliest of its %d input registers at SS and %.1f ps at FF" $ram \
+    $lead_ss [lindex $registers 2] $lead_ff]
 }
 
 # Propagated clocks and the port budgets against them

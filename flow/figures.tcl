@@ -613,6 +613,34 @@ if {$corner eq "SS"} {
   close $path
 }
 
+# SRAM leads for hold: the earliest arrival at an SRAM's input registers less the latest at its clock pin
+if {$corner in {SS FF}} {
+  set rams 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set ram [$inst getName]
+    set arrivals {}
+    foreach pin [get_fanin -to [get_pins $ram/* -filter "direction == input"] -startpoints_only -flat] {
+      if {[regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend arrivals [get_property $pin arrival_min_rise]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      fail "no input register of $ram"
+    }
+    set clock [get_property [get_pins $ram/clk] arrival_max_rise]
+    puts $part [format "SRAM lead of %s at %s for hold: %.1f ps ahead of the earliest of its %d input registers, %.1f ps\
+      ahead of their mean" $ram $corner [expr {[tcl::mathfunc::min {*}$arrivals] - $clock}] [llength $arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $clock}]]
+    incr rams
+  }
+  if {$rams == 0} {
+    fail "no SRAM"
+  }
+}
+
 if {$corner eq "FF"} {
   set slack [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
   if {abs($slack) > 1e6} {
