@@ -1,6 +1,6 @@
 # mts from the project root: flow, placement check and early sign-off
 
-include flow/Makefile
+include flow/Makefile flow/slew_error.mk
 include tests/cases/check_placement.mk
 include formal/formal.mk tests/cases/bench_faults.mk
 
