@@ -14,7 +14,7 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 set hold_margin 10
-with_delay_cell {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose}
+without_ready_repair {with_delay_cell {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose}}
 detailed_placement
 optimize_mirroring
 check_placement

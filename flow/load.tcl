@@ -53,6 +53,31 @@ proc tree_nets {port through_gates} {
   return $nets
 }
 
+# Nets of m_axis_tready up to its logic, through the port buffer and its load buffers
+# Hold repair leaves them alone, since a delay there lies on the setup path of every egress enable.
+proc ready_nets {} {
+  set nets [list [[[ord::get_db_block] findBTerm m_axis_tready] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [lmap net $nets {get_nets [$net getName]}]
+}
+proc without_ready_repair {command} {
+  set nets [ready_nets]
+  set_dont_touch $nets
+  set failed [catch {uplevel 1 $command} message options]
+  unset_dont_touch $nets
+  if {$failed} {
+    return -options $options $message
+  }
+  return $message
+}
+
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
