@@ -85,7 +85,8 @@ $(eval $(call stage,3_4_place_resized,3_3_place_gp.odb,resize.tcl))
 $(eval $(call stage,3_place,3_4_place_resized.odb,detail_place.tcl))
 $(eval $(call stage,4_1_cts,3_place.odb,cts.tcl))
 $(eval $(call stage,4_cts,4_1_cts.odb,cts_repair.tcl))
-$(eval $(call stage,5_1_grt,4_cts.odb,global_route.tcl))
+$(eval $(call stage,5_0_leaves,4_cts.odb,leaf_route.tcl,$(FLOW_DIR)/leaf_split.tcl))
+$(eval $(call stage,5_1_grt,5_0_leaves.odb,global_route.tcl))
 $(eval $(call stage,5_route,5_1_grt.odb,detail_route.tcl))
 $(eval $(call stage,6_1_fill,5_route.odb,fill.tcl))
 $(eval $(call stage,6_final,6_1_fill.odb,eco.tcl,$(FLOW_DIR)/eco_corner.tcl $(FLOW_DIR)/eco_route.tcl \

@@ -1,7 +1,7 @@
 # Global route, repair on its parasitics, congestion in the band and at the channel mouths
 
 set clock_tree_built 1
-set input 4_cts.odb
+set input 5_0_leaves.odb
 source $::env(FLOW_DIR)/load.tcl
 set_wire_rc -clock -layer M5
 
@@ -18,17 +18,18 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DI
 # The incremental route gives new and changed nets their own routes while the repair runs. Long scan links read
 # slews over the Liberty limit on the routed block that the placement estimate missed, so slew is repaired with a
 # 20% margin (with 10%, 41 pins at SS were still over on the routed block). The hold margin covers the difference
-# between this estimate and the extracted block: in release 1.3's whole run (make hold-error), among the endpoints
-# under 30 ps of hold at FF the estimate was 0.74 ps optimistic on average, 7.11 ps at the 99th percentile, 12.51 ps
-# at the 99.9th and over 15 ps at 5 of 12,087. A margin of 10 ps leaves those few to the ECO stage, which repairs hold
-# on the extracted block. With the tree of the builder's smaller leaves, 15 ps took 3,035 hold buffers to this stage,
-# many of them on the ingress inputs (setup -2.1 ps at SS), and 10 ps took 2,159 (setup +3.6 ps, hold +1.8 ps at FF).
+# between this estimate and the extracted block: in release 1.3's second whole run (make hold-error), among the
+# 12,901 endpoints under 30 ps of hold at FF, the estimate was 6.6 ps optimistic at the 99th percentile, 13.2 ps at
+# the 99.9th and 20.3 ps at worst, and over 10 ps at 45. A margin of 10 ps leaves those few to the ECO stage, which
+# repairs hold on the extracted block. With the tree of the builder's smaller leaves, 15 ps took 3,035 hold buffers
+# to this stage, many of them on the ingress inputs (setup -2.1 ps at SS), and 10 ps took 2,159 (setup +3.6 ps).
 # Hold repair here is quick, since the scan stitch keeps each clock gate's flip-flops together.
 estimate_parasitics -global_routing
 global_route -start_incremental
+
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-with_delay_cell {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose}
+without_ready_repair {with_delay_cell {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose}}
 global_route -end_incremental
 detailed_placement
 global_connect
