@@ -215,7 +215,13 @@ switch $corner {
     if {[info exists ::env(ECO_TEST_HOLD_MARGIN)]} {
       set hold_margin $::env(ECO_TEST_HOLD_MARGIN)
     }
+    set before [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^hold[0-9]+$}]]
     with_delay_cell {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose}
+    set after [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^hold[0-9]+$}]]
+    set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
+    puts $report "hold buffers added at FF: [expr {$after - $before}] (hold<N> cells, $before before and $after after)"
+    close $report
+    puts "eco: [expr {$after - $before}] hold buffers added at FF"
   }
 }
 
