@@ -94,6 +94,13 @@ if plant $name "$cases/slvt_share_swap.tcl"; then
   expect $name $? "FAIL: .* over the specification's" "$BAD_DIR/$name/check.log"
 fi
 
+# Spares: a functional flip-flop's D on a spare flip-flop's output
+name=spares_to_logic
+if plant $name "$cases/spares_to_logic.tcl"; then
+  CHECK_ODB=$BAD_DIR/$name/fault.odb openroad_run "$CHECKS_DIR/spares.tcl" > "$BAD_DIR/$name/check.log" 2>&1
+  expect $name $? "FAIL: .*spare_g5_dff/QN drives" "$BAD_DIR/$name/check.log"
+fi
+
 # Outline: a frozen outline that the die does not have
 name=outline_grown
 rm -rf "$BAD_DIR/$name"
