@@ -1046,22 +1046,42 @@ each at SS), in up to three rounds.
 Each SRAM needs 50 ps of hold at its inputs at every corner. Its clock pin is
 taken off the net before the tree is built, because the builder would put the
 macros on a tree of their own, and afterwards the pin gets a ``BUFx12`` of its
-own beside it. The buffer hangs on the latest net ahead of the clock gates that
-has a load within
-40 um of the pin and still puts the pin at least 80 ps ahead of the mean
-arrival at the SRAM's input registers at SS, which is about 50 ps at FF. The
-buffer's delay is taken as 30 ps at first and then as measured, and ``BUFx2``
-delay buffers ahead of it take up what is left over 80 ps. Where no net within
-40 um is early enough, the buffer hangs on the earliest one, the pin ends less
-than 80 ps ahead, and hold repair covers the rest. The SRAM clock arrival is an
-estimate, because the macro has only a typical view.
+own beside it. We call the SRAM's lead at a corner the earliest clock arrival
+at its input registers less the latest arrival at its clock pin, as a hold
+check takes them, and we aim at a lead of at least 20 ps at SS and 10 ps at FF
+on the routed block. The buffer hangs on the latest net ahead of the clock
+gates that has a load within 40 um of the pin and still leaves a lead of 50 ps
+at SS and 25 ps at FF at the tree stage. The 30 and 15 ps over the aim cover
+the change from the placement estimate to the routed block. Where no net
+within 40 um does, the buffer hangs on the one that leaves the largest lead at
+FF, and hold repair covers the rest. The buffer's delay is taken as 30 ps at SS
+and 15 ps at FF at first and then as measured, and ``BUFx2`` delay buffers
+ahead of it take up what both corners leave over their leads. The SRAM clock
+arrival is an estimate, because the macro has only a typical view.
+
+Releases 1.2 and 1.3 chose the feed at SS alone, against the mean of only
+three of each SRAM's 108 input registers, because the register names with
+brackets were not found. In release 1.3 ``bank_b0`` then led its data
+registers by 5 ps at FF, which set the block's worst hold path (+4.998 ps).
 
 The ``cfg_clk`` tree is small and is given the insertion delay of the
 ``core_clk`` tree by a chain of buffers at its root, so that the timed paths
 between the domains see little skew.
 
-Hold is repaired at both corners with a margin of 10 ps after the tree and 15
-ps at global route. The repair may use the kit's delay cell ``HB4xp67``
+Hold is repaired in three steps: at both corners with a margin of 10 ps after
+the tree, again at both corners with 10 ps on the global route's estimate, and
+at FF with 5 ps on the extracted block in the ECO stage. The global route's
+margin comes from the hold estimate error, which is its slack at FF less the
+extracted slack, endpoint by endpoint (``make hold-error``). On release 1.3's
+whole run, 12,901 endpoints lay within 30 ps of a hold miss as extracted. Their
+error had a 99th percentile of +6.6 ps, a 99.9th of +13.2 ps and a worst of
++20.3 ps, and 45 of them erred by more than 10 ps. A 10 ps margin thus covers
+all but a few tens of endpoints, and the ECO stage repairs those on the
+extracted block, where the estimate no longer errs (7 hold buffers in release
+1.3). A margin that covered the worst error would put hold buffers on about a
+thousand endpoints whose estimate was right. At 15 ps, release 1.3's block took
+3,036 hold buffers and missed setup by 22.2 ps at SS on the ingress inputs,
+behind three delay cells. The repair may use the kit's delay cell ``HB4xp67``
 (LVT), which the don't-use list bars with the other ``*xp*`` cells and the
 flow frees, since at FF one delays as much as two or three ``BUFx2``. Setup is
 repaired with a margin of 15 ps after the tree and 10 ps at global route,
@@ -1087,3 +1107,79 @@ of double spacing, and the leaf nets keep the default rule. The rule does not
 double the width, because wide wires meet the vias in shapes that break the
 kit's rectangle-only rule on M4 and M5. The tree is estimated with the M5 wire
 resistance, which M4 matches within 5%.
+
+Spare cells
+-----------
+
+The block carries groups of spare cells in its base layers, so that a later
+change of a few gates and a flip-flop can be made in the metal layers alone.
+A group holds these cells, all LVT, the x1 cells that synthesis uses, since
+the platform's don't-use list bars the ``xp`` cells for their pin access:
+
+==================  =========  ==============================================
+Cell                Per group  Connection
+==================  =========  ==============================================
+``SDFHx1``          1          D tied low, SE on ``scan_en``, on a chain,
+                               clocked below a clock gate
+``NAND2x1``         2          inputs tied low
+``NOR2x1``          2          inputs tied low
+``INVx1``           2          input tied low
+``AOI22x1``         1          inputs tied low
+``OAI22x1``         1          inputs tied low
+``XOR2x1``          1          inputs tied low
+``BUFx4``           1          input tied low, strong enough for a port
+``TIELOx1``         2          ties, 10 and 12 loads
+==================  =========  ==============================================
+
+A group is 1.46 um2 in two rows of 2.6 and 2.8 um. Two groups hold enough for
+ECO 1's change (a flip-flop, two AND4, an AND3, an OR2, a NOR2, two inverters
+and a port buffer). Each AND4 is a NOR2 of two NAND2, the AND3 and the OR2
+take a NOR2 and an inverter each, and where the two-input gates run out an
+AOI22 serves as NAND2 or inverter and an OAI22 as NOR2, with one input pair
+held high by a spare inverter of a tie. The ``BUFx4`` serves as port buffer.
+
+The groups stand on a grid fitted to the floorplan:
+
+- a column down the middle of each channel west of an SRAM column, one group
+  every 24 um from 12 um above the core's south edge (nine a column);
+- two groups in the band between the SRAM rows over each SRAM column, at a
+  quarter and three quarters of the band's height;
+- two columns in the east column (compare, egress, the register file and the
+  counters), at a quarter and three quarters of its width, each every 24 um
+  and the second half a pitch higher, so that this column has twice the
+  density of the channels.
+
+That makes 62 groups, 90.4 um2. The two groups nearest the register file's
+flip-flops are on ``cfg_clk`` and the rest on ``core_clk``. Every flip-flop
+has a whole group within 30 um (Manhattan, to the farthest point of the
+group's cells), and the placement check counts the groups and their reach.
+
+The flow places the groups after global placement and before the gate split,
+the scan stitch and the tree. Each group takes the freest window of its size
+within 3 um and ten rows of its grid node, as the placed cells fill it, and
+is legalized with the rest. The script creates the cells, connects their
+supplies, their tie inputs and the flip-flop's clock, SE and SI, and only then
+sets ``dont_touch`` on the gates and ties, because odb refuses to connect a
+pin of a ``dont_touch`` cell. The flip-flop stays free of ``dont_touch``,
+because the tree builder stops on such a sink.
+
+A spare flip-flop joins the gate of the nearest gated flip-flop of its domain
+before the split, so that the split, the leaf sizing, the balance and the
+stitch treat it as one more of that gate's flip-flops. It never joins an
+egress gate, whose parts hold at most 16 flip-flops and each take a copy of
+the ready's enable logic, and it joins a gate that drives its flip-flops
+directly only while that gate stays within 16 flip-flops and 20 um. It is
+never a sink of the tree builder: a builder leaf that drove a few gates and a
+lone spare would be balanced on the spare's early arrival, which would delay
+every gate below it by 55 to 90 ps. A spare flip-flop never ends a chain, and
+the chains stay within one flip-flop of each other.
+
+A metal-only change reconnects spare pins and routes only the touched nets,
+with every cell of the release in place, fill included (``[frozen]``
+``base_layers``). It clears ``dont_touch`` on the cells that it reconnects.
+Almost every register of the block is gated, so a spare flip-flop that takes
+a gated register's job has its clock pin moved in metal to the leaf net of
+that register's group, as ECO 1's flip-flop hung on its gate's leaf. A hold
+mux on an ungated clock would add an AOI22 and an inverter to the ready's
+path, which has +14.8 ps at SS. Such a change therefore keeps
+``base_layers`` in its ``[frozen]`` table and not ``clock_tree``.
