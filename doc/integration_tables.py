@@ -231,7 +231,7 @@ def main():
             if len(words) != 8 or not words[0].startswith("spare_g"):
                 fail(f"unparsed line {number} of {arguments.spares}: {line}")
             rows.append([f"``{words[0]}``", f"``{words[1]}``", f"({words[2]}, {words[3]})", f"({words[4]}, {words[5]})",
-                         words[6], f"``{words[7]}``"])
+                         words[6], f"``{words[7].replace(chr(92), '')}``"])
         if not rows or farthest is None:
             fail(f"no spare groups or no reach in {arguments.spares}")
         sections["spares"].append(
