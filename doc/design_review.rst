@@ -472,3 +472,77 @@ run at ``3b7206f``, and a status names the run that shows it.
        placed-timing).
      - Placed WNS with the leads in the run table before the tree stage
      - passes: trial 5, +5.6 ps with no failing endpoint, then the tree
+
+Release 1.4
+-----------
+
+The plan of release 1.4, release 1.3 rebuilt with spare cells in its base
+layers, was read once for faults against the requirements, the plan and
+release 1.3's records and scripts before it was issued, and the four findings
+below were fixed in the plan. Runs are named as in the release's run record
+(``runs/release-1.4.rst``), and a status names the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 32 17 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SP-1
+     - A spare flip-flop on a builder leaf becomes a balance head of its
+       own: its early arrival puts three to five ``BUFx2`` on the leaf's
+       input, which delays every gate below it by 55 to 90 ps, near 380 ps
+       of insertion at SS, and the egress outputs fall to about -15 ps at
+       the tree. A leaf for each spare instead costs 0.6 to 0.7 mW.
+     - high
+     - A spare flip-flop joins the gate of its nearest gated flip-flop before
+       the split and is never a sink of the tree builder.
+     - Insertion, the egress port classes and clock power at the tree,
+       against release 1.3 (Before and after)
+     - passes: no spare flip-flop is a builder sink; at the tree the ready
+       has +32.2 ps and the egress outputs +41.6 ps, clock power above the
+       gates is 3.36 mW against 3.30, and insertion reaches 358.5 ps against
+       338.2, at a leaf behind a builder leaf kept as ``BUFx4``; on the final
+       block insertion is 184.1 to 331.7 ps at SS (Whole run, Before and
+       after)
+   * - SP-2
+     - An ungated spare flip-flop cannot take a gated register's job at
+       0.909 ns: its hold mux (an AOI22 and an inverter, 65 to 100 ps at SS)
+       would sit on the ready's path, which has +14.8 ps, and a metal-only
+       change cannot size it back.
+     - medium
+     - A change moves the spare's clock pin in metal to the leaf net of the
+       register group that it joins, so its ``[frozen]`` table keeps
+       ``base_layers`` and not ``clock_tree``; the specification says so
+       (Spare cells).
+     - The sign-off of a later metal-only change
+     - open: no such change has been made
+   * - SP-3
+     - ``dont_touch`` set before the pins are connected stops the spare
+       script's own connections, and tying every spare input also ties the
+       flip-flop's SE, which stops the scan stitch and the placement check's
+       scan enable item.
+     - low
+     - The script creates each cell, connects supplies, ties, clock, SE and
+       SI, then sets ``dont_touch`` on gates and ties only; SE stays on
+       ``scan_en``.
+     - The placed database's chains and scan enables in CI, the scan shift
+       check
+     - passes: the placement check's chains, scan enable and spares items in
+       CI at ``68d7792``, and the whole run's scan shift check (16 chains,
+       the spares on them)
+   * - SP-4
+     - The draft's ``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``, ``OAI22xp5``
+       and ``XOR2xp5`` are on the platform's don't-use list, which is there
+       for pin access, and no ``xp`` cell but ``HB4xp67`` has been routed
+       on this block.
+     - low
+     - The x1 cells that synthesis uses; a group is then 1.46 um2 and 62
+       groups 90.4 um2.
+     - Router markers on spare cells in the whole run
+     - passes: detailed route and the ECO's route left no marker on the
+       block (Whole run)

@@ -81,6 +81,19 @@ Release 1.3 second  3b7206f  sign-off     +11.9    0        +5.0   0        0   
 T6 to sign-off,     (none)   sign-off     -22.2    -24.3    +3.2   0        0     8,931     Release 1.3, Global
   hold margin 15 ps                                                                         route at 15 ps, to
                                                                                             sign-off (SIGNOFF FAIL)
+Spares T1 (8 um     (none)   clock tree   +18.1    0        n/a    n/a      n/a   n/a       Release 1.4, Trials at
+  search)                                                                                   the tree and global route
+Spares T2 (SRAM     (none)   clock tree   +4.9     0        +9.2   n/a      n/a   n/a       Release 1.4, Trials at
+  feeds)                                                                                    the tree and global route
+Spares T3 (ready's  3b1c709  clock tree   +32.2    0        +8.7   n/a      n/a   8,838     Release 1.4, Trials at
+  nets held)                                                                                the tree and global route
+T3 global route     bba031f  global route +21.7    0        +3.9   0        n/a   8,879     Release 1.4, Trials at
+  with leaf split                                                                           the tree and global route
+Scratch sign-off    (none)   clock tree   n/a      n/a      n/a    n/a      n/a   n/a       Release 1.4, Sign-off
+  on T2's tree                                                                              before detailed route
+                                                                                            (equiv open)
+Release 1.4 whole   68d7792  sign-off     +14.3    0        +5.1   0        0     8,880     Release 1.4, Whole run
+  run                                                                                       (SIGNOFF OPEN)
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
@@ -98,4 +111,7 @@ written by the sign-off command's ``--record``; the command's check
 file at release 1.2's commit ``5b218ec``. Release 1.3's first
 whole run, made with ``RECORD=1`` too, wrote its figures to its clone's copy,
 which was not committed, since it did not sign the release off. The stage
-figures of the T6 global route at 15 ps give no TNS.
+figures of the T6 global route at 15 ps give no TNS. Release 1.4's whole run, made with ``RECORD=1``,
+wrote its figures to its clone's copy too, which was not committed, since
+sign-off left ``equiv`` open (``runs/release-1.4.rst``). Its trials T1 and T2
+give the tree stage's own report, with both corners in one session.
