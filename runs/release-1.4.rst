@@ -214,7 +214,13 @@ at TT 53.6 ps; insertion of ``core_clk`` 184.1 to 331.7 ps and of
 LVS passes; 51,900 placed cells; chunk time 2,388 cycles. The own checks
 (scan shift, reset state, clock latency, SLVT share 7.09%, outline, floorplan,
 spares) and the views check passed. The floorplan check compares the chains
-by clock and ports, which did not change, so its record stays as it was.
+by clock and ports, which did not change, so its record stays as it was. The
+own checks' planted faults (``make own-checks-bad``) on the whole run's final
+block first missed one case: the SLVT share fault swaps every third LVT cell,
+and odb refused to change the master of a ``dont_touch`` spare gate, so the
+fault could not be planted. With the spare cells left out of the swap
+(``tests/cases/slvt_share_swap.tcl``), every own check failed on its fault,
+the new ``spares_to_logic`` case included.
 
 Clock power by part, from sign-off's instance power at TT: the gates' leaf
 buffers 1.52 mW (710), the balance buffers 1.47 mW (594), the builder's

@@ -1,4 +1,5 @@
-# Planted fault for the SLVT share check: a third of the LVT cells become SLVT
+# Planted fault for the SLVT share check: a third of the LVT cells become SLVT, the spare cells under dont_touch
+# left as they are
 
 read_db $::env(FAULT_BASE)
 set db [ord::get_db]
@@ -6,7 +7,7 @@ set count 0
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.+)_ASAP7_75t_L$} $name -> base] || [regexp {^TAPCELL} $name]} {
+  if {![regexp {^(.+)_ASAP7_75t_L$} $name -> base] || [regexp {^TAPCELL} $name] || [$inst isDoNotTouch]} {
     continue
   }
   incr count

@@ -82,7 +82,7 @@ Closed:
 - Release 1.4: the ECO stage found no clock pin over 60 ps at TT as routed,
   `bank_b0`'s lead is +24.5 ps at SS and +11.2 ps at FF, the hold margins are
   derived in the specification (6 hold buffers in the ECO stage).
-- `.ci/run` passed 8 of 8 in a clean clone at `68d7792`.
+- `.ci/run` passed 8 of 8 in clean clones at `68d7792` and `de4fe9e`.
 
 Open:
 - `equiv` leaves the 62 spare flip-flops undecided (56 in the run), though
