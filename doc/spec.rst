@@ -548,11 +548,13 @@ CLEAR               A CLEAR written at cfg edge w zeroes every counter and
 Per-chunk sums      Restart at each chunk's first row and are neither cleared
                     nor reset, so the first chunk that completes after a CLEAR
                     reports all its rows in LAST_CHUNK.
-STATUS bit 1        A register of the OR of the ingress inside a chunk, a
-                    hand-over, a chunk waiting for pass 1, a sweep in progress,
-                    and chunks on their way out, which count from the start of
-                    their compare sweep to the handshake of their beat with
-                    ``m_axis_tlast``.
+STATUS bit 1        A register of the OR of bit 2's terms (the port inside a
+                    chunk, a beat in the ingress skid, a beat count other than
+                    0, dropping), a hand-over, a chunk waiting for pass 1, a
+                    sweep in progress, and chunks on their way out, which count
+                    from the start of their compare sweep to the handshake of
+                    their beat with ``m_axis_tlast``. Bits 1 and 2 rise at the
+                    same edge.
 STATUS bit 2        A register of the OR of the port inside a chunk, a beat in
                     the ingress skid, a beat count other than 0, and dropping.
 =================== ===========================================================

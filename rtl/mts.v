@@ -73,6 +73,7 @@ module mts #(
   wire skid_busy;
   wire chunk_loaded;
   wire in_chunk;
+  wire in_chunk_next;
   wire beat_taken = m_axis_tvalid & m_axis_tready;
   wire beat_last_taken = beat_taken & m_axis_tlast;
 
@@ -84,7 +85,7 @@ module mts #(
     .skid_busy(skid_busy),
     .chunk_loaded(chunk_loaded),
     .beat_last_taken(beat_last_taken),
-    .ingress_in_chunk(in_chunk),
+    .ingress_in_chunk_next(in_chunk_next),
     .stall_next(stall_next),
     .stall(stall),
     .read_valid(read_valid),
@@ -128,6 +129,7 @@ module mts #(
     .load_digits(load_digits),
     .chunk_loaded(chunk_loaded),
     .framing_fault(framing_fault),
+    .in_chunk_next(in_chunk_next),
     .in_chunk(in_chunk)
   );
 

@@ -23,6 +23,7 @@ module mts_ingress (
   output [15:0] load_digits,
   output reg chunk_loaded,
   output reg framing_fault,
+  output in_chunk_next,
   output reg in_chunk
 );
 
@@ -178,11 +179,16 @@ module mts_ingress (
     end
   end
 
+  // Inside a chunk
+  // The sequencer's busy takes the same next value, so STATUS bits 1 and 2
+  // rise at the same edge.
+  assign in_chunk_next = port_in_chunk | head_valid | spare_valid | (beat_count != 8'd0) | dropping;
+
   always @(posedge clk) begin
     if (!reset_n) begin
       in_chunk <= 1'b0;
     end else begin
-      in_chunk <= port_in_chunk | head_valid | spare_valid | (beat_count != 8'd0) | dropping;
+      in_chunk <= in_chunk_next;
     end
   end
 

@@ -11,7 +11,7 @@ module mts_sequencer (
   input skid_busy,
   input chunk_loaded,
   input beat_last_taken,
-  input ingress_in_chunk,
+  input ingress_in_chunk_next,
   output stall_next,
   output reg stall,
   output read_valid,
@@ -165,7 +165,7 @@ module mts_sequencer (
     if (!reset_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= ingress_in_chunk | chunk_loaded | ready | ~idle | (sending != 2'd0);
+      busy <= ingress_in_chunk_next | chunk_loaded | ready | ~idle | (sending != 2'd0);
     end
   end
 

@@ -1747,6 +1747,56 @@ module mts_tb;
     else if (aw_edge == ar_edge && value != 32'h1) fail($sformatf("CTRL read in the cycle of a write returns 0x%08h, not the old value", value));
     else if (value != 32'h0 && value != 32'h1) fail($sformatf("CTRL read beside a write returns 0x%08h", value));
     check_register(ADDR_CTRL, 32'h0, '1, "CTRL after the write beside a read");
+
+    // busy with every chunk that the ingress shows, from idle and behind a chunk held at its last beat
+    write_ctrl(32'h1);
+    wait_drained(2000, "registers, before the busy trials");
+    for (int offset = 1; offset <= 4; offset++) status_busy_trial(offset, 1'b0);
+    wait_drained(8000, "registers, busy trials from idle");
+    gate_beat = BEATS - 1;
+    make_uniform(BEATS);
+    queue_chunk(0);
+    for (int offset = 1; offset <= 4; offset++) status_busy_trial(offset, 1'b1);
+    gate_beat = -1;
+    gate_on = 1'b0;
+    wait_drained(8000, "registers, busy trials");
+    check_counters("registers, busy trials");
+  endtask
+
+  // Interface of mts (Registers) counts a chunk that is loading as busy, so STATUS never
+  // shows bit 2 (ingress inside a chunk) without bit 1. The first beat of a chunk is taken
+  // offset core edges before the AR handshake of a STATUS read, from idle or at the edge
+  // that takes the last beat of the chunk before it.
+  task automatic status_busy_trial(input int offset, input bit behind);
+    string what;
+    longint read_edge;
+    longint taken;
+    bit [31:0] value;
+    if (behind) what = $sformatf("STATUS read %0d edges after a first beat taken with the last beat before it", offset);
+    else what = $sformatf("STATUS read %0d edges after a first beat from idle", offset);
+    if (behind) begin
+      `WAIT_CORE(gate_on && sample_m_tvalid && send_queue.size() == 0 && !s_axis_tvalid, 8000, what)
+    end else begin
+      wait_drained(8000, what);
+    end
+    send_at = 0;
+    make_uniform(BEATS);
+    queue_chunk(0);
+    core_cycles(4);
+    @(posedge cfg_clk);
+    read_edge = core_cycle + 6;
+    send_at = read_edge - offset;
+    if (behind) gate_take_at = read_edge - offset;
+    read_timed(ADDR_STATUS, value, taken);
+    if (taken != read_edge) fail($sformatf("%s: read taken at core edge %0d, expected %0d", what, taken, read_edge));
+    else if (ingress_edge != read_edge - offset) fail($sformatf("%s: first beat not taken at core edge %0d", what, read_edge - offset));
+    else if (behind && tlast_cycle[$] != read_edge - offset) fail($sformatf("%s: last beat not taken at core edge %0d", what, read_edge - offset));
+    else if (value[2] && !value[1]) fail($sformatf("%s: STATUS reads 0x%08h, ingress inside a chunk but not busy", what, value));
+    else if (offset >= 3 && value[2:0] != 3'b111) fail($sformatf("%s: STATUS reads 0x%08h, expected RUN, busy and inside a chunk", what, value));
+    if (verbose) $display("core cycle %0d: %s: STATUS 0x%08h", core_cycle, what, value);
+    send_at = -1;
+    gate_take_at = -1;
+    gate_on = 1'b0;
   endtask
 
   // a reset of one domain with RUN and the CLEAR toggle at either value fires no command
@@ -1918,8 +1968,8 @@ module mts_tb;
   // Interface of mts (Requests that meet) says that a counter reads 0 after a CLEAR that
   // meets its event, and that the event is lost, but not at which core edge a CLEAR acts.
   // The edges come from Specification of mts (Control and status): a CLEAR written at cfg
-  // edge w zeroes the counters at the core edge 1 ns later, a beat counts one core edge
-  // after its handshake, and a framing fault or a stall cycle at the edge that samples it.
+  // edge w zeroes the counters at the next core edge, a beat counts one core edge after
+  // its handshake, and a framing fault or a stall cycle at the edge that samples it.
   // The framing fault of a beat is sampled two edges after the beat, as Framing and the
   // ingress in the same document describes the skid head and the registered fault pulse.
   task automatic test_clear_race();
@@ -1980,8 +2030,8 @@ module mts_tb;
     foreach (offsets[i]) clear_framing_trial(offsets[i]);
   endtask
 
-  // Every read must return the counter as it was after the core edge 1 ns before the
-  // AR handshake (Specification of mts, Control and status). The bench model gives that
+  // Every read must return the counter as it was after the core edge one core cycle before
+  // the AR handshake (Specification of mts, Control and status). The bench model gives that
   // value for the beat counters and FRAMING. STALLS rises by at most one a cycle, and by
   // exactly one a cycle while the egress is held.
   task automatic coherent_read(input bit [7:0] address);
