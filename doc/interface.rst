@@ -175,8 +175,10 @@ Offset  Name           Type Reset   Description
 ======= ============== ==== ======= ================================================
 0x00    CTRL           RW   0       Bit 0 RUN. Bit 1 CLEAR: writing 1 clears every
                                     counter, and it reads 0. Other bits read 0.
-0x04    STATUS         RO   0       Bit 0 RUN as seen by the core. Bit 1 busy: the
-                                    core holds a chunk (loading, sorting or sending).
+0x04    STATUS         RO   0       Bit 0 RUN as seen by the core, one core cycle
+                                    after the CTRL write, also inside a chunk. Bit 1
+                                    busy: the core holds a chunk (loading, sorting or
+                                    sending).
                                     Bit 2 ingress inside a chunk. Bit 3 core reset
                                     active. Other bits 0.
 0x08    CHUNKS         RO   0       Chunks sent in full (``m_axis_tlast`` taken)
@@ -208,13 +210,15 @@ A scatter FIFO that could not take four more   Global stall from the next cycle 
 Egress backpressure                            Egress holds its beat, stalls the core once its
                                                buffer holds a beat; no beat is lost or repeated
 CTRL written while a chunk runs                RUN takes effect at the next chunk boundary
-CLEAR in the cycle a counter would count       A CLEAR whose write completes at cfg edge w
-                                               zeroes the counters at the core edge 1 ns
-                                               later. The counter reads 0 afterwards; beats
-                                               taken at edge w and framing faults or stall
-                                               cycles sampled 1 ns later are lost
-A counter read while it changes                Its value after the core edge 1 ns before the
-                                               AR handshake edge; all 32 bits from that edge
+CLEAR in the cycle a counter would count       A CLEAR whose AW and W handshake is at cfg
+                                               edge w zeroes the counters at the next core
+                                               edge, one core cycle later. The counter reads
+                                               0 afterwards; beats taken at edge w and
+                                               framing faults or stall cycles sampled at the
+                                               next core edge, one core cycle later, are lost
+A counter read while it changes                Its value after the core edge one core cycle
+                                               before the AR handshake edge; all 32 bits from
+                                               that edge
 Write and read in the same cycle               Independent; a read of CTRL returns the old
                                                value
 A reset of one domain while the other runs     See Resets

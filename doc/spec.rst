@@ -531,20 +531,22 @@ Read                ``s_axil_arready`` rises for one cycle in the cycle after an
                     pending. ``s_axil_rdata`` loads at the AR handshake edge, and
                     ``s_axil_rvalid`` rises after it and stays high until
                     ``s_axil_rready``.
-Value read          The core registers as they were after the core edge 1 ns
-                    before the AR handshake edge. STATUS bit 3 is the inverse of
+Value read          The core registers as they were after the core edge one
+                    core cycle before the AR handshake edge. STATUS bit 3 is the inverse of
                     the core's synchronized reset.
-CTRL write          Needs ``s_axil_wstrb[0]``. RUN takes ``s_axil_wdata[0]``, and
+CTRL write          Needs ``s_axil_wstrb[0]``. CTRL loads at the AW and W
+                    handshake edge: RUN takes ``s_axil_wdata[0]``, and
                     ``s_axil_wdata[1]`` set flips the CLEAR toggle.
 Beat counts         CHUNKS, RAW_FAULTS, ORDER_FAULTS and LAST_CHUNK change at the
                     core edge after the beat's handshake edge, because the beat
                     events are registered first.
 Other counts        FRAMING and STALLS change at the edge that samples the
                     framing fault pulse or the stall register high.
-CLEAR               A CLEAR written at cfg edge w zeroes every counter and
-                    LAST_CHUNK at the core edge 1 ns later. Beats taken at edge w
-                    and framing or stall events sampled 1 ns later are lost, and
-                    every later event counts.
+CLEAR               A CLEAR whose AW and W handshake is at cfg edge w zeroes
+                    every counter and LAST_CHUNK at the next core edge, one core
+                    cycle later. Beats taken at edge w and framing or stall
+                    events sampled at the next core edge, one core cycle later,
+                    are lost, and every later event counts.
 Per-chunk sums      Restart at each chunk's first row and are neither cleared
                     nor reset, so the first chunk that completes after a CLEAR
                     reports all its rows in LAST_CHUNK.
@@ -589,8 +591,9 @@ slave, whose ready and valid outputs are low from the edge where the
 synchronized reset falls. The core finishes the chunks it has accepted, keeps
 counting, and then waits for RUN. The CLEAR toggle returns to 0 on the cfg
 side, and the core's receiver ignores the change while the cfg reset is seen,
-so no clear fires either. A CLEAR whose write completes at one of the first
-edges of a cfg reset is lost, like any other transfer there.
+so no clear fires either. A CLEAR whose AW and W handshake is at the edge where
+the cfg domain enters reset is lost, and one at an earlier edge clears the
+counters.
 
 Both resets may be asserted together, in either order and with any overlap.
 Each domain enters and leaves reset by its own synchronizer, and the toggle
