@@ -101,6 +101,9 @@ if plant $name "$cases/spares_to_logic.tcl"; then
   expect $name $? "FAIL: .*spare_g5_dff/QN drives" "$BAD_DIR/$name/check.log"
 fi
 
+# Scan enable: the shift mode with scan_en held high, and the flow's multicycle counted in capture periods
+"$cases/scan_enable_faults.sh" "$BAD_BASE" "$BAD_DIR" || missed=$((missed + 1))
+
 # Outline: a frozen outline that the die does not have
 name=outline_grown
 rm -rf "$BAD_DIR/$name"

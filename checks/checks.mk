@@ -19,7 +19,7 @@ OWN_PLACED_ODB ?= $(CHECKS_RESULTS)/3_place.odb
 OWN_BAD_BASE ?= $(if $(wildcard $(OWN_ODB)),$(OWN_ODB),$(OWN_PLACED_ODB))
 
 CHECKS_OPENROAD := openroad -exit -no_init -threads 1
-OWN_CHECKS := scan-shift reset-state clock-latency slvt-share outline floorplan spares
+OWN_CHECKS := scan-shift reset-state clock-latency slvt-share outline floorplan spares scan-enable
 
 
 .PHONY: own-checks own-checks-bad own-netlist $(addprefix own-,$(OWN_CHECKS))
@@ -70,6 +70,9 @@ own-spares:
 	@mkdir -p $(CHECKS_BUILD)
 	@CHECK_ODB=$(OWN_ODB) $(CHECKS_OPENROAD) $(CHECKS_DIR)/spares.tcl > $(CHECKS_BUILD)/spares.log 2>&1; \
 	  status=$$?; grep "^spares:" $(CHECKS_BUILD)/spares.log || tail -5 $(CHECKS_BUILD)/spares.log; exit $$status
+
+own-scan-enable:
+	@$(CHECKS_DIR)/scan_enable.sh $(OWN_ODB) $(CHECKS_BUILD)/scan_enable
 
 own-outline:
 	@mkdir -p $(CHECKS_BUILD)

@@ -4,12 +4,13 @@ set ::scan_en_free 1
 source [file join [file dirname [info script]] func.sdc]
 
 # Test enable
-# scan_en changes only between shift and capture, at the shift period of five core cycles, and the sign-off modes
-# hold it constant. Its paths to the scan flip-flops and clock gates get that period here.
-set_multicycle_path -setup 5 -from [get_ports scan_en]
-# Hold stays at the launch edge, as for any single-cycle path. It counts in periods of the capturing clock, as the
-# setup multiplier does, or the cfg_clk registers would be checked four core cycles after the launch.
-set_multicycle_path -hold -end 4 -from [get_ports scan_en]
+# scan_en changes only between shift and capture, and the specification gives that change one shift period of 5 ns,
+# which sign-off times in the shift mode with the port's shift budget. Here its paths to the scan flip-flops and
+# clock gates get five core cycles, counted in periods of the launching clock (-start), core_clk, for the cfg_clk
+# flip-flops and gates too.
+set_multicycle_path -setup -start 5 -from [get_ports scan_en]
+# Hold stays at the launch edge, as for any single-cycle path: four launch periods back from the setup multiplier.
+set_multicycle_path -hold -start 4 -from [get_ports scan_en]
 
 # Hold margin at the input ports
 # The port budgets count from the mean clock arrival. With both corners loaded, as in every stage before the ECO,

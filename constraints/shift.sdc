@@ -13,8 +13,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan enable
-# Held high for the whole shift, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# Left free, so that its change between shift and capture is timed from the port to every SE pin and clock-gate test
+# enable, against one shift period with the port's shift budget. The functional paths are then timed at the shift
+# period too.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

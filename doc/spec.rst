@@ -689,9 +689,14 @@ shift.
 
 The scan ports stand in the RTL with the outputs tied low and the inputs
 unread, so the RTL and the layout have the same ports. They are listed as
-inserted in the sign-off configuration. The flow's repair constraints leave
-``scan_en`` free, so that both the functional and the shift paths get setup
-and hold repair, and only the sign-off mode files hold it by case analysis.
+inserted in the sign-off configuration. ``scan_en`` changes only between
+shift and capture, and has one shift period to reach every SE pin and
+clock-gate test enable. The functional mode holds it at 0 by case analysis.
+The shift mode leaves it free, so that sign-off times that change against the
+shift period with the port's shift budget, and the functional paths at the
+shift period too. The flow's repair constraints leave it free as well, so that
+both the functional and the shift paths get setup and hold repair, and give
+its paths five core cycles, counted in periods of the launching ``core_clk``.
 
 Clocks and modes
 ----------------
@@ -709,7 +714,7 @@ constraints of both modes read them from there.
 Mode  ``core_clk``     ``cfg_clk``      ``scan_en``
 ===== ================ ================ ==================================
 func  0.909 ns         1.818 ns         0
-shift 5.0 ns           5.0 ns           1
+shift 5.0 ns           5.0 ns           free (1 while shifting)
 ===== ================ ================ ==================================
 
 Both modes use 30 ps of setup and 8 ps of hold uncertainty. Setup and hold are
