@@ -1,6 +1,6 @@
 # mts from the project root: flow, placement check and early sign-off
 
-include flow/Makefile flow/slew_error.mk
+include flow/Makefile flow/slew_error.mk flow/spare_trial.mk
 include tests/cases/check_placement.mk
 include formal/formal.mk tests/cases/bench_faults.mk
 

@@ -1,7 +1,7 @@
-# Spare cells of a database: inputs tied low and outputs reaching only scan inputs
-# It stands in for the sign-off command's equivalence on the spare flip-flops, which it leaves undecided since the
-# synthesised netlist has no such register. With scan_en low no spare output reaches a functional input, so the
-# spares leave the function as synthesised.
+# Spare cells of a database: every input tied low but the flip-flops' clocks, each flip-flop clocked through buffers
+# alone from a clock port, and every output on no net but the ties', which reach spare inputs alone. So no spare
+# reaches the function, and the sign-off command's equivalence check, which decides a spare flip-flop only where no
+# clock gate holds it, judges every spare register.
 
 proc fail {message} {
   puts "spares: FAIL: $message"
@@ -19,6 +19,26 @@ if {![file exists $::env(CHECK_ODB)]} {
 read_db $::env(CHECK_ODB)
 puts "spares: $::env(CHECK_ODB)"
 set block [ord::get_db_block]
+
+# Clock port above a net through buffers alone, or what stops the walk
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "no driver"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master]} {
+      return "[[$driver getInst] getName] $master"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return "no net"
+}
 
 # Driver of a net through buffers, as a port name or a cell
 proc source_of {net} {
@@ -61,46 +81,30 @@ foreach inst [$block getInsts] {
     # Inputs
     if {[$iterm isInputSignal]} {
       if {[string match SDFH* $master] && $pin eq "CLK"} {
-        if {$net eq "NULL"} {
-          lappend problems "[$inst getName]/CLK is on no net"
+        set source [clock_source $net]
+        if {$source ni {core_clk cfg_clk}} {
+          lappend problems "[$inst getName]/CLK is not clocked from a clock port through buffers alone ($source)"
         }
-      } elseif {[string match SDFH* $master] && $pin eq "SE"} {
-        if {[source_of $net] ne "scan_en"} {
-          lappend problems "[$inst getName]/SE is not on scan_en"
-        }
-      } elseif {[string match SDFH* $master] && $pin eq "SI"} {
-        continue
       } elseif {$net eq "NULL" || ![string match TIELO* [source_of $net]]} {
         lappend problems "[$inst getName]/$pin is not tied low"
       }
       continue
     }
 
-    # Outputs: a tie cell's to spare inputs alone, every other through buffers to scan inputs and scan outputs alone
-    set nets [expr {$net eq "NULL" ? {} : [list $net]}]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-      set reached [lindex $nets $index]
-      foreach bterm [$reached getBTerms] {
-        if {![string match scan_out* [$bterm getName]]} {
-          lappend problems "[$inst getName]/$pin drives the port [$bterm getName]"
-        }
+    # Outputs: a tie cell's to spare inputs alone, every other on no net
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend problems "[$inst getName]/$pin drives the port [$bterm getName]"
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
       }
-      foreach load [$reached getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set load_inst [$load getInst]
-        set load_master [[$load_inst getMaster] getName]
-        set load_pin [[$load getMTerm] getName]
-        if {[string match TIELO* $master]} {
-          if {![string match spare_g* [$load_inst getName]]} {
-            lappend problems "[$inst getName] ties [$load_inst getName]/$load_pin"
-          }
-        } elseif {[regexp {^(BUF|HB)} $load_master] && [[$load_inst findITerm Y] getNet] ne "NULL"} {
-          lappend nets [[$load_inst findITerm Y] getNet]
-        } elseif {$load_pin ne "SI" || ![string match SDFH* $load_master]} {
-          lappend problems "[$inst getName]/$pin drives [$load_inst getName]/$load_pin"
-        }
+      set load_inst [$load getInst]
+      if {![string match TIELO* $master] || ![string match spare_g* [$load_inst getName]]} {
+        lappend problems "[$inst getName]/$pin drives [$load_inst getName]/[[$load getMTerm] getName]"
       }
     }
   }
@@ -112,5 +116,5 @@ if {[dict size $groups] != $::env(SPARE_GROUPS)} {
 if {[llength $problems] > 0} {
   fail "[llength $problems] problems: [join [lrange $problems 0 4] {; }]"
 }
-puts "spares: PASS: [dict size $groups] groups of $cells cells, every input tied low but the flip-flops' clock and scan\
-pins, every output on scan inputs and scan outputs alone or on no net"
+puts "spares: PASS: [dict size $groups] groups of $cells cells, every input tied low but the flip-flops' clocks, which come\
+from a clock port through buffers alone, and every output on no net but the ties'"

@@ -1129,8 +1129,8 @@ the platform's don't-use list bars the ``xp`` cells for their pin access:
 ==================  =========  ==============================================
 Cell                Per group  Connection
 ==================  =========  ==============================================
-``SDFHx1``          1          D tied low, SE on ``scan_en``, on a chain,
-                               clocked below a clock gate
+``SDFHx1``          1          D, SE and SI tied low, output on no net,
+                               on no chain, clocked above the clock gates
 ``NAND2x1``         2          inputs tied low
 ``NOR2x1``          2          inputs tied low
 ``INVx1``           2          input tied low
@@ -1138,7 +1138,7 @@ Cell                Per group  Connection
 ``OAI22x1``         1          inputs tied low
 ``XOR2x1``          1          inputs tied low
 ``BUFx4``           1          input tied low, strong enough for a port
-``TIELOx1``         2          ties, 10 and 12 loads
+``TIELOx1``         2          ties, 12 loads each
 ==================  =========  ==============================================
 
 A group is 1.46 um2 in two rows of 2.6 and 2.8 um. Two groups hold enough for
@@ -1168,28 +1168,32 @@ The flow places the groups after global placement and before the gate split,
 the scan stitch and the tree. Each group takes the freest window of its size
 within 3 um and ten rows of its grid node, as the placed cells fill it, and
 is legalized with the rest. The script creates the cells, connects their
-supplies, their tie inputs and the flip-flop's clock, SE and SI, and only then
-sets ``dont_touch`` on the gates and ties, because odb refuses to connect a
-pin of a ``dont_touch`` cell. The flip-flop stays free of ``dont_touch``,
-because the tree builder stops on such a sink.
+supplies, ties every input low but the flip-flop's clock, puts that clock on
+its domain's port net, and only then sets ``dont_touch`` on the gates and
+ties, because odb refuses to connect a pin of a ``dont_touch`` cell. The
+flip-flop stays free of ``dont_touch``, because the tree stage moves its
+clock pin.
 
-A spare flip-flop joins the gate of the nearest gated flip-flop of its domain
-before the split, so that the split, the leaf sizing, the balance and the
-stitch treat it as one more of that gate's flip-flops. It never joins an
-egress gate, whose parts hold at most 16 flip-flops and each take a copy of
-the ready's enable logic, and it joins a gate that drives its flip-flops
-directly only while that gate stays within 16 flip-flops and 20 um. It is
-never a sink of the tree builder: a builder leaf that drove a few gates and a
-lone spare would be balanced on the spare's early arrival, which would delay
-every gate below it by 55 to 90 ps. A spare flip-flop never ends a chain, and
-the chains stay within one flip-flop of each other.
+A spare flip-flop is clocked above the clock gates. There its next state is
+the constant of its D, and the sign-off command's equivalence check decides
+it, while it left 56 of the 62 undecided below the gates or with their clocks
+tied (release 1.5 record, Spare flip-flops). The tree stage takes the spare
+clock pins off the port nets before the tree builder, as it does the SRAM
+clock pins, and once the branches are balanced and ``cfg_clk`` is delayed
+hangs each on the net of the nearest clock gate's or ungated flip-flop's
+clock pin of its domain. It is never a sink of the tree builder: a builder
+leaf that drove a few gates and a lone spare would be balanced on the spare's
+early arrival, which would delay every gate below it by 55 to 90 ps. The
+spare flip-flops are on no chain, and their outputs on no net.
 
 A metal-only change reconnects spare pins and routes only the touched nets,
 with every cell of the release in place, fill included (``[frozen]``
 ``base_layers``). It clears ``dont_touch`` on the cells that it reconnects.
 Almost every register of the block is gated, so a spare flip-flop that takes
 a gated register's job has its clock pin moved in metal to the leaf net of
-that register's group, as ECO 1's flip-flop hung on its gate's leaf. A hold
+that register's group, as ECO 1's flip-flop hung on its gate's leaf, and its
+SE and SI are joined to ``scan_en`` and into a chain in metal, as ECO 1's
+flip-flop was stitched into chain 8. A hold
 mux on an ungated clock would add an AOI22 and an inverter to the ready's
 path, which has +14.8 ps at SS. Such a change therefore keeps
 ``base_layers`` in its ``[frozen]`` table and not ``clock_tree``.

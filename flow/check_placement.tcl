@@ -480,6 +480,9 @@ if {[catch {
       if {[info exists in_chain($inst)]} {
         lappend problems "synchronizer [$inst getName] is on chain $in_chain($inst)"
       }
+    } elseif {[regexp {^spare_g[0-9]+_dff$} [$inst getName]]} {
+      # Judged with the spare groups below
+      continue
     } elseif {![info exists in_chain($inst)]} {
       lappend left_out [$inst getName]
     }
@@ -528,7 +531,7 @@ if {[catch {
   set off {}
   foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(SDFH|ICG)} $master]} {
+    if {![regexp {^(SDFH|ICG)} $master] || [regexp {^spare_g[0-9]+_dff$} [$inst getName]]} {
       continue
     }
     if {[regexp {^ICG} $master]} {
@@ -542,9 +545,10 @@ if {[catch {
   }
   verdict scan_enable "$gates clock gates and $scan_flops scan flip-flops, [llength $off] with SE off scan_en" [lmap name $off {string cat $name " SE off scan_en"}]
 
-  # Spare groups (flow/spares.tcl): every group whole, its inputs tied low, its flip-flop on a chain but at no chain's
-  # end, with SE on scan_en and clocked below a clock gate, dont_touch on its gates and ties and not on its flip-flop;
-  # and every other flip-flop within 30 um (Manhattan, to the farthest point of the group's cells) of a whole group
+  # Spare groups (flow/spares.tcl): every group whole, every input tied low but the flip-flop's clock, which is on its
+  # domain's clock network with no clock gate above it, the flip-flop on no chain and its output on no net, dont_touch
+  # on the gates and ties and not on the flip-flop; and every other flip-flop within 30 um (Manhattan, to the farthest
+  # point of the group's cells) of a whole group
   set spare_cells {dff SDFHx1 nand0 NAND2x1 nand1 NAND2x1 nor0 NOR2x1 nor1 NOR2x1 inv0 INVx1 inv1 INVx1 aoi AOI22x1
     oai OAI22x1 xor XOR2x1 buf BUFx4 tie0 TIELOx1 tie1 TIELOx1}
   set spare_reach_um 30.0
@@ -587,7 +591,7 @@ if {[catch {
       }
       foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
-        if {![$iterm isInputSignal] || ($kind eq "dff" && $pin ne "D")} {
+        if {![$iterm isInputSignal] || ($kind eq "dff" && $pin eq "CLK")} {
           continue
         }
         set net [$iterm getNet]
@@ -599,39 +603,33 @@ if {[catch {
       }
     }
     set dff [dict get $members dff]
-    if {[driver_through_buffers [[$dff findITerm SE] getNet]] ne "scan_en"} {
-      lappend problems "[$dff getName] SE off scan_en"
+    if {[info exists in_chain($dff)]} {
+      lappend problems "[$dff getName] is on chain $in_chain($dff)"
       set fault 1
     }
-    if {![info exists in_chain($dff)]} {
-      lappend problems "[$dff getName] is on no chain"
-      set fault 1
-    } elseif {[$dff getName] in $chain_ends} {
-      lappend problems "[$dff getName] ends chain $in_chain($dff)"
+    if {[[$dff findITerm QN] getNet] ne "NULL"} {
+      lappend problems "[$dff getName]/QN is on the net [[[$dff findITerm QN] getNet] getName]"
       set fault 1
     }
+    # Clock: through buffers alone to a clock port
     set clock_net [[$dff findITerm CLK] getNet]
-    set gated 0
-    for {set depth 0} {$depth < 3 && $clock_net ne "NULL"} {incr depth} {
+    set domain ""
+    while {$clock_net ne "NULL"} {
+      set bterms [$clock_net getBTerms]
+      if {[llength $bterms] > 0} {
+        set domain [[lindex $bterms 0] getName]
+        break
+      }
       set driver [$clock_net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set master [[[$driver getInst] getMaster] getName]
-      if {[string match ICG* $master]} {
-        set gated 1
-        break
-      }
-      if {![string match BUF* $master]} {
+      if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
         break
       }
       set clock_net [[[$driver getInst] findITerm A] getNet]
     }
-    if {!$gated} {
-      lappend problems "[$dff getName] is not clocked below a clock gate"
+    if {$domain ni {core_clk cfg_clk}} {
+      lappend problems "[$dff getName] is not clocked from a clock port through buffers alone"
       set fault 1
-    }
-    if {[clock_root [[$dff findITerm CLK] getNet]] eq "cfg_clk"} {
+    } elseif {$domain eq "cfg_clk"} {
       incr cfg_groups
     }
     if {!$fault} {

@@ -1,4 +1,4 @@
-# Limits of the gate split (flow/clock_gates.tcl), which the spare groups (flow/spares.tcl) read as well
+# Limits of the gate split (flow/clock_gates.tcl)
 
 set leaf_flops_max 32
 set leaf_span_um 30.0

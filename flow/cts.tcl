@@ -20,6 +20,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare flip-flops' clock pins off the net
+# A spare flip-flop (flow/spares.tcl) waits on its domain's port net and is hung on the tree above the gates once it
+# is built, so that the builder never balances a leaf on its early arrival.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g[0-9]+_dff$} [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    set bterms [expr {[$iterm getNet] eq "NULL" ? {} : [[$iterm getNet] getBTerms]}]
+    if {[llength $bterms] != 1 || [[lindex $bterms 0] getName] ni {core_clk cfg_clk}} {
+      error "cts: [$inst getName]/CLK is not on a clock port's net"
+    }
+    lappend spare_clock_pins [list $iterm [[lindex $bterms 0] getName]]
+    $iterm disconnect
+  }
+}
+
 # Trees above the gates
 # The gated nets and their leaves were built at placement, so the builder is given the port nets alone. Its sinks are
 # then the gates' clock pins and the ungated registers, which it clusters into leaves of up to 40 within 50 um.
@@ -464,6 +480,41 @@ while {$core_mean - $cfg_mean > $step / 2 && $delay_buffers < 40} {
 }
 puts [format "cts: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps before and %.1f ps after %d delay buffers" \
   $core_mean $cfg_before $cfg_mean $delay_buffers]
+
+# Spare flip-flops on the tree above the gates
+# Each spare clock pin goes on the net of the nearest clock gate's or ungated flip-flop's clock pin of its domain, so
+# that no enable holds it, after the balance and the cfg_clk delay, which it leaves as they were.
+foreach entry $spare_clock_pins {
+  lassign $entry iterm domain
+  set spare [$iterm getInst]
+  lassign [$spare getLocation] spare_x spare_y
+  set best ""
+  foreach net [tree_nets $domain 0] {
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {!([string match ICG* $master] || [regexp {^(SDFH|DFF)} $master]) || [[$load getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net $inst]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no clock gate or ungated flip-flop on $domain for [$spare getName]"
+  }
+  lassign $best distance net inst
+  $iterm connect $net
+  puts [format "cts: %s on %s beside %s, %.1f um away" [$spare getName] [$net getName] [$inst getName] \
+    [expr {double($distance) / $dbu}]]
+}
+estimate_parasitics -placement
 
 # Legal and supplied
 detailed_placement

@@ -32,6 +32,10 @@ foreach net [concat [tree_nets core_clk 1] [tree_nets cfg_clk 1]] {
   set sinks 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
+    # A spare flip-flop on a net above the gates (flow/cts.tcl) leaves it a trunk net
+    if {[regexp {^spare_g[0-9]+_dff$} [[$iterm getInst] getName]]} {
+      continue
+    }
     if {[$iterm getIoType] eq "INPUT" && ([regexp {^(SDFH|DFF)} [$master getName]] || [$master isBlock])} {
       incr sinks
     }

@@ -147,6 +147,10 @@ namespace eval scan_stitch {
       continue
     }
     set name [$inst getName]
+    # A spare flip-flop (flow/spares.tcl) has its scan pins tied low and joins no chain
+    if {[regexp {^spare_g[0-9]+_dff$} $name]} {
+      continue
+    }
     if {[regexp $sync_pattern $name]} {
       error "scan_stitch: synchronizer $name is a scan flip-flop"
     }
@@ -226,25 +230,18 @@ namespace eval scan_stitch {
         set order [concat [run_order $east 1] [run_order $west -1]]
       }
       # The chain ends on the flip-flop nearest its scan_out pin, whose output then drives only a short wire
-      # to the port; every other link keeps the order above. A spare flip-flop (flow/spares.tcl) never ends a
-      # chain, so that a metal-only change that takes it over leaves every chain's end in place.
+      # to the port; every other link keeps the order above.
       set out_x [pin_x "scan_out\[$index\]" 0]
       set nearest 0
       set nearest_distance ""
       set position -1
       foreach member $order {
         incr position
-        if {[regexp {^spare_g[0-9]+_dff$} [[lindex $member 0] getName]]} {
-          continue
-        }
         set distance [expr {abs([lindex $member 1] - $out_x) + [lindex $member 2]}]
         if {$nearest_distance eq "" || $distance < $nearest_distance} {
           set nearest $position
           set nearest_distance $distance
         }
-      }
-      if {$nearest_distance eq ""} {
-        error "scan_stitch: chain $index holds only spare flip-flops"
       }
       set order [concat [lreplace $order $nearest $nearest] [list [lindex $order $nearest]]]
       lappend chains [list $index $clock [lmap member $order {lindex $member 0}]]
@@ -317,7 +314,7 @@ namespace eval scan_stitch {
     set master [[$inst getMaster] getName]
     if {[regexp {^ICG} $master]} {
       lappend gates $inst
-    } elseif {[regexp {^SDFH} $master]} {
+    } elseif {[regexp {^SDFH} $master] && ![regexp {^spare_g[0-9]+_dff$} [$inst getName]]} {
       if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
         error "scan_stitch: SE of [$inst getName] is not on scan_en"
       }

@@ -1,6 +1,8 @@
 # Spare cell groups, placed after global placement and before the gate split and the scan stitch
-
-source $::env(FLOW_DIR)/clock_gate_limits.tcl
+# Every input is tied low but the flip-flop's clock, which goes on its domain's port net here. The tree stage takes it
+# off before the tree builder and hangs it on the tree above the clock gates (flow/cts.tcl), so that no clock gate's
+# enable holds it: the sign-off command's equivalence check decides a spare flip-flop only there. The flip-flop is on
+# no scan chain and its output on no net.
 
 namespace eval spares {
   variable block [ord::get_db_block]
@@ -211,9 +213,8 @@ namespace eval spares {
   }
 }
 
-# Scan flip-flops by clock port, with the gate kind of each gated one
-set spare_flops [dict create core_clk {} cfg_clk {}]
-set spare_gate_sinks [dict create]
+# Gated flip-flops of cfg_clk, the register file's, which the two cfg_clk groups are placed nearest to
+set cfg_points {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -226,41 +227,9 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set port [spares::clock_port $net]
-  if {![dict exists $spare_flops $port]} {
-    error "spares: [$inst getName] is clocked from '$port'"
+  if {[spares::clock_port $net] eq "cfg_clk"} {
+    lappend cfg_points [spares::centre $inst]
   }
-  dict lappend spare_flops $port [list $inst {*}[spares::centre $inst] $net]
-  dict lappend spare_gate_sinks $net [spares::centre $inst]
-}
-
-# Kind of each gate as the split will see it, and whether one more flip-flop at a point keeps that kind
-# An egress gate's parts are limited to 16 flip-flops and each part takes a copy of the ready's enable cone, so a
-# spare never joins one. A gate that drives its flip-flops directly takes one only while it stays within the direct
-# limits, so that the spare adds no leaf level; a gate with leaves takes any.
-proc spare_takes {net point} {
-  global direct_flops_max direct_span_um egress_pattern dbu
-  set names [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : ""}}]
-  set names [lsearch -all -inline -not -exact $names ""]
-  if {[llength [lsearch -all -inline -regexp $names $egress_pattern]] * 2 > [llength $names]} {
-    return 0
-  }
-  set points [concat [dict get $::spare_gate_sinks $net] [list $point]]
-  set xs [lmap p $points {lindex $p 0}]
-  set ys [lmap p $points {lindex $p 1}]
-  set old_points [dict get $::spare_gate_sinks $net]
-  set old_xs [lmap p $old_points {lindex $p 0}]
-  set old_ys [lmap p $old_points {lindex $p 1}]
-  set limit [expr {round($direct_span_um * $dbu)}]
-  set old_span [expr {max([tcl::mathfunc::max {*}$old_xs] - [tcl::mathfunc::min {*}$old_xs],
-                          [tcl::mathfunc::max {*}$old_ys] - [tcl::mathfunc::min {*}$old_ys])}]
-  set new_span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set was_direct [expr {[llength $old_points] <= $direct_flops_max && $old_span <= $limit}]
-  if {$was_direct && ([llength $points] > $direct_flops_max || $new_span > $limit)} {
-    return 0
-  }
-  return 1
 }
 
 # Nodes, the cfg_clk ones nearest the register file's flip-flops
@@ -268,7 +237,6 @@ set spare_nodes [spares::grid]
 if {[llength $spare_nodes] != $::env(SPARE_GROUPS)} {
   error "spares: the grid has [llength $spare_nodes] nodes, SPARE_GROUPS is $::env(SPARE_GROUPS)"
 }
-set cfg_points [lmap entry [dict get $spare_flops cfg_clk] {lrange $entry 1 2}]
 if {[llength $cfg_points] == 0} {
   error "spares: no gated flip-flop on cfg_clk"
 }
@@ -321,7 +289,7 @@ set spare_lines {}
 foreach entry $spare_groups {
   lassign $entry group domain wx wy cells
 
-  # Ties: every gate input and the flip-flop's D and SI, shared in turn between the two tie cells
+  # Ties: every input but the flip-flop's clock, shared in turn between the two tie cells
   set ties {}
   foreach name {tie0 tie1} {
     set net [odb::dbNet_create $block ${group}_${name}_low]
@@ -334,8 +302,7 @@ foreach entry $spare_groups {
       continue
     }
     foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {![$iterm isInputSignal] || ($name eq "dff" && $pin ni {D SI})} {
+      if {![$iterm isInputSignal] || ($name eq "dff" && [[$iterm getMTerm] getName] eq "CLK")} {
         continue
       }
       $iterm connect [lindex $ties $turn]
@@ -343,41 +310,20 @@ foreach entry $spare_groups {
     }
   }
 
-  # Flip-flop: clock of the nearest gate that takes it, and SE on that flip-flop's scan enable net
-  set dff [dict get $cells dff]
-  lassign [spares::centre $dff] dx dy
-  set candidates [lsort -integer -index 0 [lmap item [dict get $spare_flops $domain] {
-    list [expr {abs([lindex $item 1] - $dx) + abs([lindex $item 2] - $dy)}] {*}$item
-  }]]
-  set chosen ""
-  foreach candidate $candidates {
-    lassign $candidate distance flop fx fy net
-    if {[spare_takes $net [list $dx $dy]]} {
-      set chosen $candidate
-      break
-    }
+  # Flip-flop's clock on the domain's port net until the tree stage
+  set port_net [[$block findBTerm $domain] getNet]
+  if {$port_net eq "NULL"} {
+    error "spares: no net on the port $domain"
   }
-  if {$chosen eq ""} {
-    error "spares: no clock gate on $domain takes the flip-flop of $group"
-  }
-  lassign $chosen distance flop fx fy net
-  [$dff findITerm CLK] connect $net
-  dict lappend spare_gate_sinks $net [list $dx $dy]
-  set enable [[$flop findITerm SE] getNet]
-  if {$enable eq "NULL"} {
-    error "spares: [$flop getName] has no scan enable net"
-  }
-  [$dff findITerm SE] connect $enable
+  [[dict get $cells dff] findITerm CLK] connect $port_net
 
-  # Only now dont_touch, on the gates and ties; the flip-flop stays free for the split, the stitch and the tree
+  # Only now dont_touch, on the gates and ties; the flip-flop stays free, since the tree stage moves its clock pin
   dict for {name inst} $cells {
     if {$name ne "dff"} {
       $inst setDoNotTouch 1
     }
   }
-  set gate_name [[[$net getFirstOutput] getInst] getName]
-  lappend spare_lines [format "%s %s %.1f %.1f %s %.1f" $group $domain [spares::um $wx] [spares::um $wy] $gate_name \
-    [spares::um $distance]]
+  lappend spare_lines [format "%s %s %.1f %.1f" $group $domain [spares::um $wx] [spares::um $wy]]
 }
 
 # Supplies of every spare cell
@@ -397,8 +343,8 @@ foreach line $spare_lines {
 
 # List of the groups for the integration notes
 set spare_file [open $::env(RESULTS_DIR)/spare_groups.txt w]
-puts $spare_file "# group domain x_um y_um clock_gate distance_um (written by flow/spares.tcl: each group's lower left corner\
-before legalization, its clock gate and the distance from its flip-flop to the gated flip-flop it joins)"
+puts $spare_file "# group domain x_um y_um (written by flow/spares.tcl: each group's clock domain and its lower left corner\
+before legalization)"
 puts $spare_file [join $spare_lines \n]
 close $spare_file
 puts [format "spares: %d groups (%d on cfg_clk), %.1f um2, on a grid of %d nodes" [llength $spare_groups] $spares::cfg_groups \

@@ -7,6 +7,10 @@ if {$spare eq "NULL"} {
   error "spares_to_logic: no spare_g5_dff in $::env(FAULT_BASE)"
 }
 set net [[$spare findITerm QN] getNet]
+if {$net eq "NULL"} {
+  set net [odb::dbNet_create $block spare_g5_dff_out]
+  [$spare findITerm QN] connect $net
+}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]]} {
     set data [$inst findITerm D]
