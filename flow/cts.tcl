@@ -482,32 +482,50 @@ puts [format "cts: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps befor
   $core_mean $cfg_before $cfg_mean $delay_buffers]
 
 # Spare flip-flops on the tree above the gates
-# Each spare clock pin goes on the net of the nearest clock gate's or ungated flip-flop's clock pin of its domain, so
-# that no enable holds it, after the balance and the cfg_clk delay, which it leaves as they were.
+# Each spare clock pin goes on the tree net of its domain that passes nearest to it, after the balance and the cfg_clk
+# delay, which it leaves as they were, so that no enable holds it. A net passes where its driving buffer stands and
+# where its loads are: buffers, clock gates and ungated flip-flops. The port nets, the SRAM feeds and the other spare
+# flip-flops are left out.
+proc spare_points {domain} {
+  set points {}
+  foreach net [tree_nets $domain 0] {
+    if {[llength [$net getBTerms]] > 0 || [regexp {\.ram_clock} [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lappend points [list {*}[[$driver getInst] getLocation] $net [$driver getInst]]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [regexp {^spare_g[0-9]+_dff$} [$inst getName]]} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        set points [lrange $points 0 end-1]
+        break
+      }
+      lappend points [list {*}[$inst getLocation] $net $inst]
+    }
+  }
+  return $points
+}
+set spare_points [dict create core_clk [spare_points core_clk] cfg_clk [spare_points cfg_clk]]
 foreach entry $spare_clock_pins {
   lassign $entry iterm domain
   set spare [$iterm getInst]
   lassign [$spare getLocation] spare_x spare_y
   set best ""
-  foreach net [tree_nets $domain 0] {
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set inst [$load getInst]
-      set master [[$inst getMaster] getName]
-      if {!([string match ICG* $master] || [regexp {^(SDFH|DFF)} $master]) || [[$load getMTerm] getName] ne "CLK"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $net $inst]
-      }
+  foreach point [dict get $spare_points $domain] {
+    lassign $point x y net inst
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net $inst]
     }
   }
   if {$best eq ""} {
-    error "cts: no clock gate or ungated flip-flop on $domain for [$spare getName]"
+    error "cts: no tree net of $domain for [$spare getName]"
   }
   lassign $best distance net inst
   $iterm connect $net
