@@ -482,10 +482,12 @@ puts [format "cts: mean arrival at slow, core_clk %.1f ps, cfg_clk %.1f ps befor
   $core_mean $cfg_before $cfg_mean $delay_buffers]
 
 # Spare flip-flops on the tree above the gates
-# Each spare clock pin goes on the tree net of its domain that passes nearest to it, after the balance and the cfg_clk
-# delay, which it leaves as they were, so that no enable holds it. A net passes where its driving buffer stands and
-# where its loads are: buffers, clock gates and ungated flip-flops. The port nets, the SRAM feeds and the other spare
-# flip-flops are left out.
+# Each spare flip-flop gets a BUFx4 of its own, placed where the tree net of its domain passes nearest to it (the net's
+# driving buffer or a load: buffer, clock gate or ungated flip-flop) and hung on that net, after the balance and the
+# cfg_clk delay, so that no enable holds the spare. The port nets, the SRAM feeds and the other spares are left out.
+# The net takes one pin and a short wire, and the wire to the spare, up to 52 um in the east column's north part, has
+# a driver of its own: hung directly, the far spares slowed a builder leaf's pins over the limit, and a spare beside
+# a trunk net took the trunk's slew, 124 ps at TT, where no register pin had been.
 proc spare_points {domain} {
   set points {}
   foreach net [tree_nets $domain 0] {
@@ -496,22 +498,24 @@ proc spare_points {domain} {
     if {$driver eq "NULL"} {
       continue
     }
-    lappend points [list {*}[[$driver getInst] getLocation] $net [$driver getInst]]
+    set net_points [list [list {*}[[$driver getInst] getLocation] $net [$driver getInst]]]
     foreach load [$net getITerms] {
       set inst [$load getInst]
-      if {![$load isInputSignal] || [regexp {^spare_g[0-9]+_dff$} [$inst getName]]} {
+      if {![$load isInputSignal] || [regexp {^spare_g[0-9]+_(dff|clock)$} [$inst getName]]} {
         continue
       }
       if {[[$inst getMaster] isBlock]} {
-        set points [lrange $points 0 end-1]
+        set net_points {}
         break
       }
-      lappend points [list {*}[$inst getLocation] $net $inst]
+      lappend net_points [list {*}[$inst getLocation] $net $inst]
     }
+    set points [concat $points $net_points]
   }
   return $points
 }
 set spare_points [dict create core_clk [spare_points core_clk] cfg_clk [spare_points cfg_clk]]
+set spare_buffers 0
 foreach entry $spare_clock_pins {
   lassign $entry iterm domain
   set spare [$iterm getInst]
@@ -521,17 +525,28 @@ foreach entry $spare_clock_pins {
     lassign $point x y net inst
     set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net $inst]
+      set best [list $distance $net $inst $x $y]
     }
   }
   if {$best eq ""} {
     error "cts: no tree net of $domain for [$spare getName]"
   }
-  lassign $best distance net inst
-  $iterm connect $net
-  puts [format "cts: %s on %s beside %s, %.1f um away" [$spare getName] [$net getName] [$inst getName] \
-    [expr {double($distance) / $dbu}]]
+  lassign $best distance net inst x y
+  set distance_um [expr {double($distance) / $dbu}]
+  regexp {^(spare_g[0-9]+)_dff$} [$spare getName] -> group
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] ${group}_clock]
+  set spare_net [odb::dbNet_create $block ${group}_clock_out]
+  $spare_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $spare_net
+  $iterm connect $spare_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr spare_buffers
+  puts [format "cts: %s on %s through %s beside %s, %.1f um away" [$spare getName] [$net getName] [$buffer getName] \
+    [$inst getName] $distance_um]
 }
+puts "cts: $spare_buffers spare clock buffers"
 estimate_parasitics -placement
 
 # Legal and supplied
