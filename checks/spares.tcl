@@ -1,7 +1,7 @@
 # Spare cells of a database: every input tied low but the flip-flops' clocks, each flip-flop clocked through buffers
 # alone from a clock port, and every output on no net but the ties', which reach spare inputs alone. So no spare
-# reaches the function, and the sign-off command's equivalence check, which decides a spare flip-flop only where no
-# clock gate holds it, judges every spare register.
+# reaches the function, and no clock gate holds a spare flip-flop, where the sign-off command's equivalence check
+# left most of them undecided.
 
 proc fail {message} {
   puts "spares: FAIL: $message"
@@ -65,7 +65,8 @@ set problems {}
 set groups [dict create]
 set cells 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(spare_g[0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
+  # A spare flip-flop's clock buffer (spare_g<N>_clock, flow/cts.tcl) is part of the clock tree, not a spare cell
+  if {![regexp {^(spare_g[0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind] || $kind eq "clock"} {
     continue
   }
   dict set groups $group 1

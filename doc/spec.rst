@@ -1180,20 +1180,24 @@ it, while it left 56 of the 62 undecided below the gates or with their clocks
 tied (release 1.5 record, Spare flip-flops). The tree stage takes the spare
 clock pins off the port nets before the tree builder, as it does the SRAM
 clock pins, and once the branches are balanced and ``cfg_clk`` is delayed
-hangs each on the net of the nearest clock gate's or ungated flip-flop's
-clock pin of its domain. It is never a sink of the tree builder: a builder
-leaf that drove a few gates and a lone spare would be balanced on the spare's
-early arrival, which would delay every gate below it by 55 to 90 ps. The
-spare flip-flops are on no chain, and their outputs on no net.
+gives each a ``BUFx4`` clock buffer of its own (``spare_g<N>_clock``), placed
+where a tree net of its domain passes nearest (the net's buffer or a load:
+buffer, clock gate or ungated flip-flop) and hung on that net. The net takes
+one pin and a short wire, and the wire to the spare, up to about 50 um in the
+east column's north part, has a driver of its own. A spare flip-flop is never
+a sink of the tree builder: a builder leaf that drove a few gates and a lone
+spare would be balanced on the spare's early arrival, which would delay every
+gate below it by 55 to 90 ps. The spare flip-flops are on no chain, and their
+outputs on no net.
 
 A metal-only change reconnects spare pins and routes only the touched nets,
 with every cell of the release in place, fill included (``[frozen]``
 ``base_layers``). It clears ``dont_touch`` on the cells that it reconnects.
 Almost every register of the block is gated, so a spare flip-flop that takes
 a gated register's job has its clock pin moved in metal to the leaf net of
-that register's group, as ECO 1's flip-flop hung on its gate's leaf, and its
-SE and SI are joined to ``scan_en`` and into a chain in metal, as ECO 1's
-flip-flop was stitched into chain 8. A hold
+that register's group, as ECO 1's flip-flop hung on its gate's leaf, leaving
+its clock buffer with no load, and its SE and SI are joined to ``scan_en``
+and into a chain in metal, as ECO 1's flip-flop was stitched into chain 8. A hold
 mux on an ungated clock would add an AOI22 and an inverter to the ready's
 path, which has +14.8 ps at SS. Such a change therefore keeps
 ``base_layers`` in its ``[frozen]`` table and not ``clock_tree``.

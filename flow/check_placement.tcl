@@ -555,7 +555,8 @@ if {[catch {
   set problems {}
   set groups [dict create]
   foreach inst $cells {
-    if {[regexp {^spare_g([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
+    # A spare flip-flop's clock buffer, added at the tree stage (flow/cts.tcl), is no spare cell
+    if {[regexp {^spare_g([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind] && $kind ne "clock"} {
       dict set groups $group $kind $inst
     }
   }

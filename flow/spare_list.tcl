@@ -7,7 +7,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # Groups
 set groups [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(spare_g[0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
+  # A spare flip-flop's clock buffer (flow/cts.tcl) is no spare cell
+  if {[regexp {^(spare_g[0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind] && $kind ne "clock"} {
     dict lappend groups $group $inst
   }
 }
