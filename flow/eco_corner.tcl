@@ -206,15 +206,6 @@ switch $corner {
     }
     puts "eco: [llength $over] pins over 310 ps, [size_drivers $over 310.0 288.0] drivers changed"
     repair_design -slew_margin 3 -cap_margin 3
-    # Setup, to 5 ps over sign-off's. The global route stage repairs setup on its estimate and then routes and
-    # legalizes again, which can leave paths short: release 1.5's global route read m_axis_tready's paths to the
-    # egress gates' enables at -32.3 ps at SS after its last route, where its repair had ended at +8.3 ps.
-    set setup_before [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-    set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
-    puts $report [format "setup repair at SS: %.1f ps before, %.1f ps after, on the corner's own estimate" \
-      $setup_before [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-    close $report
   }
   FF {
     # Hold with a 5 ps margin, for the nets routed again and the 0.6 ps between this timing and sign-off's.
