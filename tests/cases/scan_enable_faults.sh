@@ -9,18 +9,7 @@ cases=$(cd "$(dirname "$0")" && pwd)
 checks=$(cd "$cases/../../checks" && pwd)
 missed=0
 
-expect() {
-  local name=$1 status=$2 pattern=$3 log=$4
-  if [ "$status" -eq 0 ]; then
-    echo "own-checks-bad: $name: FAIL: the check passed on its fault, see $log"
-    missed=$((missed + 1))
-  elif grep -Eq "$pattern" "$log"; then
-    echo "own-checks-bad: $name: fails as it should: $(grep -E "$pattern" "$log" | head -1)"
-  else
-    echo "own-checks-bad: $name: FAIL: the check failed, but not on '$pattern', see $log"
-    missed=$((missed + 1))
-  fi
-}
+source "$checks/expect.sh"
 
 name=scan_enable_held
 rm -rf "$work/$name"
