@@ -94,6 +94,24 @@ Scratch sign-off    (none)   clock tree   n/a      n/a      n/a    n/a      n/a 
                                                                                             (equiv open)
 Release 1.4 whole   68d7792  sign-off     +14.3    0        +5.1   0        0     8,880     Release 1.4, Whole run
   run                                                                                       (SIGNOFF OPEN)
+Spare trial         (none)   placement    n/a      n/a      n/a    n/a      n/a   n/a       Release 1.5, Spare
+  (equiv, 5                                                                                 flip-flops
+  variants)
+Spares T1 (gate     d03e837  clock tree   +7.1     0        n/a    n/a      n/a   8,841     Release 1.5, Spare
+  pins, direct)                                                                             flip-flops
+Spares T2 (builder  (none)   clock tree   +41.2    0        +7.8   n/a      n/a   8,829     Release 1.5, Spare
+  nets, sized)                                                                              flip-flops
+Spares T3 (within   (none)   clock tree   +7.0     0        n/a    n/a      n/a   8,846     Release 1.5, Spare
+  10 um direct)                                                                             flip-flops
+Spares T4 (own      95bf61d  clock tree   +0.4     0        +2.9   n/a      n/a   8,849     Release 1.5, Spare
+  buffers)                                                                                  flip-flops
+Release 1.5 global  95bf61d  global route -32.3    -435.3   -3.5   0        n/a   8,894     Release 1.5, Whole run
+  route
+Release 1.5 whole   95bf61d  ECO          -31.2    -561.2   +4.4   0        0     n/a       Release 1.5, Whole run
+  run                        (stopped)                                                      (exit status 2)
+Scratch sign-off    95bf61d  detailed     -30.3    n/a      -3.6   0        0     n/a       Release 1.5, Sign-off of
+  of 1.5's routed            route                                                          the routed block
+  block
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
@@ -114,4 +132,7 @@ which was not committed, since it did not sign the release off. The stage
 figures of the T6 global route at 15 ps give no TNS. Release 1.4's whole run, made with ``RECORD=1``,
 wrote its figures to its clone's copy too, which was not committed, since
 sign-off left ``equiv`` open (``runs/release-1.4.rst``). Its trials T1 and T2
-give the tree stage's own report, with both corners in one session.
+give the tree stage's own report, with both corners in one session. Release
+1.5's tree trials give the stage figures; its whole run's ECO row gives the
+SS session's timing as routed (hold at SS only), and the scratch sign-off
+row the sign-off command's slack (hold at FF).

@@ -1,0 +1,237 @@
+Release 1.5: STATUS busy, scan_en in sign-off, the spare flip-flops
+===================================================================
+
+Release 1.5 is release 1.4 with three repairs, laid out once in a new whole
+run: STATUS bit 1 (busy) rises with bit 2, sign-off times ``scan_en`` in the
+shift mode, and the spare flip-flops are built so that the equivalence check
+decides them. Ports, pin places, outline, macro places, power grid, modes,
+periods and the spare grid are release 1.4's. The figures are from the
+flow's own reports unless a sign-off run is named.
+
+The whole run at ``95bf61d`` routed the block with no router marker but
+stopped in the ECO stage, whose new setup repair crashed, and reached no
+sign-off: **release 1.5 is not built, and release 1.3 remains the signed-off
+1.1 GHz release.** As routed, setup at SS is -31.2 ps, all on
+``m_axis_tready``'s paths to the egress gates' enables. A scratch sign-off of
+the routed block before the ECO passed ``equiv`` with every register decided,
+the spare flip-flops among them, and timed ``scan_en`` in the shift mode
+(below). The STATUS busy and ``scan_en`` repairs are complete and tested;
+the spare repair is complete and tested on the routed block; the setup of
+the ready's paths is open.
+
+STATUS busy
+-----------
+
+``mts_sequencer`` registered ``busy`` from the ingress's ``in_chunk``, itself
+a register of the ingress's inside-a-chunk terms, so bit 1 lagged bit 2 by
+one core edge. The locked bench's registers test now ends with busy trials:
+the first beat of a chunk is taken 1 to 4 core edges before a STATUS read's
+AR handshake, from idle and at the edge that takes the last beat of the chunk
+before it.
+
+- On the RTL of release 1.4 (``signoff run --only bench``, commit
+  ``3a6d188`` with the new bench): 15 of 16 runs passed; ``registers`` failed
+  with "STATUS read 2 edges after a first beat from idle: STATUS reads
+  0x00000005, ingress inside a chunk but not busy".
+- The sequencer now takes the ingress's unregistered inside-a-chunk term
+  (``in_chunk_next``), the value that loads ``in_chunk``, so both bits rise
+  at the same edge. At ``f416664``: bench 16 of 16, and the function sign-off
+  (lock, design, bench, coverage, mutants) passed, chunk time 2,388 cycles as
+  before.
+
+scan_en in sign-off
+-------------------
+
+Release 1.4's shift mode held ``scan_en`` at 1 by case analysis and the
+functional mode at 0, so no sign-off mode timed a path from the port. The
+flow's repair constraints gave its paths ``set_multicycle_path -setup 5``,
+which counts periods of the capturing clock: 8,181 ps to the ``cfg_clk``
+flip-flops and gates (core_clk launch at 909 ps, capture five cfg_clk periods
+on), against the five core cycles that their comment gave.
+
+- The shift mode now leaves ``scan_en`` free, so sign-off times it from the
+  port to every SE pin and clock-gate test enable against the 5 ns shift
+  period with the 2.0 ns shift budget, and times the functional paths at the
+  shift period too. The flow's multicycle counts launching periods
+  (``-start 5``, hold ``-start 4``).
+- The own check ``scan-enable`` (``checks/scan_enable.tcl``) reads both sets
+  of constraints on a database. On the placed block of ``0cfc0c2``: 12,375
+  test enable pins timed from ``scan_en`` in each, with 5,000 ps of setup
+  relationship in the shift mode and 4,545 ps in the flow, and 0 of hold,
+  for ``core_clk`` and ``cfg_clk`` alike; the 62 spare flip-flops' SE pins
+  are tied low and counted apart.
+- It fails on the shift mode with the case analysis put back ("12375 of
+  12375 test enable pins have no timed path from scan_en") and on the old
+  multicycle ("setup relationship 8181.0 ps from scan_en to
+  csr.clear_bit$_SDFFE_PN0P_/SE (cfg_clk), 4545.0 ps expected"), in CI and in
+  ``make own-checks-bad``.
+- ``signoff run --early`` on the placed block passed with the new shift mode
+  (exceptions, constrained and sdc, 64,049 timed endpoints).
+
+Spare flip-flops
+----------------
+
+Release 1.4 put each spare flip-flop below the clock gate of its nearest
+gated flip-flop, with D tied low, SE on ``scan_en`` and SI on a chain, and
+``equiv`` left 56 of the 62 undecided. ``make spare-trial`` writes copies of
+a database with the spare flip-flops connected otherwise
+(``flow/spare_trial.tcl``) and runs ``signoff run --only equiv`` on each from
+a scratch configuration in the build folder. It ran on the placed database
+(``3_3_place_gp``) of release 1.4's spare scripts with the busy repair and
+the new constraints: commit ``0cfc0c2``, with ``flow/spare_trial.mk``,
+``flow/spare_trial.tcl`` and the Makefile's include of ``d03e837``. Each
+check took 51 to 53 s on 3 threads.
+
+=============== ================================== ==================== =====================
+Variant         Clock pin                          SE and SI            equiv
+=============== ================================== ==================== =====================
+``built``       below a clock gate (release 1.4)   ``scan_en``, chain   56 of 12,076 undecided
+``tied``        below a clock gate                 tied low             the same 56
+``all_tied``    tied low                           tied low             the same 56
+``root``        the clock port's net               ``scan_en``, chain   6 of 6 items passed
+``tied_root``   the clock port's net               tied low             6 of 6 items passed
+=============== ================================== ==================== =====================
+
+So the scan pins play no part; the clock does. With the clock above every
+gate, a spare flip-flop's next state is its D, the constant 0 with
+``scan_en`` held low, and ``equiv`` decides it; below a gate the next state
+depends on the enable, and with the clock tied it is the flip-flop's own
+value. The six that were decided in release 1.4's connection are
+``spare_g1``, ``g11``, ``g51``, ``g52``, ``g58`` and ``g61``. They share
+their gates with undecided ones (``spare_g0`` and ``g1`` both hang below
+``bank_b0.holding_gate.icg``), and why the check decided them was not found.
+The row ``mts:equiv:registers`` was therefore not a fault of the command.
+
+The flow now builds the spare flip-flops with D, SE and SI tied low and the
+output on no net, off the chains, and clocks them above the gates: the clock
+pin waits on its domain's port net through placement, and the tree stage
+takes it off before the tree builder and hangs it, after the balance and the
+``cfg_clk`` delay, on the tree net that passes nearest.
+
+Where a spare flip-flop hangs was settled in four trials at the tree stage,
+all from the same placed database (the whole run's, byte for byte), with the
+stage figures of the tree (``make figures FIGURES_STAGE=4_cts``: placement
+parasitics, one corner a session). T2 and T3 ran from edits of
+``flow/cts.tcl`` that were not committed; their rules are given here.
+
+===== ===================================================== ======== ======= ========== ============= ======= ========
+Trial Rule                                                  Setup at Hold at Clock-pin  Insertion at  Hold    Clock
+                                                            SS (ps)  FF (ps) slew at TT SS (ps)       buffers above
+                                                                             (ps)                             gates
+                                                                                                              (mW)
+===== ===================================================== ======== ======= ========== ============= ======= ========
+T1    nearest clock gate or ungated flip-flop pin, spares   +7.1     n/a     59.4       202.5 to      1,587   3.40
+      among them, hung directly (``d03e837``)                                           353.9
+T2    nearest point of a net of the builder's buffers, one  +41.2    +7.8    53.3       102.3 to      1,377   3.86
+      spare a net, then the drivers of those nets sized or                              366.3
+      split as the leaves are
+T3    nearest point of any tree net but the port nets, the  +7.0     n/a     124.2      71.2 to       1,617   3.48
+      SRAM feeds and other spares; directly within 10 um,                               356.6
+      else through a ``BUFx4`` of its own
+T4    as T3, every spare through a ``BUFx4`` of its own     +0.4     +2.9    37.1       95.1 to       1,608   3.63
+      (``95bf61d``, the whole run's)                                                    356.4
+===== ===================================================== ======== ======= ========== ============= ======= ========
+
+- T1 hung three east spares one behind the other on one balance net, up to
+  24 um apart, and ``spare_g61_dff`` was the slowest clock pin.
+- T2 needed 14 more leaf drivers made larger and 15 builder leaves split
+  after the balance, for spare pins up to 56 um from the nearest builder net
+  in the east column's north part, where no tree net passes within 25 um.
+- T3's slowest pin was ``spare_g57_dff``, hung directly 4.5 um from a load of
+  a trunk net (``clknet_3_3__leaf_core_clk``): the trunk's own slew, which no
+  register had shown before.
+- T4 leaves the tree as balanced, with one buffer pin and a short wire on
+  each chosen net. Its setup is the egress ready's path to an egress gate's
+  enable, as in T1 and T3; T2's +41.2 ps on the same path came with its
+  split leaves, and the change is not understood beyond that.
+- On the whole run's tree (T4), the 62 spare clock buffers are among its
+  1,473 tree buffers, and ``make own-spares`` passes (62 groups, 806 cells).
+
+Whole run
+---------
+
+``make signoff NUM_CORES=8 RECORD=1`` ran in a clean clone at ``95bf61d``
+with an empty home folder and an empty build folder, from 01:50. Two earlier
+starts of the whole run, at ``d03e837`` and ``732c8d3``, were stopped before or in
+their tree stage, when the trials above changed the tree's spare rule. During
+the tree stage the clone was brought to ``08a59b7`` (the spare checks and list
+leave out the spare clock buffers), and during the detailed route to
+``192c04d`` (the ECO stage's setup repair, below); the commits between change
+no input of a stage that had run by then.
+
+- Placement: the placed database is byte for byte the development build's,
+  and the tree stage's equals T4's.
+- Leaf split (``5_0_leaves``): 3 leaf buffers split, no clock pin over 62 ps
+  at SS left.
+- Global route: no overflow. Its stage figures (global-route parasitics, one
+  corner a session) read setup at SS -32.3 ps (TNS -435.3 ps), all on
+  ``m_axis_tready``'s paths to the egress gates' enables and to
+  ``sequencer.sending``, hold at FF -3.5 ps, clock-pin slew at TT 53.0 ps,
+  1,819 hold buffers and 8,894.3 um2 of cells.
+- The stage's own repair had ended at +8.3 ps with its 10 ps margin
+  (``repair_timing`` on both corners in one session), before its last
+  incremental route, the legalization and the final global route. On the
+  final route the ready's buffer ``wire12315`` (``BUFx24``) takes 99.8 ps,
+  most of it the wire from ``wire15007`` (42 loads, 56 fF), and the egress
+  gate ``_75953__direct6`` is clocked at 254 ps (early clock, 5% derate)
+  against the 334.7 ps reference pin of the port budget. Release 1.4's
+  global route read the ready at +21.7 ps.
+- The ECO stage had no setup repair, so ``192c04d`` gives it one at SS on the
+  extracted block (``repair_timing -setup -setup_margin 5``), after the slew
+  repair and before the hold repair at FF; the whole run's clone took it
+  before its detailed route ended.
+
+- Detailed route: 0 markers after 8 optimization iterations (29,824 after
+  the first, 5,331 after the second), in 2 h 4 min on 8 threads; a CI run
+  shared the machine for half an hour of it. Release 1.4's took 51 min.
+- ECO stage, TT session, as routed: setup +46.3 ps, hold +0.2 ps, clock-pin
+  slew at most 54.0 ps, none over 60 ps; one leaf driver made larger.
+- ECO stage, SS session, as routed: setup -31.2 ps (TNS -561.2 ps, 48
+  endpoints), hold +4.4 ps, 3 pins over the slew limit; two drivers swapped
+  to SLVT for slew. ``repair_timing -setup`` then stopped with signal 11 in
+  the rebuffer move (``GlobalRouter::getPinGridPositions``): a session read
+  from the routed database has no global route. Run again by hand on the
+  same input and SPEF, it stopped with ``-skip_buffering`` in the buffer
+  removal's slew estimate, and with ``-skip_buffer_removal`` as well in the
+  size-up move's ``swapMaster`` (``GlobalRouter::addDirtyNet``). The whole
+  run ended there with exit status 2 after 3 h 3 min, and ``9e3176e``
+  reverts the stage to what it was.
+
+Sign-off of the routed block
+----------------------------
+
+``signoff run --only equiv,structure,slack,constrained,clocks`` ran on the
+filled block before the ECO (``6_1_fill.odb``), from a scratch
+configuration in the build folder that differs from ``signoff/mts.toml``
+only in that database:
+
+- ``equiv`` passed 6 of 6 items: "12020 of 12020 registers' next states
+  proved equal to the synthesised netlist", with no undecided point, so the
+  spare flip-flops above the gates are decided.
+- ``structure`` passed 7 of 7 items, the spare gates' constant outputs and
+  tied inputs among the listed ones (114 and 161).
+- ``slack`` passed 33 of 36 items. In the shift mode ``scan_en`` is timed:
+  at SS its worst setup slack is +2,036 ps, to the ``cfg_clk`` clock gate
+  ``_75973_``'s test enable, against the 5 ns period with the 2.0 ns budget
+  (``set_input_delay 2.0 -max`` on ``scan_en`` in the effective SDC), and
+  setup in the shift mode is +92.4 ps at worst (the ``cfg_rst_n`` bound). The
+  three misses are setup in the functional mode at SS, -30.3 ps on
+  ``m_axis_tready`` to ``_75953__direct6/ENA`` (38 endpoints), and hold at FF
+  in both modes, -3.6 ps on a scan link into ``sort_lanes.records[129]/SI``
+  (3 endpoints), which the ECO stage's hold repair at FF is there to take.
+- ``constrained`` and ``clocks`` had not ended when this record was written.
+
+Open
+----
+
+- Setup at SS on ``m_axis_tready``'s paths: -32.3 ps at global route and
+  -31.2 ps as routed, where release 1.4 read +21.7 ps and +36.0 ps final. The
+  cause found so far is the ready's buffering on the final global route (a
+  ``BUFx24`` whose input wire takes most of 99.8 ps) and the global route
+  stage, which repairs setup before its last route and legalization and not
+  after. The ECO stage cannot repair setup with ``repair_timing`` on the
+  routed database (above).
+- Release 1.5 has no sign-off run, views or integration notes.
+- The six spare flip-flops that release 1.4's connection left decided are not
+  explained.
+

@@ -11,20 +11,23 @@ hardened in ASAP7 as one flat macro.
 ![Routed block of release 1.3](runs/route.png)
 
 Release 1.3 as routed in its second whole run, without the supply nets.
-Release 1.4's routed block is in `runs/route-1.4.png`, release 1.2's placed
+Release 1.4's routed block is in `runs/route-1.4.png`, release 1.5's block
+as routed before its ECO stage in `runs/route-1.5.png`, release 1.2's placed
 block in `runs/place.png`, and the clock networks of releases 1.1 to 1.4 at
 the tree stage in `runs/clock-tree-1.*.png`.
 
 ## Targets and results
 
 Release 1.4 is release 1.3 with 62 spare-cell groups for metal-only changes.
-Its one whole run at `68d7792` gave SIGNOFF OPEN: every check and goal but
-`equiv` passed, which leaves the spare flip-flops undecided, a fault of the
-command listed in `signoff/pending`. **Release 1.4 is not signed off, and
-release 1.3 remains the signed-off 1.1 GHz release.** Figures are from
-release 1.3's second whole run at `3b7206f` (`runs/signoff.csv`) and release
-1.4's whole run (`runs/release-1.4.rst`), from sign-off and the own checks,
-hold buffers and tree port slack from the stage figures.
+Its one whole run at `68d7792` gave SIGNOFF OPEN on `equiv`, which left the
+spare flip-flops undecided. **Release 1.3 remains the signed-off 1.1 GHz
+release.** Release 1.5 (release 1.4 with STATUS busy, `scan_en` and spare
+flip-flop repairs) is not built: its whole run at `95bf61d` routed the block
+and stopped in the ECO stage, with setup at SS -31.2 ps as routed
+(`runs/release-1.5.rst`). Figures are from release 1.3's second whole run at
+`3b7206f` (`runs/signoff.csv`) and release 1.4's whole run
+(`runs/release-1.4.rst`), from sign-off and the own checks, hold buffers and
+tree port slack from the stage figures.
 
 | Target | Limit | Release 1.3 | Release 1.4 |
 |---|---|---|---|
@@ -57,7 +60,8 @@ abstract, typical-only model.
 | 1.1 | `adfd821` | ECO 1 on release 1.0's routed block (`chunk_fault`) | SIGNOFF PASS on `mts` and `mts_eco1`, at `e2940b9` |
 | 1.2 | `5b218ec` | rebuilt with a leaner clock network | SIGNOFF PASS at `40cf06f` and `5b218ec` |
 | 1.3 | `75c894e` | 1.1 GHz grade, flow equal to `3b7206f` | SIGNOFF PASS, second whole run at `3b7206f` |
-| 1.4 | `68d7792` | 62 spare groups; leaves split at global route; SRAM feeds at SS and FF; hold repair derived from its estimate error | SIGNOFF OPEN (`equiv`, a fault of the command), not signed off |
+| 1.4 | `68d7792` | 62 spare groups; leaves split at global route; SRAM feeds at SS and FF; hold repair derived from its estimate error | SIGNOFF OPEN (`equiv`: the spares' build, not the command), not signed off |
+| 1.5 | not built | STATUS busy rises with bit 2; `scan_en` timed in the shift mode; spare flip-flops above the clock gates and off the chains | whole run at `95bf61d` stopped in the ECO stage; setup -31.2 ps as routed |
 
 A release is rebuilt in a clean clone by `git checkout COMMIT` and `make
 signoff NUM_CORES=8 RECORD=1`. `RECORD=1` writes the figures to the clone's
@@ -67,27 +71,41 @@ file, which at `e9a5594` holds an earlier run's.
 ## What is closed and what is open
 
 Records: `runs/fourth-signoff.rst` (1.0), `runs/eco1.rst` (1.1),
-`runs/release-1.2.rst`, `runs/release-1.3.rst`, `runs/release-1.4.rst` and
-the run table `runs/README.rst`.
+`runs/release-1.2.rst`, `runs/release-1.3.rst`, `runs/release-1.4.rst`,
+`runs/release-1.5.rst` and the run table `runs/README.rst`.
 
 Closed:
 - Releases 1.0 to 1.3 are signed off.
 - Specification, interface, model, design review and integration notes
   (`doc/`, `model/`), with release 1.4's in `doc/integration_1.4.rst`.
 - RTL frozen at `d326a0c`; later changes name their reason in the commit.
+  STATUS bit 1 (busy) rises with bit 2 since `f416664`: the locked bench's
+  busy trials fail on the RTL before it and pass after.
 - Testbench equal to the locked copy: 16 of 16 runs, 100% line and branch
   coverage, mutants. Counter proof in `runs/counter-proof.rst`.
+- `scan_en` is timed in the shift mode, from the port to every SE pin and
+  clock-gate test enable, and the flow's multicycle counts launching core
+  cycles; the own check `scan-enable` holds both and fails on the old
+  constraints.
+- The spare flip-flops hang above the clock gates with their scan pins tied:
+  on release 1.5's routed block `equiv` decided all 12,020 registers (scratch
+  sign-off before the ECO stage), so `signoff/pending` has no row.
 - Flow to GDS with its ECO stage, own checks, views and views check, each with
   planted faults.
 - Release 1.4: the ECO stage found no clock pin over 60 ps at TT as routed,
   `bank_b0`'s lead is +24.5 ps at SS and +11.2 ps at FF, the hold margins are
   derived in the specification (6 hold buffers in the ECO stage).
-- `.ci/run` passed 8 of 8 in clean clones at `68d7792` and `de4fe9e`.
+- `.ci/run` passed 10 of 10 in a clean clone at `192c04d`.
 
 Open:
-- `equiv` leaves the 62 spare flip-flops undecided (56 in the run), though
-  the closing notes say spares need no entry: a `tool:` row in
-  `signoff/pending`. The own check `spares` stands in.
+- Release 1.5's setup: `m_axis_tready`'s paths to the egress gates' enables
+  read -32.3 ps at SS at global route and -31.2 ps as routed. The global
+  route stage repairs setup before its last route, and `repair_timing`
+  crashes in the ECO stage's session on the routed block, so the ECO stage
+  repairs no setup.
+- Release 1.5 has no sign-off run, views or integration notes; its scratch
+  sign-off before the ECO stage also read 3 hold misses at FF (-3.6 ps), of
+  the kind the ECO stage repairs.
 - Tile A's SRAMs miss the lead aimed at (20 ps at SS, 10 ps at FF): +1.8 to
   +14.0 ps and -6.4 to -0.9 ps, since no tree net within 40 um is early
   enough.
@@ -120,12 +138,15 @@ the tools and runs:
     make check-placement-bad
     make placed-timing
     make -f tests/cases/placed_timing_faults.mk placed-timing-bad
+    make own-scan-enable OWN_ODB=build/flow/results/3_place.odb
+    tests/cases/scan_enable_faults.sh build/flow/results/3_place.odb build/ci/scan_enable_bad
 
 `make signoff NUM_CORES=8 RECORD=1` is the whole run: the flow to GDS and
 views, `signoff run signoff/mts.toml`, the own checks, the views check and the
 stage figures (2 h 17 min for release 1.4). The flow writes to `build/flow/`,
 sign-off to `build/signoff/mts/`. `make prove-counters` runs the counter proof,
-outside CI.
+and `make spare-trial` the spare flip-flops' trial against `equiv`, outside
+CI.
 
 The project needs the installed `signoff` command (1.6d), whose SIGNOFF PASS
 alone signs the block off, OpenROAD-flow-scripts with its ASAP7 platform
