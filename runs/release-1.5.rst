@@ -219,7 +219,11 @@ only in that database:
   ``m_axis_tready`` to ``_75953__direct6/ENA`` (38 endpoints), and hold at FF
   in both modes, -3.6 ps on a scan link into ``sort_lanes.records[129]/SI``
   (3 endpoints), which the ECO stage's hold repair at FF is there to take.
-- ``constrained`` and ``clocks`` had not ended when this record was written.
+- ``constrained`` passed 19 of 19 items and ``clocks`` 16 of 16: 12,090
+  clock pins on the tree in both modes, the spare flip-flops among them;
+  clock-pin slew at TT 54.0 ps at most (limit 60); port skew at SS 22.9 ps
+  on ``core_clk`` (limit 45.5 ps).
+- Verdict of the scratch run: SIGNOFF FAIL (4 passed, ``slack`` failed).
 
 Open
 ----
