@@ -95,7 +95,7 @@ Closed:
 - Release 1.4: the ECO stage found no clock pin over 60 ps at TT as routed,
   `bank_b0`'s lead is +24.5 ps at SS and +11.2 ps at FF, the hold margins are
   derived in the specification (6 hold buffers in the ECO stage).
-- `.ci/run` passed 10 of 10 in a clean clone at `192c04d`.
+- `.ci/run` passed 10 of 10 in clean clones at `192c04d` and `2e22cee`.
 
 Open:
 - Release 1.5's setup: `m_axis_tready`'s paths to the egress gates' enables
