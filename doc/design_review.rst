@@ -425,9 +425,9 @@ run at ``3b7206f``, and a status names the run that shows it.
        fixed by structure.
      - high
      - The egress gates drive their flip-flops directly, cloned to the gate
-       cell's load limit, each with its own copy of the enable's cells that
-       the ready reaches; the RTL makes the ready the last input of each
-       enable's logic; the output port buffers are plain buffers. Each egress
+       cell's load limit, each with its own AND-OR cell of the ready and the
+       enable's two terms, which the RTL keeps as nets; the output port
+       buffers are plain buffers. Each egress
        port class is to have at least +20 ps at SS at the clock tree.
      - Port slack by interface at placement, tree, global route and the
        final block in the record (Before and after)

@@ -103,60 +103,105 @@ proc is_logic {inst} {
   return [expr {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} [$master getName]]}]
 }
 
-# A net that m_axis_tready reaches through at most depth logic cells
-proc ready_reaches {net depth} {
-  if {$net eq "NULL"} {
+# The ready net that a cell's inputs reach within depth cells, or NULL
+proc cone_ready_net {cell depth} {
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[is_ready_net $net]} {
+      return $net
+    }
+    set driver [$net getFirstOutput]
+    if {$depth > 0 && $driver ne "NULL" && [is_logic [$driver getInst]]} {
+      set found [cone_ready_net [$driver getInst] [expr {$depth - 1}]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+# An enable cell of the RTL's form, early | (taken & ready), built from the RTL's kept nets <enable>_early and
+# <enable>_taken and placed at the part's gate, so that the ready passes one cell between its buffers and the gate.
+# Synthesis may build the enable from other terms with the ready several cells deep; the kept nets hold the same
+# function.
+set enable_master [[ord::get_db] findMaster AO21x1_ASAP7_75t_SL]
+proc ready_enable {enable_name ready_net index x y} {
+  global block enable_master
+  set terms {}
+  foreach suffix {_taken _early} {
+    set net [$block findNet "$enable_name$suffix"]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      error "clock_gates: the egress enable $enable_name has no driven net $enable_name$suffix"
+    }
+    lappend terms $net
+  }
+  set name "[string map {. _} $enable_name]_ready$index"
+  set cell [odb::dbInst_create $block $enable_master $name]
+  set output_net [odb::dbNet_create $block "${name}_y"]
+  [$cell findITerm A1] connect $ready_net
+  [$cell findITerm A2] connect [lindex $terms 0]
+  [$cell findITerm B] connect [lindex $terms 1]
+  [$cell findITerm Y] connect $output_net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  dict incr ::counts enable_copies
+  return $output_net
+}
+
+# A net that drives no cell input and no port
+proc unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
     return 0
   }
-  if {[is_ready_net $net]} {
-    return 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
   }
-  if {$depth == 0} {
-    return 0
+  return 1
+}
+
+# Logic cells whose outputs drive no load, from the given net back through their inputs
+proc remove_unloaded {net} {
+  if {$net eq "NULL" || ![unloaded $net]} {
+    return
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![is_logic [$driver getInst]]} {
-    return 0
+    return
   }
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal] && [ready_reaches [$iterm getNet] [expr {$depth - 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Copy of a cell whose output net is returned, with a copy of each input's driver that the ready reaches within
-# depth cells
-proc copy_cone {cell index x y {depth 3}} {
-  global block counts
-  set copy [odb::dbInst_create $block [$cell getMaster] "[$cell getName]_copy[incr ::copy_serial]"]
-  if {$copy eq "NULL"} {
-    error "clock_gates: no copy of [$cell getName] could be made"
-  }
-  set output_net NULL
+  set cell [$driver getInst]
+  set inputs {}
+  set outputs {}
   foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL"} {
       continue
     }
-    set pin [[$iterm getMTerm] getName]
-    if {[$iterm isOutputSignal]} {
-      set output_net [odb::dbNet_create $block "[$net getName]_copy$::copy_serial"]
-      [$copy findITerm $pin] connect $output_net
-    } elseif {$depth > 0 && ![is_ready_net $net] && [ready_reaches $net $depth]} {
-      [$copy findITerm $pin] connect [copy_cone [[$net getFirstOutput] getInst] $index $x $y [expr {$depth - 1}]]
-    } else {
-      [$copy findITerm $pin] connect $net
+    if {[$iterm isInputSignal]} {
+      lappend inputs $pin_net
+    } elseif {[$iterm isOutputSignal]} {
+      if {![unloaded $pin_net]} {
+        return
+      }
+      lappend outputs $pin_net
     }
   }
-  if {$output_net eq "NULL"} {
-    error "clock_gates: [$cell getName] drives no net"
+  odb::dbInst_destroy $cell
+  foreach output $outputs {
+    odb::dbNet_destroy $output
   }
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  dict incr counts enable_copies
-  return $output_net
+  dict incr ::counts enable_removed
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
+  }
 }
 
 set copy_serial 0
@@ -169,7 +214,7 @@ foreach inst [$block getInsts] {
 
 set dbu_leaf_span [expr {round($leaf_span_um * $dbu)}]
 set dbu_gate_span [expr {round($gate_span_um * $dbu)}]
-set counts [dict create gates 0 direct 0 split 0 copies 0 leaves 0 flops 0 egress 0 enable_copies 0]
+set counts [dict create gates 0 direct 0 split 0 copies 0 leaves 0 flops 0 egress 0 enable_copies 0 enable_removed 0]
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} {
@@ -184,12 +229,12 @@ foreach gate $gates {
   set items [lmap iterm $sinks {list [sink_point $iterm] $iterm}]
   set points [lmap item $items {lindex $item 0}]
 
-  # Egress gate: parts that drive their flip-flops directly, each with its own copy of the enable's cell
+  # Egress gate: parts that drive their flip-flops directly, each with its own enable cell
   # m_axis_tready decides the egress enables, and a gate is clocked its own delay and its leaf's ahead of its
   # flip-flops, so the port's input and the egress outputs share that lead. Without leaves the lead is the gate's
-  # delay alone. The RTL puts the ready at the end of the enable's logic, and a copy of the enable's cell and of
-  # the cells before it that the ready reaches (within three) sits beside each part and takes the ready straight
-  # from its buffers, so each enable net stays short.
+  # delay alone. The RTL writes each enable as early | (taken & ready) with the two terms kept as nets, and each part
+  # gets its own AO21 of them beside its gate, which takes the ready straight from its buffers, so each enable net
+  # stays short and the ready passes one cell.
   set egress_sinks [llength [lsearch -all -inline -regexp [lmap iterm $sinks {[$iterm getInst] getName}] \
     $egress_pattern]]
   if {$egress_sinks * 2 > [llength $sinks]} {
@@ -198,6 +243,7 @@ foreach gate $gates {
     if {$enable_driver eq "NULL"} {
       error "clock_gates: the egress gate [$gate getName] has no enable driver"
     }
+    set gate_enable_net $enable_net
     # Past any buffers that placement put on the enable net
     set enable_cell [$enable_driver getInst]
     while {[regexp {^(BUF|HB)} [[$enable_cell getMaster] getName]]} {
@@ -208,6 +254,11 @@ foreach gate $gates {
       }
       set enable_cell [$enable_driver getInst]
     }
+    set ready_net [cone_ready_net $enable_cell 3]
+    if {$ready_net eq "NULL"} {
+      error "clock_gates: m_axis_tready reaches the enable of the egress gate [$gate getName] through no three cells"
+    }
+    set enable_name [$enable_net getName]
     set parts [cut $items [expr {round($egress_span_um * $dbu)}] $egress_flops_max]
     set index 0
     foreach part $parts {
@@ -216,22 +267,23 @@ foreach gate $gates {
       if {$index == 0} {
         set copy $gate
         set net $output
+        [$copy findITerm ENA] disconnect
       } else {
         lassign [gate_copy $gate [gate_master 1 [llength $part]] _direct$index {CLK SE}] copy net
-        # The enable's cell, copied with its cells that m_axis_tready reaches, the ready's buffers left shared
-        set copy_net [copy_cone $enable_cell $index $x $y]
-        [$copy findITerm ENA] connect $copy_net
         foreach item $part {
           set iterm [lindex $item 1]
           $iterm disconnect
           $iterm connect $net
         }
       }
+      [$copy findITerm ENA] connect [ready_enable $enable_name $ready_net $index $x $y]
       $copy swapMaster [gate_master 1 [llength $part]]
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
       incr index
     }
+    # The synthesized enable and any buffers on it, once no gate takes it
+    remove_unloaded $gate_enable_net
     dict incr counts egress
     dict incr counts direct [llength $parts]
     continue
@@ -292,5 +344,5 @@ foreach gate $gates {
 puts [format "clock_gates: %d gates over %d flip-flops, %d driving them directly, %d split into %d more, %d leaf buffers" \
   [dict get $counts gates] [dict get $counts flops] [dict get $counts direct] [dict get $counts split] \
   [dict get $counts copies] [dict get $counts leaves]]
-puts [format "clock_gates: %d egress gates, each in parts that drive their flip-flops directly, %d enable cells copied" \
-  [dict get $counts egress] [dict get $counts enable_copies]]
+puts [format "clock_gates: %d egress gates, each in parts that drive their flip-flops directly, %d enable cells built, %d cells of the synthesized enables removed" \
+  [dict get $counts egress] [dict get $counts enable_copies] [dict get $counts enable_removed]]

@@ -65,12 +65,12 @@ module mts_egress (
   // Beat moves
   // The data selects use only occupancy registers, so m_axis_tready reaches
   // the load enables alone and not the 641-bit multiplexers. Each enable is
-  // an early term or an early term and m_axis_tready, so that the ready is
-  // the last input of the enable's cell and the layout can copy that cell
-  // beside each of the place's clock gates. Both terms come from registers
-  // and the push. A skid place that is empty after the edge may load the push
-  // beat that the output register takes: it stays empty, so no output
-  // changes.
+  // an early term or a taken term and m_axis_tready, with both terms kept as
+  // nets, so that the layout can build each enable as one AND-OR cell beside
+  // each of the place's clock gates, with the ready as its last input. Both
+  // terms come from registers and the push. A skid place that is empty after
+  // the edge may load the push beat that the output register takes: it stays
+  // empty, so no output changes.
   wire output_full_ready = output_full & reset_n;
   (* keep *) wire output_load_early = ~output_full & (skid_full[0] | push);
   (* keep *) wire output_load_taken = output_full_ready & (skid_full[0] | push);
