@@ -545,6 +545,46 @@ if {[catch {
   }
   verdict scan_enable "$gates clock gates and $scan_flops scan flip-flops, [llength $off] with SE off scan_en" [lmap name $off {string cat $name " SE off scan_en"}]
 
+  # Egress enables (flow/clock_gates.tcl): every gate whose flip-flops are mostly the egress places' takes its enable
+  # from an AO21 whose A1 is m_axis_tready through buffers alone, so that the ready passes one cell to the gate.
+  source [file join [file dirname [file normalize [info script]]] clock_gate_limits.tcl]
+  set egress_gates 0
+  set deep {}
+  foreach inst $cells {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm GCLK] getNet]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    set sinks 0
+    set egress 0
+    foreach iterm [$clock getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+        if {[regexp $egress_pattern [[$iterm getInst] getName]]} {
+          incr egress
+        }
+      }
+    }
+    if {$egress * 2 <= $sinks} {
+      continue
+    }
+    incr egress_gates
+    set driver [driver_through_buffers [[$inst findITerm ENA] getNet]]
+    set cell [expr {[regexp {^(.*)/Y$} $driver -> name] ? [$block findInst $name] : "NULL"}]
+    if {$cell eq "NULL" || ![string match AO21* [[$cell getMaster] getName]]} {
+      lappend deep "[$inst getName] enable from $driver"
+    } elseif {[driver_through_buffers [[$cell findITerm A1] getNet]] ne "m_axis_tready"} {
+      lappend deep "[$inst getName] enable from [$cell getName], whose A1 is not m_axis_tready"
+    }
+  }
+  if {$egress_gates == 0} {
+    lappend deep "no clock gate of the egress places"
+  }
+  verdict egress_enables "$egress_gates egress clock gates, [llength $deep] whose enable is not an AO21 of m_axis_tready" $deep
+
   # Spare groups (flow/spares.tcl): every group whole, every input tied low but the flip-flop's clock, which is on its
   # domain's clock network with no clock gate above it, the flip-flop on no chain and its output on no net, dont_touch
   # on the gates and ties and not on the flip-flop; and every other flip-flop within 30 um (Manhattan, to the farthest

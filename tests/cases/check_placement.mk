@@ -9,7 +9,7 @@ CHECK_PLACEMENT = openroad -exit -no_init $(CASES_ROOT)/flow/check_placement.tcl
 
 # case and the check that it must fail
 PLACEMENT_FAULTS = macro_mx:macros pin_north:pin_sides chain_cut:scan_chains layer_m8:routing_layers \
-  spare_missing:spares
+  spare_missing:spares enable_deep:egress_enables
 
 .PHONY: check-placement-bad
 check-placement-bad: $(PLACED_ODB)
