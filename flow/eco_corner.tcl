@@ -206,6 +206,15 @@ switch $corner {
     }
     puts "eco: [llength $over] pins over 310 ps, [size_drivers $over 310.0 288.0] drivers changed"
     repair_design -slew_margin 3 -cap_margin 3
+    # Setup with a 5 ps margin for the nets routed again. The repair's size-up and buffer moves ask the global router
+    # for the nets that they change, and a session read from the routed database has no global route, so one is
+    # started first; without it repair_timing stopped with signal 11 in GlobalRouter::getPinGridPositions and
+    # GlobalRouter::addDirtyNet. Buffer removal is left out: its slew estimate stopped with signal 11 in
+    # Resizer::stitchTrees on m_axis_tready's buffers, with the global route started too. On release 1.5's first
+    # routed block this took the SS session from -31.2 ps to +8.6 ps before routing (3 buffers, 3 clones, 5 cells
+    # larger, 7 SLVT twins).
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
   }
   FF {
     # Hold with a 5 ps margin, for the nets routed again and the 0.6 ps between this timing and sign-off's.
