@@ -147,8 +147,8 @@ T4    as T3, every spare through a ``BUFx4`` of its own     +0.4     +2.9    37.
 - On the whole run's tree (T4), the 62 spare clock buffers are among its
   1,473 tree buffers, and ``make own-spares`` passes (62 groups, 806 cells).
 
-Whole run
----------
+First whole run
+---------------
 
 ``make signoff NUM_CORES=8 RECORD=1`` ran in a clean clone at ``95bf61d``
 with an empty home folder and an empty build folder, from 01:50. Two earlier
@@ -197,8 +197,8 @@ no input of a stage that had run by then.
   run ended there with exit status 2 after 3 h 3 min, and ``9e3176e``
   reverts the stage to what it was.
 
-Sign-off of the routed block
-----------------------------
+Sign-off of the first routed block
+----------------------------------
 
 ``signoff run --only equiv,structure,slack,constrained,clocks`` ran on the
 filled block before the ECO (``6_1_fill.odb``), from a scratch
@@ -224,6 +224,63 @@ only in that database:
   clock-pin slew at TT 54.0 ps at most (limit 60); port skew at SS 22.9 ps
   on ``core_clk`` (limit 45.5 ps).
 - Verdict of the scratch run: SIGNOFF FAIL (4 passed, ``slack`` failed).
+
+Egress enables
+--------------
+
+The first whole run's setup miss was ``m_axis_tready``'s path to the egress
+gates' enables. The RTL writes each egress load enable as an early term or a
+taken term and the ready, with both terms kept as nets, so that the ready is
+the last input of the enable's cell. Synthesis built ``skid_load_1`` from
+other terms with the ready four cells deep (``INVx1``, ``OR3x1``,
+``OA21x2``, ``NOR2x1``) and ``output_load`` two deep, and the flow copied
+those cells beside each egress gate part. On the first run's global route
+the four cells took 85 ps of the path to ``_75953__direct6/ENA``.
+
+``flow/clock_gates.tcl`` now gives each egress gate part an ``AO21x1`` of
+the ready and the two kept nets, beside its gate, and removes the
+synthesized enable cells that no gate takes (151 cells built, 6 removed).
+The placement check's new item ``egress_enables`` requires it: it passes on
+the new placement (151 gates), and fails on the first run's placement (101
+gates whose enable came from a copied ``NOR2x1`` or ``AND2x2``) and on the
+planted fault ``enable_deep`` (two inverters between an ``AO21`` and its
+gate).
+
+- Placed timing at SS (``make placed-timing``, the same placement
+  otherwise): the ready +10.5 ps before, +39.4 ps after; the egress
+  outputs +52.2 and +52.5 ps; no other port class changed.
+- ``signoff run --only equiv`` on the new placed block, from a scratch
+  configuration: 6 of 6 items passed.
+- The ready's worst path then runs to ``sequencer.sending[1]``, through the
+  last-beat handshake and the chunk counter's logic (seven cells after the
+  input buffer). In the second whole run's tree stage report (both corners
+  in one session) it has +19.6 ps at SS and the nearest gate enable +44.3 ps
+  (first run's tree: +0.4 ps on a gate enable); the stage figures (one
+  corner a session) read the ready at +9.1 ps.
+
+ECO setup repair
+----------------
+
+The ECO stage's SS session now starts an incremental global route and then
+runs ``repair_timing -setup -setup_margin 5 -skip_buffer_removal``
+(``06a0842``). The global route gives the size-up and buffer moves the
+router state that they ask for; buffer removal stays out, since its slew
+estimate stopped with signal 11 in ``Resizer::stitchTrees`` on the ready's
+buffers with the global route started too.
+
+A scratch build ran the ECO stage on the first whole run's filled block
+(``6_1_fill.odb``) on 4 threads:
+
+- SS as routed -31.2 ps; after its repair, before routing, +8.6 ps (3
+  buffers, 3 clones, 5 cells larger, 7 cells to their SLVT twins).
+- FF as routed, after TT and SS: hold -13.2 ps (4 endpoints); 53 hold
+  buffers brought it to +5.0 ps before routing.
+- The ECO route took 295 nets; its first scratch pass stopped on a pin
+  without an access point, and the second pass, with that pin's net listed,
+  routed in 54 minutes.
+- After the ECO (extracted, one corner a session): setup SS +12.3 ps, TT
+  +99.9 ps, FF +136.2 ps; hold SS +24.7 ps, TT +12.6 ps, FF +3.2 ps;
+  clock-pin slew at TT 52.2 ps.
 
 Open
 ----
