@@ -61,7 +61,7 @@ abstract, typical-only model.
 | 1.2 | `5b218ec` | rebuilt with a leaner clock network | SIGNOFF PASS at `40cf06f` and `5b218ec` |
 | 1.3 | `75c894e` | 1.1 GHz grade, flow equal to `3b7206f` | SIGNOFF PASS, second whole run at `3b7206f` |
 | 1.4 | `68d7792` | 62 spare groups; leaves split at global route; SRAM feeds at SS and FF; hold repair derived from its estimate error | SIGNOFF OPEN (`equiv`: the spares' build, not the command), not signed off |
-| 1.5 | not built | STATUS busy rises with bit 2; `scan_en` timed in the shift mode; spare flip-flops above the clock gates and off the chains | whole run at `95bf61d` stopped in the ECO stage; setup -31.2 ps as routed |
+| 1.5 | `ffa540f` | STATUS busy rises with bit 2; `scan_en` timed in the shift mode; spare flip-flops above the clock gates and off the chains; egress enables one AO21 each; ECO setup repair | SIGNOFF PASS, whole run at `63268da` (ECO stage `06a0842`): setup SS +9.3 ps, hold FF +1.6 ps; own floorplan check failed on the shift SDC's record, mended in `ffa540f` |
 
 A release is rebuilt in a clean clone by `git checkout COMMIT` and `make
 signoff NUM_CORES=8 RECORD=1`. `RECORD=1` writes the figures to the clone's
