@@ -18,16 +18,15 @@ the tree stage in `runs/clock-tree-1.*.png`.
 
 ## Targets and results
 
-Release 1.4 is release 1.3 with 62 spare-cell groups for metal-only changes.
-Its one whole run at `68d7792` gave SIGNOFF OPEN on `equiv`, which left the
-spare flip-flops undecided. **Release 1.3 remains the signed-off 1.1 GHz
-release.** Release 1.5 (release 1.4 with STATUS busy, `scan_en` and spare
-flip-flop repairs) is not built: its whole run at `95bf61d` routed the block
-and stopped in the ECO stage, with setup at SS -31.2 ps as routed
-(`runs/release-1.5.rst`). Figures are from release 1.3's second whole run at
-`3b7206f` (`runs/signoff.csv`) and release 1.4's whole run
-(`runs/release-1.4.rst`), from sign-off and the own checks, hold buffers and
-tree port slack from the stage figures.
+Release 1.5 (release 1.4 with the STATUS busy, `scan_en` and spare
+flip-flop repairs, egress enables of one AO21 each and an ECO setup repair)
+gave SIGNOFF PASS in its second whole run at `63268da`, ECO stage from
+`06a0842`: setup SS +9.3, TT +109.1, FF +139.1 ps, hold FF +1.6 ps,
+`m_axis_tready` +25.3 ps, clock-pin slew at TT 53.1 ps, insertion at SS 81.1
+to 335.6 ps, SLVT 7.49%, 51,982 cells, 8,890.6 um2, 73.92 mW, 1,970 hold
+buffers (`runs/signoff.csv`, stage figures). Its run record, integration
+notes and the table below are not yet updated for it; the table gives
+releases 1.3 and 1.4.
 
 | Target | Limit | Release 1.3 | Release 1.4 |
 |---|---|---|---|
