@@ -434,7 +434,10 @@ run at ``3b7206f``, and a status names the run that shows it.
      - at the tree the ready has +27.5 ps and the outputs +39.5 ps at SS
        (tree trial T6, the second whole run's tree); on the final block the
        ready's worst path has +14.8 ps at sign-off and the outputs +73.8 ps
-       (second whole run)
+       (second whole run); in release 1.5 the placement check's
+       ``egress_enables`` holds the AND-OR cell, and at sign-off of its
+       second whole run the ready has +25.3 ps and the outputs +58.9 ps at
+       SS (Release 1.5 record, Egress enables, Sign-off)
    * - GR-2
      - Data selects in place of the egress gates: about 1,590 flip-flops
        clocked every cycle cost about 208 um2 and 1 mW of clock power, and
@@ -508,7 +511,10 @@ below were fixed in the plan. Runs are named as in the release's run record
        gates is 3.36 mW against 3.30, and insertion reaches 358.5 ps against
        338.2, at a leaf behind a builder leaf kept as ``BUFx4``; on the final
        block insertion is 184.1 to 331.7 ps at SS (Whole run, Before and
-       after)
+       after). Release 1.5 replaces the fix: each spare flip-flop hangs
+       above the gates through a clock buffer of its own, still never a
+       builder sink, and insertion is 81.1 to 335.6 ps at SS (Release 1.5
+       record, Spare flip-flops, Sign-off)
    * - SP-2
      - An ungated spare flip-flop cannot take a gated register's job at
        0.909 ns: its hold mux (an AOI22 and an inverter, 65 to 100 ps at SS)
@@ -534,7 +540,11 @@ below were fixed in the plan. Runs are named as in the release's run record
        check
      - passes: the placement check's chains, scan enable and spares items in
        CI at ``68d7792``, and the whole run's scan shift check (16 chains,
-       the spares on them)
+       the spares on them). Since release 1.5 the spare flip-flops have SE
+       and SI tied low and are on no chain; the placement check judges them
+       with the spare groups, and the own check ``scan-enable`` counts their
+       SE pins apart
+       (Release 1.5 record, Spare flip-flops)
    * - SP-4
      - The draft's ``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``, ``OAI22xp5``
        and ``XOR2xp5`` are on the platform's don't-use list, which is there

@@ -6,8 +6,10 @@ ports of the interface document (Interface of mts) on three edges and its
 supply pins on M7. The top places eight copies, one per proving cluster. This
 note says what the top must provide and what it can rely on. It is written for
 release 1.0; what release 1.1 changes is in the Integration notes for mts
-release 1.1, and what release 1.2 changes (its timing models only) is in the
-Integration notes for mts release 1.2.
+release 1.1, what release 1.2 changes (its timing models only) in the
+Integration notes for mts release 1.2, and what releases 1.3, 1.4 and 1.5
+change in the integration notes of each. Release 1.5 is the latest
+signed-off release.
 
 Placement and pins
 ------------------

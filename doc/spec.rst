@@ -1096,7 +1096,18 @@ behind three delay cells. The repair may use the kit's delay cell ``HB4xp67``
 flow frees, since at FF one delays as much as two or three ``BUFx2``. Setup is
 repaired with a margin of 15 ps after the tree and 10 ps at global route,
 because a gate is clocked ahead of its flip-flops by its own delay and that of
-its leaf buffer, so the paths into the gate enables end early. For the same
+its leaf buffer, so the paths into the gate enables end early. The ECO stage
+repairs setup at SS again on the extracted block, with a 5 ps margin, after an
+incremental global route that gives the repair's moves their router state,
+and without buffer removal, which stopped the tool on this block.
+
+``m_axis_tready`` reaches the egress gates' enables through one cell: the RTL
+keeps each egress load enable's early term and taken term as nets, and the
+flow gives every egress gate and copy an ``AO21x1`` of its own beside it, the
+ready and the taken term into the AND and the early term into the OR, and
+removes the synthesized enable cells that no gate takes. Synthesis had built
+one enable with the ready four cells deep. The placement check holds the
+rule. For the same
 reason the two gates of the ingress skid take no enable from
 ``s_axis_tvalid``, which arrived too late at their copies spread over the skid
 registers. Their enables are the skid's load conditions with
@@ -1199,5 +1210,5 @@ that register's group, as ECO 1's flip-flop hung on its gate's leaf, leaving
 its clock buffer with no load, and its SE and SI are joined to ``scan_en``
 and into a chain in metal, as ECO 1's flip-flop was stitched into chain 8. A hold
 mux on an ungated clock would add an AOI22 and an inverter to the ready's
-path, which has +14.8 ps at SS. Such a change therefore keeps
+path, which has +25.3 ps at SS in release 1.5. Such a change therefore keeps
 ``base_layers`` in its ``[frozen]`` table and not ``clock_tree``.
