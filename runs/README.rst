@@ -112,6 +112,15 @@ Release 1.5 whole   95bf61d  ECO          -31.2    -561.2   +4.4   0        0   
 Scratch sign-off    95bf61d  detailed     -30.3    n/a      -3.6   0        0     n/a       Release 1.5, Sign-off of
   of 1.5's routed            route                                                          the routed block
   block
+ECO stage, scratch  06a0842  ECO          +12.3    0        +3.2   n/a      n/a   n/a       Release 1.5, ECO setup
+  on 1.5's first                                                                            repair
+  routed block
+Release 1.5 second  63268da  clock tree   +9.1     0        +8.6   n/a      n/a   8,833     Release 1.5, Second whole
+  run, tree                                                                                 run
+Release 1.5 second  63268da  global route -1.1     n/a      +2.9   0        n/a   8,887     Release 1.5, Second whole
+  run, global route                                                                         run
+Release 1.5 second  63268da  sign-off     +9.3     0        +1.6   0        0     8,891     Release 1.5, Sign-off
+  run                                                                                       (SIGNOFF PASS)
 =================== ======== ============ ======== ======== ====== ======== ===== ========= ==========================
 
 Hold is the worst hold slack in ps over the slow and fast corners. Runs with no
@@ -122,11 +131,11 @@ scripts of the commit named, before it was made. The grade's rows (release
 modelled (``make placed-timing``), and their tree rows from the stage figures,
 whose hold is at FF.
 
-``signoff.csv`` holds the main figures of release 1.3's second whole run at
-``3b7206f`` for ``mts`` (the rows of ``mts_eco1`` are release 1.1's), as
+``signoff.csv`` holds the main figures of release 1.5's second whole run at
+``63268da`` for ``mts`` (the rows of ``mts_eco1`` are release 1.1's), as
 written by the sign-off command's ``--record``; the command's check
-``record`` compares later runs with it. Release 1.2's figures are in the same
-file at release 1.2's commit ``5b218ec``. Release 1.3's first
+``record`` compares later runs with it. Release 1.3's figures are in the same
+file at ``75c894e`` and release 1.2's at ``1947d61``. Release 1.3's first
 whole run, made with ``RECORD=1`` too, wrote its figures to its clone's copy,
 which was not committed, since it did not sign the release off. The stage
 figures of the T6 global route at 15 ps give no TNS. Release 1.4's whole run, made with ``RECORD=1``,
@@ -135,4 +144,6 @@ sign-off left ``equiv`` open (``runs/release-1.4.rst``). Its trials T1 and T2
 give the tree stage's own report, with both corners in one session. Release
 1.5's tree trials give the stage figures; its whole run's ECO row gives the
 SS session's timing as routed (hold at SS only), and the scratch sign-off
-row the sign-off command's slack (hold at FF).
+row the sign-off command's slack (hold at FF). The scratch ECO row gives
+the ECO stage's report after its route, one corner a session; the second
+run's global-route row gives the stage figures, which have no TNS.

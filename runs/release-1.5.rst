@@ -8,16 +8,18 @@ decides them. Ports, pin places, outline, macro places, power grid, modes,
 periods and the spare grid are release 1.4's. The figures are from the
 flow's own reports unless a sign-off run is named.
 
-The whole run at ``95bf61d`` routed the block with no router marker but
-stopped in the ECO stage, whose new setup repair crashed, and reached no
-sign-off: **release 1.5 is not built, and release 1.3 remains the signed-off
-1.1 GHz release.** As routed, setup at SS is -31.2 ps, all on
-``m_axis_tready``'s paths to the egress gates' enables. A scratch sign-off of
-the routed block before the ECO passed ``equiv`` with every register decided,
-the spare flip-flops among them, and timed ``scan_en`` in the shift mode
-(below). The STATUS busy and ``scan_en`` repairs are complete and tested;
-the spare repair is complete and tested on the routed block; the setup of
-the ready's paths is open.
+The first whole run, at ``95bf61d``, routed the block with no router
+marker, but read setup at SS -31.2 ps as routed, all on ``m_axis_tready``'s
+paths to the egress gates' enables, and stopped in the ECO stage, whose new
+setup repair crashed. A scratch sign-off of its routed block passed
+``equiv`` with every register decided, the spare flip-flops among them, and
+timed ``scan_en`` in the shift mode. Two changes followed from that run: the
+egress enables are built as one ``AO21`` each, and the ECO stage repairs
+setup at SS after an incremental global route. The second whole run, at
+``63268da`` with the ECO stage of ``06a0842``, gave SIGNOFF PASS with setup
+at SS +9.3 ps and hold at FF +1.6 ps: **release 1.5 is signed off** and is
+the signed-off 1.1 GHz release. Its figures are in ``signoff.csv``
+(Second whole run, Sign-off).
 
 STATUS busy
 -----------
@@ -282,17 +284,118 @@ A scratch build ran the ECO stage on the first whole run's filled block
   +99.9 ps, FF +136.2 ps; hold SS +24.7 ps, TT +12.6 ps, FF +3.2 ps;
   clock-pin slew at TT 52.2 ps.
 
+Second whole run
+----------------
+
+``make signoff NUM_CORES=8 RECORD=1`` ran in a clean clone at ``63268da``
+with an empty home folder and an empty build folder. Before its ECO stage
+the clone was brought to ``06a0842`` (the placement check's
+``egress_enables`` and the ECO stage's setup repair); the commits between
+change no input of a stage that had run by then.
+
+============================== ======== ================================================
+Stage                          Time (s) Result
+============================== ======== ================================================
+Synthesis                      114      48,456 cells, 12,020 registers
+Floorplan and power grid       111
+Placement (timing-driven,      838      the placed database byte for byte the
+spares, gates, scan, resize)            development build's
+Clock tree                     831      1,500 tree buffers, 1,647 hold buffers
+Leaf split                     824      2 leaf buffers split
+Global route                   679      no overflow
+Detailed route                 7,046    0 markers
+Fill                           59
+ECO stage                      2,979    below
+GDS and stage reports          173
+============================== ======== ================================================
+
+- Clock tree, stage figures (placement parasitics, one corner a session):
+  setup at SS +9.1 ps on ``m_axis_tready``, hold at FF +8.6 ps, clock-pin
+  slew at TT 37.1 ps, insertion at SS 95.1 to 356.4 ps, 8,833.3 um2 of
+  cells. The stage's own report, both corners in one session, reads the
+  ready +19.6 ps to ``sequencer.sending[1]`` and +44.3 ps to the nearest
+  gate enable.
+- Global route, stage figures (global-route parasitics): setup at SS
+  -1.1 ps on ``m_axis_tready`` (the first run: -32.3 ps), hold at FF +2.9 ps,
+  clock-pin slew at TT 55.0 ps, insertion at SS 95.8 to 367.0 ps, 1,934 hold
+  buffers, 8,886.6 um2 of cells. The stage's own report read setup at SS
+  +15.2 ps, from ``fifo_2.dest_slots[7]`` to
+  ``fifo_2.entries[0].entry_gate.icg_part1/ENA``.
+- Detailed route: 0 markers in 1 h 57 min on 8 threads.
+- ECO stage (``flow/reports/6_eco.rpt``, extracted, one corner a session):
+
+  ============================ ============== ============ =====================
+  Session                      Setup (ps)     Hold (ps)    Repair
+  ============================ ============== ============ =====================
+  TT as routed                 +109.1         +6.7         none needed
+  SS as routed                 -41.3 (TNS     +22.8        2 slew drivers to
+                               -56.3, 3                    SLVT; 4 cells by
+                               endpoints)                  ``repair_timing``
+                                                           (1 larger, 3 to
+                                                           SLVT): +9.9 estimated
+  FF as routed                 +139.0         -0.6 (1      36 hold buffers:
+                                              endpoint)    +5.0 estimated
+  After the ECO route, TT      +109.1         +9.2
+  After the ECO route, SS      +9.3           +22.8
+  After the ECO route, FF      +139.1         +1.6
+  ============================ ============== ============ =====================
+
+  The SS misses as routed were the enables of ``fifo_2``'s entry gates from
+  ``fifo_2.dest_slots[7]``; the ready read +25.3 ps at SS after the ECO. The
+  ECO route took 153 nets with no marker in 2,166 s, and at FF it took 3.4
+  ps of the hold repair's 5 ps margin. Clock-pin slew after the ECO: 53.1 ps
+  at TT, 59.4 ps at SS.
+
+Sign-off
+--------
+
+``signoff run signoff/mts.toml`` in the same make, on the final block:
+**SIGNOFF PASS** (``mts``), 28 checks passed and 6 not applicable
+(``frozen``: the configuration freezes nothing; ``antenna``: the kit has no
+antenna rules; ``rebuilt``, ``levels``, ``faults``: nothing listed;
+``record``: 14 figures written to ``signoff.csv``, not compared).
+
+- ``equiv`` 6 of 6 items: 12,020 of 12,020 registers' next states, clocks and
+  resets proved equal to the synthesized netlist, 684 outputs and 1,112
+  macro inputs. ``signoff/pending`` has no row.
+- ``slack`` 36 of 36. Functional mode: setup SS +9.26 ps
+  (``fifo_2.dest_slots[7]`` to ``fifo_2.entries[10].entry_gate.icg_part1/ENA``),
+  TT +109.1 ps, FF +139.1 ps; hold SS +22.8 ps, TT +9.2 ps, FF +1.6 ps
+  (``counters.last_raw[5]`` to ``csr.read_data[5]``). Shift mode: setup SS
+  +90.4 ps (``cfg_rst_n``), TT +194.2 ps, FF +248.5 ps; hold as in the
+  functional mode.
+- ``clocks`` 16 of 16: 12,090 clock pins on the tree in both modes,
+  clock-pin slew at TT 53.1 ps, port skew at SS 23.3 ps on ``core_clk``
+  (26.1 ps in the shift mode). ``constrained`` 19 of 19, ``exceptions`` 5
+  with their reasons, 64,049 timed endpoints.
+- ``gatesim`` 24 of 24, ``drc`` 0 judged markers (80 of 396 windows),
+  ``lvs`` 7 of 7, ``ir`` VDD 0.73% and VSS 0.76% (5.30 mV), ``power`` 73.92
+  mW at TT on the workload (clock network 5.52 mW, leakage 1.19 mW), goals
+  all met: 8,890.6 um2 of cells, 51,982 placed cells, 640,176 um of wire.
+
+The project's own checks after sign-off passed but one: the floorplan check
+failed, since its record held the shift SDC's hash from before ``scan_en``
+was freed, so ``make signoff`` ended with exit status 2. ``ffa540f`` gives
+the record the new hash (by hand, with a comment line, where the file asks
+for ``make floorplan-record``); the floorplan check then passed on the same
+block. The others: ``clock-latency`` (``core_clk`` 81.1 to 335.6 ps,
+``cfg_clk`` 256.8 to 318.7 ps at SS, limit 350), SLVT share 7.49% (3,896
+cells), ``spares`` (62 groups, 806 cells, every flip-flop within 25.1 um of
+a whole group), ``scan-enable`` on the final block (12,375 test enable pins,
+5,000 ps in the shift mode, 4,545 ps in the flow), and the views check
+(the models within 8 ps of the block).
+
 Open
 ----
 
-- Setup at SS on ``m_axis_tready``'s paths: -32.3 ps at global route and
-  -31.2 ps as routed, where release 1.4 read +21.7 ps and +36.0 ps final. The
-  cause found so far is the ready's buffering on the final global route (a
-  ``BUFx24`` whose input wire takes most of 99.8 ps) and the global route
-  stage, which repairs setup before its last route and legalization and not
-  after. The ECO stage cannot repair setup with ``repair_timing`` on the
-  routed database (above).
-- Release 1.5 has no sign-off run, views or integration notes.
-- The six spare flip-flops that release 1.4's connection left decided are not
-  explained.
-
+- Six spare flip-flops that release 1.4's connection left decided are not
+  explained; the connection is gone, so no run depends on it.
+- The ECO stage's scratch route on the first routed block stopped once on a
+  pin without an access point, and routed with that pin's net listed; in
+  the second run the first scratch pass routed its 153 nets (31 s). The
+  cause is not known.
+- At FF, hold after the ECO is +1.6 ps: the ECO route took 3.4 ps of the
+  hold repair's 5 ps margin.
+- The global-route stage figures read insertion at SS up to 367.0 ps, over
+  the 350 ps limit, on the global route's estimate; the extracted block reads
+  335.6 ps.
