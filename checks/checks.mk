@@ -88,14 +88,14 @@ own-floorplan:
 	  grep -Eq "^floorplan: (PASS|FAIL):" $(CHECKS_BUILD)/floorplan.log || { tail -5 $(CHECKS_BUILD)/floorplan.log; status=1; }; \
 	  exit $$status
 
-# The floorplan record is written from release 1.1's final database, which must be named
+# The floorplan record is written from a release's final database, which must be named, with the release in FLOORPLAN_SOURCE
 FLOORPLAN_CHAINS ?= $(dir $(FLOORPLAN_ODB))scan_chains.txt
-FLOORPLAN_SOURCE ?= release 1.1's final database
+FLOORPLAN_SOURCE ?= a release's final database
 FLOORPLAN_NOTE ?=
 
 .PHONY: floorplan-record
 floorplan-record:
-	@if [ -z "$(FLOORPLAN_ODB)" ]; then echo "floorplan-record: FLOORPLAN_ODB (release 1.1's final database) is not set"; exit 1; fi
+	@if [ -z "$(FLOORPLAN_ODB)" ]; then echo "floorplan-record: FLOORPLAN_ODB (a release's final database) is not set"; exit 1; fi
 	@mkdir -p $(CHECKS_BUILD)
 	@CHECK_ODB=$(FLOORPLAN_ODB) CHECK_CHAINS=$(FLOORPLAN_CHAINS) CHECK_ROOT=$(CHECKS_ROOT) FLOORPLAN_WRITE=$(OWN_FLOORPLAN) \
 	  FLOORPLAN_SOURCE="$(FLOORPLAN_SOURCE)" FLOORPLAN_NOTE="$(FLOORPLAN_NOTE)" $(CHECKS_OPENROAD) $(CHECKS_DIR)/floorplan.tcl > $(CHECKS_BUILD)/floorplan_record.log 2>&1; \

@@ -375,10 +375,10 @@ antenna rules; ``rebuilt``, ``levels``, ``faults``: nothing listed;
 
 The project's own checks after sign-off passed but one: the floorplan check
 failed, since its record held the shift SDC's hash from before ``scan_en``
-was freed, so ``make signoff`` ended with exit status 2. ``ffa540f`` gives
-the record the new hash (by hand, with a comment line, where the file asks
-for ``make floorplan-record``); the floorplan check then passed on the same
-block. The others: ``clock-latency`` (``core_clk`` 81.1 to 335.6 ps,
+was freed, so ``make signoff`` ended with exit status 2. ``ffa540f`` gave
+the record the new hash by hand, and the floorplan check then passed on the
+same block. ``make floorplan-record`` on the same final block then wrote a
+record equal to it but for its comment lines, which is the committed one. The others: ``clock-latency`` (``core_clk`` 81.1 to 335.6 ps,
 ``cfg_clk`` 256.8 to 318.7 ps at SS, limit 350), SLVT share 7.49% (3,896
 cells), ``spares`` (62 groups, 806 cells, every flip-flop within 25.1 um of
 a whole group), ``scan-enable`` on the final block (12,375 test enable pins,

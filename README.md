@@ -59,7 +59,7 @@ abstract, typical-only model.
 | 1.2 | `5b218ec` | rebuilt with a leaner clock network | SIGNOFF PASS at `40cf06f` and `5b218ec` |
 | 1.3 | `75c894e` | 1.1 GHz grade, flow equal to `3b7206f` | SIGNOFF PASS, second whole run at `3b7206f` |
 | 1.4 | `68d7792` | 62 spare groups; leaves split at global route; SRAM feeds at SS and FF; hold repair derived from its estimate error | SIGNOFF OPEN (`equiv`: the spares' build, not the command), not signed off |
-| 1.5 | `ffa540f` | STATUS busy rises with bit 2; `scan_en` timed in the shift mode; spare flip-flops above the clock gates and off the chains; egress enables one AO21 each; ECO setup repair; flow equal to `06a0842` with the floorplan record's shift SDC line mended | SIGNOFF PASS, second whole run at `63268da` (ECO stage from `06a0842`); the own floorplan check failed on the record and passes at `ffa540f` |
+| 1.5 | `ffa540f` | STATUS busy rises with bit 2; `scan_en` timed in the shift mode; spare flip-flops above the clock gates and off the chains; egress enables one AO21 each; ECO setup repair; flow equal to `06a0842` with the floorplan record's shift SDC line mended | SIGNOFF PASS, second whole run at `63268da` (ECO stage from `06a0842`); the own floorplan check failed on its record, which `ffa540f` mends and `make floorplan-record` writes the same from the final block |
 
 A release is rebuilt in a clean clone by `git checkout COMMIT` and `make
 signoff NUM_CORES=8 RECORD=1`. `RECORD=1` writes the figures to the clone's
@@ -130,8 +130,6 @@ Open:
   sign-off's.
 - Six spare flip-flops that release 1.4's connection left decided are not
   explained; that connection is no longer built.
-- The floorplan record's shift SDC line was mended by hand in `ffa540f`, not
-  written by `make floorplan-record`.
 - Each random-start bench run draws one start state; sign-off's gate-level
   runs add three seeds and all ones.
 - The bench reaches counter carries only to bit 16 (STALLS) or 13, and the
