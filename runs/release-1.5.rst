@@ -1,8 +1,8 @@
 Release 1.5: STATUS busy, scan_en in sign-off, the spare flip-flops
 ===================================================================
 
-Release 1.5 is release 1.4 with three repairs, laid out once in a new whole
-run: STATUS bit 1 (busy) rises with bit 2, sign-off times ``scan_en`` in the
+Release 1.5 is release 1.4 with three repairs, laid out together in whole
+runs of the flow, of which the second is the release: STATUS bit 1 (busy) rises with bit 2, sign-off times ``scan_en`` in the
 shift mode, and the spare flip-flops are built so that the equivalence check
 decides them. Ports, pin places, outline, macro places, power grid, modes,
 periods and the spare grid are release 1.4's. The figures are from the
