@@ -102,8 +102,9 @@ Closed:
 - Release 1.4: the ECO stage found no clock pin over 60 ps at TT as routed,
   `bank_b0`'s lead is +24.5 ps at SS and +11.2 ps at FF, the hold margins are
   derived in the specification (6 hold buffers in the ECO stage).
-- `.ci/run` passed 10 of 10 in clean clones at `192c04d`, `2e22cee` and
-  `06a0842`.
+- `.ci/run` passed 10 of 10 in clean clones at `192c04d`, `2e22cee`,
+  `06a0842` and `31b52aa` (30 min); the commits after `31b52aa` change this
+  file alone.
 
 Open:
 - Setup at SS is +9.3 ps, from `fifo_2.dest_slots[7]` to `fifo_2`'s entry
